@@ -1,0 +1,780 @@
+=======================
+Crete-SLL specification
+=======================
+
+Crete-SLL finds scratches and concentric arcs among the defects that a wafer scanner
+reports. You send it qualified defect events, each a radius, an angle and an amplitude
+marked strong or weak, grouped into zones. Strong events vote in a Hough accumulator of
+60 angles by 64 distances, and every strong event also votes into a row of 256 radius bins
+that catches concentric arcs. When a zone ends, the 32 strongest bins become candidates,
+the weak events of the zone are replayed against them, and the block returns the
+candidate list, one chain record for each candidate and a zone summary.
+
+The block is one flat level, ``crete_sll``, with one clock (``clk``, 8.5 ns) and a
+synchronous active-low reset (``rst_n``). It is built on IHP SG13G2 with six SRAM macros,
+about 32,000 placed cells and full scan. Every output follows from the events and
+configuration of its own zone, so the reference model works one zone at a time and is
+bit-exact on every field, including CORDIC rounding, bin flooring and saturation. The
+ports, word formats, handshakes and the outcome of every collision seen at the ports are
+given in the Crete-SLL interface specification. Findings of the plan reviews are cited by
+number (DR-1 to DR-17 from the Crete-SLL architecture review, R2-1 to R2-4 from the second
+review), and the Crete-SLL design review lists the test or run that covers each.
+
+
+Data flow
+=========
+
+Events and configuration words arrive on one 64-bit valid/ready stream. The ingress
+decodes each word, keeps the configuration registers and opens and closes zones. The
+CORDIC converts every event of an open zone to Cartesian coordinates. Strong events then
+go to the vote lanes, and weak events go to the event buffer of the linker.
+
+The L vote lanes run in lockstep from one theta sequencer. At every theta step each lane
+computes the distance bin of its own event, and after the last step it computes the
+radius bin. The bins enter the lane's vote queue. The crossbar takes the queue heads to
+four accumulator banks and merges lanes that hit the same bin. Each bank controller
+applies one update per cycle to its SRAM and passes every new count to the peak
+extractor, which keeps the 32 strongest bins of the zone in flops.
+
+At zone end the pipeline drains, and the extractor ranks its entries and hands them to
+the linker together with the zone's context. The linker replays the zone's weak events
+against the candidates, writes the result words into the chain table, and the egress
+sends them on the result stream. Linking of one zone runs while the next zone votes.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 26 42 14
+
+   * - Unit
+     - Module
+     - Function
+     - Cells (estimate)
+   * - ingress
+     - ``crete_sll_ingress``
+     - skid buffer on the event stream, word decode, configuration registers, zone
+       controller, strong-event count
+     - 1,500
+   * - CORDIC
+     - ``crete_sll_cordic``
+     - polar to Cartesian, two iterations per cycle
+     - 3,000
+   * - theta table
+     - ``crete_sll_theta_table``
+     - 60 coefficient pairs, theta sequencer, one pipelined coefficient register for each
+       pair of lanes
+     - 600
+   * - vote lane (L of them)
+     - ``crete_sll_vote_lane``
+     - rho, distance bin, radius vote, 4-entry vote queue, own clock gate
+     - 1,800 each
+   * - crossbar
+     - ``crete_sll_crossbar``
+     - queue heads to banks, merge of equal bins
+     - 2,000
+   * - bank controller (4)
+     - ``crete_sll_bank_ctrl``
+     - read, forward, epoch check, saturating add, write back, clear, scrub, own clock
+       gate
+     - 900 each
+   * - peak extractor
+     - ``crete_sll_peak_extractor``
+     - 32 entries, replacement queues, ranking
+     - 7,000
+   * - linker
+     - ``crete_sll_linker``, ``crete_sll_link_engine``, ``crete_sll_event_buffer``
+     - event buffer, E test engines, chain records
+     - 5,000
+   * - egress
+     - ``crete_sll_result_queue``
+     - chain table, skid buffer on the result stream
+     - 2,000
+   * - support
+     - ``crete_sll_sram_2p``, ``crete_sll_sram_1p``, ``crete_sll_bist_bus``,
+       ``crete_sll_reset_pipe``, ``crete_sll_clock_gate``
+     - memory wrappers, BIST bus, reset pipeline, clock gates
+     - 1,500
+   * - hold repair
+     -
+     - delay cells on the SRAM inputs at the fast corner
+     - 600 to 1,500
+
+The theta table, the lanes and the crossbar sit in ``crete_sll_vote_unit``. The sum is
+about 33,000 logic cells with 4,300 flops before the clock tree and repair, and about
+35,000 placed cells with them at L = 4.
+
+Two parameters scale the block. ``LANES`` (L) is 4 by default and may be 2 to 8.
+``ENGINES`` (E) is 2 by default and may be 1, 2 or 4. Neither changes any output. They
+change only size and throughput.
+
+
+Zones
+=====
+
+A zone is opened by a zone start word and closed by a zone end word. At zone start the
+configuration registers are copied into the zone context, which the zone keeps until its
+results have been written. A configuration word that arrives inside a zone therefore
+applies from the next zone start (DR-5).
+
+The zone controller in the ingress has four states.
+
+* No zone. Configuration words are taken, events are discarded, and a zone start opens a
+  zone.
+* Open. Events are converted and voted or stored. Configuration words are taken for the
+  next zone.
+* Draining. The zone end has been accepted and ``evt_ready`` is low. The vote unit
+  flushes partial sweeps, and the controller waits until the CORDIC, the vote unit, all
+  four banks, the extractor and the weak-event path are idle.
+* Ranking. The controller pulses ``zone_done`` to the extractor and waits, with
+  ``evt_ready`` still low, until the extractor has handed its ranked list to the linker.
+  It then returns to no zone.
+
+A zone start waits while the extractor is not free, while a bank's initial clear has not
+finished, and while any bank's scrub holds zone starts (see `Scrub`_).
+
+
+Coordinates
+===========
+
+The CORDIC turns the event's polar position into signed 16-bit x and y at 8 um per LSB.
+Its inputs are the radius r (unsigned 15 bits, 8 um per LSB, from the wafer centre) and
+the angle a (unsigned 16 bits, 65536 units per turn, counter-clockwise from +x). Inside,
+x and y carry two fractional bits in 20-bit signed registers, and the residual angle z is
+counted in units of 2\ :sup:`-20` turn in at least 21 signed bits. Every rounding below is
+bit-exact.
+
+1. The quadrant q = a[15:14] selects the start vector. It is (4r, 0) for q = 0, (0, 4r)
+   for q = 1, (-4r, 0) for q = 2 and (0, -4r) for q = 3. The residual starts at
+   z0 = a[13:0] x 16.
+2. Iterations i = 0 to 15 follow. If z >= 0, then x' = x - (y >>> i),
+   y' = y + (x >>> i) and z' = z - ATAN[i]. Otherwise x' = x + (y >>> i),
+   y' = y - (x >>> i) and z' = z + ATAN[i]. The shift >>> is arithmetic, so it floors.
+3. The gain is removed by one constant multiply and rounded half up,
+   X = floor((x16 x KINV + 2\ :sup:`17`) / 2\ :sup:`18`), then clamped to -32768 to
+   32767. Y is formed from y16 in the same way.
+
+ATAN[i] is atan(2\ :sup:`-i`) / 2 pi x 2\ :sup:`20`, rounded half away from zero. The
+sixteen values are 131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326, 163,
+81, 41, 20, 10 and 5. KINV is 2\ :sup:`16` times the product of 1 / sqrt(1 + 2\ :sup:`-2i`)
+over i = 0 to 15, rounded half away from zero, which gives 39797. The largest
+intermediate magnitude is 4 x 32767 x 1.647, about 215,800, so 20 signed bits hold every
+x and y.
+
+Two iterations run per cycle, so an event takes 8 cycles, and a new event may start in
+the cycle after the previous one's last iteration. Strong and weak events pass through
+the CORDIC in arrival order.
+
+
+Theta table, rho and bins
+=========================
+
+The theta table holds 60 steps over 180 degrees, THETA\ :sub:`i` = 3i degrees for
+i = 0 to 59. Its coefficients are COS[i] = 4096 cos(THETA\ :sub:`i`) and
+SIN[i] = 4096 sin(THETA\ :sub:`i`), each rounded half away from zero and held as 14-bit
+signed values (COS[0] = 4096, COS[1] = 4090, SIN[1] = 214, COS[20] = 2048).
+
+For an event (X, Y) and a zone context (origin_x, origin_y, rho_shift), a lane forms
+dx = X - origin_x and dy = Y - origin_y in 17 signed bits, and then
+
+* rho = dx x COS[i] + dy x SIN[i], at most 32 signed bits,
+* rho_bin = clamp((rho >>> (12 + rho_shift)) + 32, 0, 63), floored first and then clamped.
+
+A distance bin is therefore 2\ :sup:`rho_shift` LSB wide (512 um at the reset value of 6).
+The radius bin is radius_bin = min(r >> radius_shift, 255), taken from the input radius.
+
+The 4096 bins of the accumulator are numbered as follows.
+
+.. list-table:: Bin numbering
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Kind
+     - Bin
+     - Range
+   * - line
+     - i x 64 + rho_bin
+     - 0 to 3839
+   * - arc
+     - 3840 + radius_bin
+     - 3840 to 4095
+
+A bin b lives in bank b[1:0], which is rho_bin[1:0] for a line and radius_bin[1:0] for an
+arc, so neighbouring distances, which the events of one scratch hit, fall in different
+banks. In its bank, the bin sits in the word at address b[11:3] (9 bits) and in the half
+b[2]. Half 0 is word bits [15:0] and half 1 is bits [31:16]. Counted inside one bank,
+bins 2k and 2k+1 therefore share word k, which means that rho bins r and r + 4 at one
+theta share a word. A half holds a 4-bit epoch above a 12-bit count.
+
+
+Voting
+======
+
+A strong event casts 61 votes of weight 1, one line vote for each i = 0 to 59 and one arc
+vote. A weak event casts none and is stored for linking. For each zone the block keeps
+the histogram count[b] = min(4095, votes to b in the zone), and the zone is marked
+saturated when some bin received 4095 votes or more.
+
+Each lane holds one strong event (X, Y and radius_bin) and a load slot for the next. A
+sweep is 61 steps. Steps 0 to 59 are the thetas and step 60 is the arc vote. A sweep
+starts when every lane's load slot is full, or when the zone is draining and at least one
+load slot is full. Lanes without an event cast nothing in that sweep. The lane's
+multiplies are registered, and each bin is pushed into the lane's own 4-entry vote
+queue. The sequencer stalls while any queue has no more free entries than votes in
+flight toward it (DR-11).
+
+In every cycle the crossbar serves each bank b as follows. The winning bin is the head of
+the lowest-numbered lane queue whose head lies in bank b. Every queue head equal to that
+bin pops, and the bank receives one update with weight equal to the number of heads
+popped (1 to L). Heads that lie in bank b with a different bin wait for a later cycle.
+
+
+Accumulator banks
+=================
+
+Each bank is a 512 x 32 two-port SRAM with its own controller. Port A reads and port B
+writes, with its bit mask (``B_BM``) selecting the half that is written. The controller
+takes one update per cycle and never stalls its pipeline once an update has entered.
+
+.. list-table:: Accumulate pipeline, for an update in the request register in cycle 0
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - Cycle
+     - Register
+     - Action
+   * - 0
+     - request register
+     - drives ``A_ADDR``, and the macro reads the word at the end of the cycle
+   * - 1
+     - read-data register input
+     - ``A_DOUT`` settles and is captured at the end of the cycle
+   * - 2
+     - update register input
+     - forward select, epoch check and saturating add
+   * - 3
+     - update register
+     - drives ``B_ADDR``, ``B_DIN`` and ``B_BM``, and the macro writes at the end of the
+       cycle
+   * - 4, 5
+     - write-back 1, write-back 2
+     - copies of the update register delayed by one and two cycles
+
+The update register and both write-back registers always hold the whole merged word, both
+halves. The forward select takes, by word address, the newest of the update register
+(distance 1), write-back 1 (distance 2) and write-back 2 (distance 3), and otherwise the
+read data. A later update of the same word is served as the table shows.
+
+.. list-table:: Later update of the same word, entering the request register in cycle d
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - d
+     - Its read
+     - Its word comes from
+   * - 1
+     - before the write, stale
+     - update register
+   * - 2
+     - before the write, stale
+     - write-back 1
+   * - 3
+     - at the same edge as the write, undefined data
+     - write-back 2
+   * - 4 or more
+     - after the write
+     - read data
+
+Forwarding by whole word is what makes d = 3 safe. If bin 2k is updated in cycle 0 and
+bin 2k+1 in cycle 3, the second read collides with the first write, and a forward of the
+changed half alone would take half 2k+1 from undefined read data (R2-1). The select is
+decoded one cycle early from registered address compares, so only a 2:1
+mux stands between the update register and its own input. The testbench's model of the
+two-port macro returns corrupted read data when one address is read and written at the
+same edge, so a missing forward shows as a wrong count.
+
+At the update stage the controller checks each half of the forwarded word. A half whose
+epoch differs from the zone's current epoch reads as count 0. The voted half becomes
+{epoch, min(4095, count + weight)} and the other half keeps its forwarded value. ``B_BM``
+enables only the voted half, so a write never replaces the other half's stored value. For
+every vote update the controller sends {bin, new count} to the extractor, and it sets its
+sticky saturated flag when the new count is 4095. The flag clears at zone start.
+
+Epochs and clear
+----------------
+
+The epoch is 0 after reset and advances by one, modulo 16, at every zone start, so a new
+zone finds every old count stale without a write. After reset each controller writes 0
+(epoch 0, count 0) to all 512 words, all banks together, starting 2 cycles after the BIST
+window closes. The clear takes 512 cycles, and ``evt_ready`` stays low until it ends.
+
+Scrub
+-----
+
+A stale half must be rewritten before the epoch counter wraps back to its value. The scrub
+does this. Every zone start makes a walk over the bank's word addresses 0 to 511 due, and
+a due walk begins as soon as the bank has no walk in progress. The walk sends one word
+into the pipeline in each cycle that has no vote request, through the same forwarding as a
+vote. At the update stage every half whose epoch is not current is written as {current
+epoch, 0}, and ``B_BM`` enables only those halves, so a current half keeps its count. Clear
+writes enable both halves. Neither scrub nor clear writes reach the extractor.
+
+A zone start waits while any bank has a walk that has seen 7 zone starts since it began
+and is not complete. A walk therefore spans at most 8 zones, and if a zone start came
+during it, the next walk begins as soon as it completes. Two visits of one word by
+consecutive walks are at most 14 zone starts apart, which is fewer than the 16 epoch
+values, so a stale epoch never matches the current one. Because the scrub judges the
+newest forwarded word and writes only stale halves, it cannot restore an old count or
+clear a current one.
+
+
+Peak extractor
+==============
+
+The extractor keeps 32 entries of {bin, count} in flops. Its rank order is count
+descending, then bin ascending. A bin qualifies when its count is at least
+max(min_count, 1), so only bins with at least one vote in the zone can qualify, even with
+min_count 0 (R2-4). The final set of a zone is exactly the first N qualifying bins of
+the zone's histogram in rank order, where N = min(32, number of qualifying bins),
+whatever order the votes arrived in.
+
+Each bank delivers at most one {bin, count} per cycle, and the extractor treats it as
+follows.
+
+* If the bin is held, its count becomes the larger of the held count and the new count.
+  An in-place update never lowers a count.
+* If the bin is not held and the count qualifies, the bin enters its bank's replacement
+  queue. A queue holds one entry per bin and keeps the larger count (DR-1).
+* One queued bin is taken per cycle. Membership and the weakest held entry are checked
+  again at that point. A bin that is held by then is updated in place. Otherwise it takes
+  a free entry, or replaces the weakest entry if it ranks above it, or is dropped.
+* When the entry chosen for eviction receives an in-place update before or in its
+  replacement cycle, the update is applied, the new bin stays queued, and the check
+  repeats in the next cycle (R2-2).
+* A queue stalls its bank while its free entries do not exceed the updates in flight
+  toward it. The bank then takes no new vote, and the votes already in its pipeline
+  complete into the reserved entries.
+
+Counts only grow, so a bin that is refused or evicted has 32 held bins ranked above it,
+and they stay above it unless it receives a new vote, which sends a new update. At
+``zone_done`` the entries are sorted into rank order and handed to the linker with the zone
+context. Equal counts are therefore ordered by bin index and not by arrival (DR-2).
+
+
+Linker
+======
+
+Event buffer
+------------
+
+The event buffer is a 512 x 64 single-port SRAM used as a circular buffer. Each weak
+event is stored when it leaves the CORDIC.
+
+.. list-table:: Event buffer entry
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 63:48
+     - X, signed
+   * - 47:32
+     - Y, signed
+   * - 31:16
+     - angle, as received
+   * - 15:8
+     - radius_bin, with the zone's radius_shift
+   * - 7:0
+     - amplitude
+
+A zone may store up to 512 weak events. Its later weak events are dropped and counted in
+its summary. A weak event of the next zone that finds no free entry, because the previous
+zone still holds its entries while it is linked, waits with ``evt_ready`` low, so what is
+dropped depends only on the zone's own events (DR-4). A write of a new weak event takes
+the single port first and pauses the linker for that cycle (DR-10).
+
+Membership
+----------
+
+For zone Z the linker takes each candidate k in rank order and tests every stored weak
+event of Z. An event is a member of
+
+* a line candidate (bin < 3840, i = bin >> 6, rho_c = bin & 63) if its rho_bin at theta i,
+  computed with zone Z's context as in `Theta table, rho and bins`_, equals rho_c,
+* an arc candidate (bin >= 3840) if its stored radius_bin equals bin - 3840.
+
+The E engines each hold one candidate per pass over the zone's events, so a zone takes
+ceil(N / E) passes, one event per cycle. An engine without a candidate in the last pass
+idles. Each engine has a rho datapath like a lane's.
+
+Extent
+------
+
+For each candidate the linker keeps the member count, the sum of member amplitudes
+(17 bits) and an extent.
+
+* A line's extent lies on its dominant axis. The axis is y if i < 15 or i > 45, and x
+  otherwise. The start is the minimum and the end the maximum of that coordinate (X or Y,
+  signed 16 bits) over the members.
+* An arc's extent is an angle span, kept with the circle cut at two places. For cut 0 the
+  linker keeps min0 and max0 of the unsigned angle. For cut 180 it keeps min1 and max1 of
+  u = angle XOR 0x8000. With span0 = max0 - min0 and span1 = max1 - min1, the record
+  reports cut 1, start = min1 XOR 0x8000 and end = max1 XOR 0x8000 if span1 < span0, and
+  cut 0, start = min0 and end = max0 otherwise.
+* A candidate without members reports start = end = 0, with the axis set from i for a line
+  and cut 0 for an arc.
+
+The two cuts settle arcs that cross 0 degrees (R2-3). Members at 358, 359, 1 and 2
+degrees (angles 65172, 65354, 182 and 364) give span0 = 64990 and span1 = 728, so
+the record reports cut 1, start 65172 and end 364, and you read the arc counter-clockwise
+from start to end. An arc that crosses both cuts gets the shorter of the two spans.
+
+Chain table
+-----------
+
+The chain table is a 256 x 64 single-port SRAM used as a circular buffer of result words
+waiting for the result stream. For each zone the linker writes the N candidate words, then
+the 2N chain words in rank order, then the summary word. It stalls while the table is
+full. A linker write takes the port first, and the egress read waits for the next cycle.
+A zone needs at most 3 x 32 + 1 = 97 words, so the table holds two full zones. The
+egress sends the words in the order they were written, which is the result order given
+in the Crete-SLL interface specification, section Result words.
+
+
+Throughput
+==========
+
+A strong event casts 61 votes, and each lane casts one vote per cycle for its own event,
+so L lanes finish L strong events every 61 cycles when no two lanes need one bank. That
+is 15.3 cycles per strong event at L = 4, which the CORDIC, at 8 cycles per event, keeps
+fed. With bins spread at random over four banks, the busiest of the four banks needs on
+average 2.125 cycles per theta step (the expected largest load when 4 bins fall into 4
+banks), or about 32 cycles per strong event without queues. The 4-entry vote queues let
+lanes run ahead of a busy bank. A queue model gives 24.6 cycles per random strong event at
+L = 4, 27.9 at L = 3 and 35.3 at L = 2 (Crete-SLL architecture, section Throughput). The
+events of one scratch merge or fall in neighbouring banks, which costs less.
+
+A weak event casts no vote. It costs 8 CORDIC cycles and one buffer write, and later
+ceil(32 / E) cycles of linking (16 at E = 2), which run beside the next zone's voting. The
+result stream carries at most 97 words per zone.
+
+The target is one event per 36 cycles on the testbench's scratch-dense workload. The
+testbench measures the cycles from the first accepted event word to the transfer of the
+last result word, with ``res_ready`` held high, divides them by the number of event words
+it sent, and prints the line ``FIGURE cycles_per_event N``.
+
+The lane count follows one rule (DR-9). After the first synthesis, L is set to the value
+in 2 to 8 that comes nearest 32,000 placed cells among those that meet the target with 10%
+margin, that is at no more than 36 / 1.1 = 32.7 cycles per event on the workload. On
+random strong events, L = 2 misses (35.3), while L = 3 (27.9) and L = 4 (24.6) pass. At
+about 1,800 cells per lane, L = 4 gives about 35,000 placed cells and L = 3 about 33,000,
+so the first synthesis may well select L = 3. The count per unit and the workload figure
+decide.
+
+
+Memories
+========
+
+Every macro sits behind a wrapper (``crete_sll_sram_2p`` or ``crete_sll_sram_1p``), and
+every macro's read data is registered at its pins with nothing in between.
+
+.. list-table:: Memories
+   :header-rows: 1
+   :widths: 16 34 14 16 20
+
+   * - Instance
+     - Macro
+     - Words x bits
+     - Size (um)
+     - Use
+   * - bank0 to bank3
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 512 x 32
+     - 685.49 x 219.77
+     - accumulator, port A reads, port B writes
+   * - event buffer
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 512 x 64
+     - 784.48 x 191.34
+     - weak events of up to two zones
+   * - chain table
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 256 x 64
+     - 784.48 x 118.78
+     - result words waiting for the result stream
+
+The macro area is 4 x 150,650 + 150,102 + 93,181 = 845,900 um\ :sup:`2`.
+
+``A_DLY`` and ``B_DLY`` are tied to 1. The inputs of an unused port direction are tied to
+constants, which also keeps them out of hold repair. On the banks these are ``A_DIN``,
+``A_BM`` and ``A_WEN`` (tied 0) and ``B_REN`` (tied 0). The single-port macros write whole
+words, so their ``A_BM`` is tied to all ones. Functional ``MEN`` pins are low during
+reset. The BIST pins are described in `Scan and BIST`_.
+
+
+Clocking
+========
+
+The block has one clock, ``clk``, at 8.5 ns (117.6 MHz) in mode ``func`` and 50 ns in mode
+``shift``. Setup uncertainty is 0.25 ns and hold uncertainty 50 ps. In mode ``func``
+``scan_en`` is held at 0. In mode ``shift`` it is timed as an input, so its buffer tree is
+timed there (DR-13).
+
+Each vote lane and each bank controller has its own clock gate, ``crete_sll_clock_gate``,
+a wrapper around ``sg13g2_slgcp_1`` (pins ``GATE``, ``SCE``, ``CLK`` and ``GCLK``). Its test
+enable ``SCE`` is driven by ``scan_en``, so every gated flop shifts. Its enable is the
+region's busy signal ORed with the region's reset, so the synchronous reset reaches every
+gated flop (DR-6). A lane is busy while it holds an event or has votes in flight or
+queued, and a bank controller while any stage holds an update, a clear or a scrub. The
+SRAM clock pins (``A_CLK``, ``B_CLK`` and every ``*_BIST_CLK``) are driven from ``clk``
+without a gate, and an idle macro draws no access power because its ``MEN`` is low.
+
+
+Reset
+=====
+
+``rst_n`` is synchronous and active low, with a 4.25 ns input budget. It is registered
+near its pin (stage 1) and reaches every region through two further stages, so the logic
+is reset 3 cycles after the pin. ``evt_ready`` and ``res_valid`` are forced low from
+stage 1 (DR-12), and the active-high ``rst`` of the units comes from stage 3.
+
+``rst_n`` must be sampled low at 4 consecutive rising edges at least. With fewer than 3
+such edges, stage 1 would release ``evt_ready`` before stage 3 had reset the logic behind
+it, and a transfer could be accepted by logic about to be reset. Three edges close that
+gap, and the fourth is margin. At the minimum length every region samples its reset at 4
+edges, gated regions included, because each clock gate opens on its region's reset.
+
+After reset the block behaves as after power-up. The configuration registers hold their
+reset values, no zone is open, the epoch is 0, the event buffer and the chain table are
+empty and the extractor holds no entry. The banks are cleared as in `Epochs and clear`_,
+and ``evt_ready`` rises only after the clear. Results not yet delivered and the state of
+every zone are lost. The transfers just before and after a reset are given in the
+Crete-SLL interface specification, section Reset.
+
+
+Scan and BIST
+=============
+
+All flops are scan flops in 8 chains, balanced within one flop (about 540 flops each).
+They are swapped to scan flops after the floorplan and stitched by location after global
+placement. The chains run on ``scan_in[7:0]`` and ``scan_out[7:0]``, and ``scan_out`` is
+tied low in the RTL until stitching. ``scan_en`` reaches every scan flop and clock gate
+through a buffer tree. No chain ends on a register that a check treats as a synchronizer,
+such as the first reset stage. Shift is timed at 50 ns in mode ``shift`` and capture in
+mode ``func``.
+
+While ``scan_en`` is high, every macro's ``BIST_EN`` and every ``MEN`` pin, functional and
+BIST, are forced low, so shifting never touches an SRAM.
+
+The SRAM BIST bus on the south edge is used only while ``rst_n`` is low. Its inputs are
+registered at the south edge, and ``bist_dout`` leaves from a register there.
+``bist_sel`` selects a macro (0 to 3 for the banks, 4 for the event buffer, 5 for the
+chain table), and each macro's BIST pins are driven as follows.
+
+* ``BIST_EN`` is the registered ``bist_en`` ANDed with the BIST window and with
+  ``scan_en`` low. The window opens 2 cycles after the reset reaches the memories (stage 3)
+  and closes when the reset ends.
+* ``BIST_MEN`` is the registered ``bist_men`` ANDed with the select match and ``BIST_EN``.
+* ``BIST_WEN`` and ``BIST_REN`` follow ``bist_wen`` and ``bist_ren``. On the banks, writes
+  use port B's BIST pins and reads use port A's.
+* ``BIST_ADDR`` is ``bist_addr`` (the chain table uses bits 7:0), ``BIST_DIN`` is
+  ``bist_din`` repeated over the word and ``BIST_BM`` is all ones.
+* Every ``*_BIST_CLK`` is tied to ``clk``.
+
+The macro's datasheet forbids any access in the cycle before and the cycle after
+``BIST_EN`` changes. ``BIST_EN`` therefore changes only while every ``MEN`` is low, and
+the post-reset clear starts 2 cycles after it falls (DR-7). The bus protocol is given in
+the Crete-SLL interface specification, section BIST bus.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a 3:2 rectangle sized for 53% utilization, with cells and macros counted
+over the core. The cell area is estimated from the unit sum at L = 4. The 4,300 scan flops
+(``sg13g2_sdfrbpq_1``, 63.5 um\ :sup:`2`) take 273,000 um\ :sup:`2`. The other 30,700
+placed cells, a mix of two-input gates (7.3 um\ :sup:`2`), AOI and OAI gates (9 to
+11 um\ :sup:`2`), XOR gates and muxes (14.5 to 18 um\ :sup:`2`), adders, clock buffers and
+delay cells (16 um\ :sup:`2`), average about 10.4 um\ :sup:`2` and take
+319,000 um\ :sup:`2`. Cells and macros then need 592,000 + 845,900, about
+1,438,000 um\ :sup:`2`, and at 53% the core is 2.71 mm\ :sup:`2`, which at 3:2 is about
+2,017 x 1,345 um.
+
+The plan uses a core of about 2,020 x 1,340 um (53.1%) on the site and row grid, inside a
+die of 2,040 x 1,360 um, which is exactly 3:2 with a margin of about 10 um on every side.
+The outline is recomputed by the same rule from the first synthesis's cell area, with
+allowances for scan flops, the clock tree and repair, and frozen at RTL freeze.
+
+
+Bands
+-----
+
+The banks stand flush with the west and east core edges, and the single-port macros sit
+back to back with bank2 and bank3, so no pin-less edge faces a channel and no north pin
+sits above a macro (DR-14). Heights below are in core coordinates.
+
+.. list-table:: Floorplan bands, south to north
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - y (um)
+     - West
+     - Centre column
+     - East
+   * - 0 to 220
+     - bank0, MX, pins facing north
+     - scan and BIST pins and logic, crossbar
+     - bank1, MX, pins facing north
+   * - 220 to 600
+     - bank0 and bank2 controllers
+     - vote lanes, theta table, crossbar
+     - bank1 and bank3 controllers
+   * - 600 to 820
+     - bank2, R0, pins facing south
+     - vote lanes, peak extractor
+     - bank3, R0, pins facing south
+   * - 840 to 1,031
+     - event buffer, MX, pins facing north
+     - peak extractor
+     - chain table (840 to 959), MX, pins facing north
+   * - 1,031 to 1,340
+     - ingress and CORDIC under the ``evt_*`` pins
+     - linker
+     - egress under the ``res_*`` pins
+
+The centre column is 2,020 - 2 x 685.49 = 649 um wide beside the banks and
+2,020 - 2 x 784.48 = 451 um between the single-port macros. The gap between bank2 and the
+event buffer is 20 um, the halo. Each bank controller sits along its bank's pin edge,
+bit-sliced under the data pins. The macro's data pins run outward from the middle of the
+edge (bits 15 and 16 in the middle), so each 16-bit half of the word, and the logic of
+one bin, spans half the edge. The crossbar reaches the controllers through the channels
+beside the banks. The linker lies between the event buffer's pins and the chain table's,
+and the extractor hands its ranked list up the centre column to it.
+
+Macros are placed at R0 or MX only, on the manufacturing grid, with halos of at least
+20 um. Signals route on Metal1 to Metal5.
+
+Pins
+----
+
+The north edge carries 135 pins in the router's frozen bit order. The event stream sits
+over the west half, ``rst_n`` and ``clk`` in the middle, and the result stream over the
+east half. The south edge carries the 17 scan pins and 35 BIST pins in the centre column.
+The exact order is given in the Crete-SLL interface specification, section Pin order,
+and the north order is kept in a committed pin-order file that the floorplan script
+places (DR-17).
+
+Power grid and IR drop
+----------------------
+
+The grid has three levels.
+
+* Metal1 rails follow the cell rows (0.44 um wide, rows 3.78 um tall).
+* TopMetal1 straps run north to south over the whole core, 6 um wide, VDD and VSS each
+  at a 100 um pitch and offset from each other by 50 um. They are the block's supply pins
+  and reach the Metal1 rails through via stacks at every crossing.
+* Metal5 straps, 1.8 um wide at a 15.12 um pitch, run east to west across every macro.
+  They cross the macro's Metal4 supply pins (``VDD!`` and ``VDDARRAY!`` to VDD, ``VSS!``
+  to VSS) and meet the TopMetal1 straps above. Over the logic, Metal5 is left to signals.
+
+TopMetal2 stays empty for the chip. The limit is 3% of the supply on each rail, 36 mV at
+the 1.20 V of the power analysis. The analysis feeds each net at the points where an
+assumed chip TopMetal2 strap pitch of 100 um would cross the block's TopMetal1 straps,
+that is every 100 um along each strap. The drop of the chip's own TopMetal2 straps adds
+to the block's and belongs to the chip's share, so the integration notes must carry the
+100 um pitch and the block's measured drop.
+
+The budget is derived for a power density of 100 mW/mm\ :sup:`2` under the logic, 2.7
+times the core average of a block that draws 100 mW. That is a current density of
+0.083 uA/um\ :sup:`2`.
+
+* A rail collects 0.31 uA per um. A 100 um segment fed at both ends carries 31 uA through
+  30.7 ohm (0.135 ohm/sq over 0.44 um), so its middle drops 31 uA x 30.7 ohm / 8, about
+  0.12 mV.
+* The via stack from Metal1 to TopMetal1 (four via layers at 20 ohm per cut with eight
+  cuts or more each, and TopVia1) is at most about 11 ohm and carries 31 uA, at most
+  0.35 mV.
+* A TopMetal1 strap segment between two feed points serves 100 x 100 um\ :sup:`2`, carries
+  0.83 mA through 0.35 ohm (0.021 ohm/sq over 6 um) and drops about 0.04 mV.
+* A bank at full rate reads and writes every cycle, 36 pJ and 42 pJ per access at the
+  typical corner, which is 9.2 mW or 7.7 mA. Shared by its Metal5 straps and fed every
+  100 um, it drops well under 1 mV.
+
+The estimate is about 1 mV per rail, so the 36 mV limit holds even if the chip's straps
+were four times sparser, since TopMetal1's share grows with the square of the feed
+spacing. These figures are estimates, and sign-off's IR analysis at the workload's power
+decides.
+
+
+Timing budgets
+==============
+
+SRAM read path
+--------------
+
+At the slow corner the two-port macro's clock-to-data is 6.61 ns at a realistic clock
+slew and load, and 6.95 ns with the 5% derate. From the 8.5 ns period, 0.25 ns of
+uncertainty and about 0.35 ns of scan-flop setup, 8.5 - 6.95 - 0.25 - 0.35 leaves about
+0.95 ns for the wire from the pin to the register and the clock skew between them
+(DR-15). Every macro's read data is therefore registered at its pins.
+
+Ports
+-----
+
+Port budgets count from the mean clock arrival at the registers. The block keeps the
+period less the outside delay and the 0.25 ns uncertainty.
+
+.. list-table:: Port budgets in mode func
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Ports
+     - Outside delay
+     - Left inside
+   * - ``evt_valid``, ``evt_data``, ``evt_ready``
+     - 3.4 ns
+     - 4.85 ns, registered in the skid buffer under the pins
+   * - ``res_valid``, ``res_data``, ``res_last``, ``res_ready``
+     - 3.8 ns
+     - 4.45 ns, registered in the skid buffer under the pins
+   * - ``rst_n``
+     - 4.25 ns
+     - 4.0 ns to stage 1 near the pin
+   * - ``scan_*``, ``bist_*``
+     - 40%, 3.4 ns
+     - 4.85 ns, registered at the south edge
+
+In mode ``shift`` every port, ``scan_en`` included, is held to 40% of the 50 ns period,
+which leaves 29.75 ns for the ``scan_en`` tree to reach every scan flop and clock gate.
+Inputs are driven by ``sg13g2_buf_2`` (``clk`` by ``sg13g2_buf_8``) and outputs carry
+20 fF.
+
+Accumulate loop
+---------------
+
+The path from the update register back to itself is the one-cycle loop that lets
+back-to-back votes to a hot bin pass without a stall. It holds the 2:1 forward mux, the
+4-bit epoch compare and the 12-bit saturating add of a weight of up to 4 bits. Of the
+8.5 ns period, 0.25 ns of uncertainty, about 0.45 ns of clock-to-output and about 0.35 ns
+of setup leave about 7.45 ns, against an estimated 4 to 5 ns of logic at the slow corner.
+Each half's loop is local to its half of the pin edge, and it must close at placement with
+its cells along that edge.
+
+CORDIC stage
+------------
+
+Two iterations per cycle, with their variable shifts, are estimated at 7.8 to 8.4 ns
+against the 8.25 ns left after uncertainty (DR-16). That stage is synthesized on its own
+before the rest.
+
+Hold into the SRAMs
+-------------------
+
+At the fast corner the macros use the kit's fast_1p32V_m55C views and need 0.2 to 0.4 ns
+of hold on every address, data and mask pin, against 0.12 to 0.17 ns of flop
+clock-to-output (DR-8). With a hold margin of 0.1 ns, a pin needs 0.13 to 0.38 ns of added
+delay, which is one or two ``sg13g2_dlygate4sd3_1`` (about 0.24 to 0.3 ns each at the fast
+corner). About 500 functional pins and the BIST bus need it, which gives the 600 to 1,500
+delay cells of the size estimate. Hold is repaired with margin at placement and again
+after the clock tree.

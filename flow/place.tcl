@@ -1,0 +1,36 @@
+# Crete-SLL placement
+
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/libraries.tcl
+
+read_db $flow_dir/2_pdn.odb
+read_sdc $sdc_file
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+# Time scan_en as an input in the flow, so that repair builds its buffer tree and
+# hold repair later covers the shift paths. Sign-off holds it low in func.
+unset_case_analysis [get_ports scan_en]
+
+# Place the cells once, then stitch the scan chains by location
+set timing_option [expr {$place_timing_driven ? "-timing_driven" : ""}]
+global_placement {*}$timing_option -density $place_density -random_seed $place_seed
+source [file dirname [info script]]/scan_stitch.tcl
+
+# Repair slew, capacitance and fanout, the scan enable tree included, then setup
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement
+
+# Join the new cells to the supplies
+global_connect
+
+# Report and save
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+write_db $flow_dir/3_place.odb
+write_def $flow_dir/3_place.def

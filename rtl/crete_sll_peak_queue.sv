@@ -1,0 +1,111 @@
+// Peak extractor bank queue
+
+module crete_sll_peak_queue #(
+  parameter int DEPTH = 4
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        enable,
+  input  logic        arrive,
+  input  logic        push,
+  input  logic [11:0] push_bin,
+  input  logic [11:0] push_count,
+  input  logic        pop,
+  output logic        head_valid,
+  output logic [11:0] head_bin,
+  output logic [11:0] head_count,
+  output logic        ready,
+  output logic        empty
+);
+
+  localparam int POINTER_WIDTH = $clog2(DEPTH);
+  localparam int USED_WIDTH = $clog2(DEPTH + 1);
+
+  logic [DEPTH-1:0]         slot_valid;
+  logic [DEPTH-1:0][11:0]   slot_bin;
+  logic [DEPTH-1:0][11:0]   slot_count;
+  logic [POINTER_WIDTH-1:0] head;
+  logic [POINTER_WIDTH-1:0] tail;
+  logic [USED_WIDTH-1:0]    used;
+
+  logic [DEPTH-1:0]         match;
+  logic                     merge;
+  logic                     allocate;
+  logic [USED_WIDTH-1:0]    used_after_push;
+  logic [USED_WIDTH:0]      free_after_push;
+
+  // Find the entry that already holds the pushed bin
+  always_comb begin
+    for (int k = 0; k < DEPTH; k++) begin
+      match[k] = slot_valid[k] & (slot_bin[k] == push_bin);
+    end
+  end
+
+  // Merge into that entry or take the tail. A bank's counts of one bin arrive in
+  // increasing order, so the newer count is the larger.
+  assign merge = push & (|match);
+  assign allocate = push & ~(|match) & (used != USED_WIDTH'(DEPTH));
+
+  // Present the head, with a merge of this cycle already applied
+  assign head_valid = slot_valid[head];
+  assign head_bin = slot_bin[head];
+  assign head_count = (merge & match[head]) ? push_count : slot_count[head];
+  assign empty = (used == '0);
+
+  // Write the merged count or the new entry
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < DEPTH; k++) begin
+      if (merge && match[k]) begin
+        slot_count[k] <= push_count;
+      end
+    end
+    if (allocate) begin
+      slot_bin[tail] <= push_bin;
+      slot_count[tail] <= push_count;
+    end
+  end
+
+  // Step the pointers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_valid <= '0;
+      head <= '0;
+      tail <= '0;
+      used <= '0;
+    end else begin
+      if (allocate) begin
+        slot_valid[tail] <= 1'b1;
+        tail <= (tail == POINTER_WIDTH'(DEPTH - 1)) ? '0 : tail + 1'b1;
+      end
+      if (pop) begin
+        slot_valid[head] <= 1'b0;
+        head <= (head == POINTER_WIDTH'(DEPTH - 1)) ? '0 : head + 1'b1;
+      end
+      used <= used + USED_WIDTH'(allocate) - USED_WIDTH'(pop);
+    end
+  end
+
+  // Offer the bank a transfer only while one more entry stays free behind the update
+  // accepted this cycle. The pop of this cycle is left out, because it is decided late.
+  assign used_after_push = used + USED_WIDTH'(allocate);
+  assign free_after_push = (USED_WIDTH + 1)'(DEPTH) - {1'b0, used_after_push};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= enable & (free_after_push > (USED_WIDTH + 1)'(arrive));
+    end
+  end
+
+  // Queue invariants
+  no_overflow: assert property (@(posedge clk) disable iff (rst) push && !(|match) |-> used != USED_WIDTH'(DEPTH))
+    else $error("peak queue overflow");
+
+  merge_never_lowers: assert property (@(posedge clk) disable iff (rst) merge |-> push_count >= slot_count[$clog2(match)])
+    else $error("peak queue merge lowers a count");
+
+  pop_from_head: assert property (@(posedge clk) disable iff (rst) pop |-> head_valid)
+    else $error("peak queue pop while empty");
+
+endmodule

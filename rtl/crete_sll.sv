@@ -24,7 +24,7 @@ module crete_sll (
   output logic [7:0]  bist_dout
 );
 
-  localparam int LANES = 4;
+  localparam int LANES = 2;
   localparam int ENGINES = 2;
 
   // Reset regions, one stage-3 copy each
@@ -280,6 +280,7 @@ module crete_sll (
     .ENGINES (ENGINES)
   ) linker (
     .clk                    (clk),
+    .scan_en                (scan_en),
     .rst                    (region_rst[LINKER]),
     .wk_valid               (weak_valid),
     .wk_ready               (weak_ready),
@@ -315,6 +316,7 @@ module crete_sll (
 
   crete_sll_result_queue result_queue (
     .clk       (clk),
+    .scan_en   (scan_en),
     .rst       (region_rst[RESULT]),
     .out_block (port_block),
     .ct_valid  (chain_valid),

@@ -2,6 +2,7 @@
 
 module crete_sll_event_buffer (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst,
   input  logic        wk_valid,
   output logic        wk_ready,
@@ -194,6 +195,7 @@ module crete_sll_event_buffer (
     .DEPTH(512)
   ) u_sram (
     .clk       (clk),
+    .scan_en   (scan_en),
     .enable    (port_enable),
     .write     (port_write),
     .read      (port_read),

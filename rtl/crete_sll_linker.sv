@@ -4,6 +4,7 @@ module crete_sll_linker #(
   parameter int ENGINES = 2
 ) (
   input  logic              clk,
+  input  logic              scan_en,
   input  logic              rst,
   input  logic              wk_valid,
   output logic              wk_ready,
@@ -120,6 +121,7 @@ module crete_sll_linker #(
 
   crete_sll_event_buffer u_event_buffer (
     .clk           (clk),
+    .scan_en       (scan_en),
     .rst           (rst),
     .wk_valid      (wk_valid),
     .wk_ready      (wk_ready),

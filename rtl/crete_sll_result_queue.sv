@@ -2,6 +2,7 @@
 
 module crete_sll_result_queue (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst,
   input  logic        out_block,
   input  logic        ct_valid,
@@ -99,6 +100,7 @@ module crete_sll_result_queue (
     .DEPTH(256)
   ) u_sram (
     .clk       (clk),
+    .scan_en   (scan_en),
     .enable    (port_enable),
     .write     (port_write),
     .read      (port_read),

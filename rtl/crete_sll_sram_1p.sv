@@ -4,6 +4,7 @@ module crete_sll_sram_1p #(
   parameter int DEPTH = 512
 ) (
   input  logic                     clk,
+  input  logic                     scan_en,
   input  logic                     enable,
   input  logic                     write,
   input  logic                     read,
@@ -19,12 +20,16 @@ module crete_sll_sram_1p #(
 );
 
   logic [63:0] macro_dout;
+  logic        macro_enable;
+
+  // Keep the macro idle while the scan chains shift
+  assign macro_enable = enable & ~scan_en;
 
   // Write whole words, on the functional and the BIST pins alike
   if (DEPTH == 512) begin : g_512
     RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
       .A_CLK      (clk),
-      .A_MEN      (enable),
+      .A_MEN      (macro_enable),
       .A_WEN      (write),
       .A_REN      (read),
       .A_ADDR     (addr),
@@ -44,7 +49,7 @@ module crete_sll_sram_1p #(
   end else begin : g_256
     RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
       .A_CLK      (clk),
-      .A_MEN      (enable),
+      .A_MEN      (macro_enable),
       .A_WEN      (write),
       .A_REN      (read),
       .A_ADDR     (addr),

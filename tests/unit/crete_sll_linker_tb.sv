@@ -51,6 +51,7 @@ module crete_sll_linker_tb #(
     .ENGINES(ENGINES)
   ) linker (
     .clk                   (clk),
+    .scan_en               (1'b0),
     .rst                   (rst),
     .wk_valid              (wk_valid),
     .wk_ready              (wk_ready),
@@ -86,6 +87,7 @@ module crete_sll_linker_tb #(
 
   crete_sll_result_queue result_queue (
     .clk      (clk),
+    .scan_en  (1'b0),
     .rst      (rst),
     .out_block(out_block),
     .ct_valid (ct_valid),

@@ -100,9 +100,10 @@ sends them on the result stream. Linking of one zone runs while the next zone vo
 
 The theta table, the lanes and the crossbar sit in ``crete_sll_vote_unit``. The sum is
 about 33,000 logic cells with 4,300 flops before the clock tree and repair, and about
-35,000 placed cells with them at L = 4.
+35,000 placed cells with them at L = 4. The first synthesis came out larger (see
+Throughput), and the lane rule then set L to 2.
 
-Two parameters scale the block. ``LANES`` (L) is 4 by default and may be 2 to 8.
+Two parameters scale the block. ``LANES`` (L) is 2 and may be 2 to 8.
 ``ENGINES`` (E) is 2 by default and may be 1, 2 or 4. Neither changes any output. They
 change only size and throughput.
 
@@ -464,10 +465,14 @@ it sent, and prints the line ``FIGURE cycles_per_event N``.
 The lane count follows one rule (DR-9). After the first synthesis, L is set to the value
 in 2 to 8 that comes nearest 32,000 placed cells among those that meet the target with 10%
 margin, that is at no more than 36 / 1.1 = 32.7 cycles per event on the workload. On
-random strong events, L = 2 misses (35.3), while L = 3 (27.9) and L = 4 (24.6) pass. At
-about 1,800 cells per lane, L = 4 gives about 35,000 placed cells and L = 3 about 33,000,
-so the first synthesis may well select L = 3. The count per unit and the workload figure
-decide.
+random strong events, L = 2 misses (35.3), while L = 3 (27.9) and L = 4 (24.6) pass.
+
+The first synthesis and workload runs decided it. Synthesis gave 44,016 cells at L = 4,
+41,131 at L = 3 and 38,188 at L = 2, so every L is above 32,000 and the smallest L that
+meets the target wins. The workload measured 14.48 cycles per event at L = 4, 17.58 at
+L = 3 and 23.88 at L = 2, all within 32.7, so L is 2 (runs/lane_count.rst). Note that
+a workload of random strong events alone would miss the target at L = 2. The scratch-dense
+workload meets it because the votes of one scratch merge or fall in neighbouring banks.
 
 
 Memories
@@ -523,8 +528,11 @@ a wrapper around ``sg13g2_slgcp_1`` (pins ``GATE``, ``SCE``, ``CLK`` and ``GCLK`
 enable ``SCE`` is driven by ``scan_en``, so every gated flop shifts. Its enable is the
 region's busy signal ORed with the region's reset, so the synchronous reset reaches every
 gated flop (DR-6). A lane is busy while it holds an event or has votes in flight or
-queued, and a bank controller while any stage holds an update, a clear or a scrub. The
-SRAM clock pins (``A_CLK``, ``B_CLK`` and every ``*_BIST_CLK``) are driven from ``clk``
+queued, and a bank controller while any stage holds an update, a clear or a scrub. Each
+bank's SRAM clock pins (``A_CLK``, ``B_CLK`` and both ``*_BIST_CLK``) sit behind the bank
+controller's gate together with its read-data register, so the macro and the register that
+captures its data share one branch of the tree. The gate is open throughout reset, so
+BIST runs on a free-running clock. The event buffer and the chain table take ``clk``
 without a gate, and an idle macro draws no access power because its ``MEN`` is low.
 
 

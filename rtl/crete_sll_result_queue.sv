@@ -175,7 +175,7 @@ module crete_sll_result_queue (
 
   assign res_valid = slot_valid[0] & ~out_block;
   assign res_data = slot_data[0];
-  assign res_last = slot_last[0];
+  assign res_last = slot_last[0] & slot_valid[0];
 
   // Queue invariants
   no_lost_word: assert property (@(posedge clk) disable iff (rst) data_read |-> occupied - 2'(send) < 2'(SLOTS))

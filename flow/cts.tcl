@@ -1,0 +1,76 @@
+# Crete-SLL clock tree
+
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/libraries.tcl
+source [file dirname [info script]]/report.tcl
+source $::env(PNR_HOOKS)
+
+read_db $flow_dir/3_place.odb
+read_sdc $sdc_file
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+# Estimate wires from the kit's extraction rules. The layer values alone read the
+# routed paths up to 1 ns too well.
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+estimate_from_rules $rules
+estimate_parasitics -placement
+
+# Build one tree from clk. Leaves stay within the kit's fanout limit of 8, and the
+# skew bound keeps the builder from spending skew on timing. No buffer distance is
+# given: at 160 um it built 23 levels and 3.1 ns of latency, against 7 levels and
+# 1.1 ns without one.
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set_cts_config -sink_clustering_size $cts_cluster_size
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}[clock_tree_skew_options $cts_max_skew]
+report_cts
+
+# Time the tree: port budgets now count from the tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $sdc_file
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+puts "Before repair"
+report_worst_slack -max
+report_worst_slack -min
+
+# Check that the tree clocks each SRAM with its read-data registers. The builder may
+# give macros a tree of their own; a pin more than this far from its registers would
+# have to be moved onto their branch.
+set sram_clock_limit 0.15
+foreach offset [sram_clock_offsets] {
+    lassign $offset sram pin arrival mean difference
+    puts [format "  SRAM clock %s/%s: %.3f ns, registers %.3f ns" $sram $pin $arrival $mean]
+    if {abs($difference) > $sram_clock_limit} {
+        error [format "%s/%s is clocked %.3f ns from its read-data registers" $sram $pin $difference]
+    }
+}
+
+# Put a buffer on every port that switches, and keep it through the repairs
+keep_port_buffers
+buffer_ports
+
+# Repair slew and load behind the tree, then setup, then hold at both corners.
+# Slews are held to 40% of the kit's 2.5 ns limit: weak gates on long wires at
+# that limit read 0.65 ns slower at sign-off's maximum RC than in the flow. The
+# capacitance margin covers the 12% that sign-off adds to the extracted load, the
+# setup margin the rest of the gap, and the hold margin the SRAM inputs, whose
+# fast views were seen to need it.
+set slew_margin 60
+set cap_margin 15
+set setup_margin 0.2
+set hold_margin 0.1
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+
+# Report and save
+estimate_parasitics -placement
+puts "After repair"
+write_stage_report $flow_dir/4_cts.rpt "Crete-SLL after the clock tree and repair, placement parasitics"
+write_db $flow_dir/4_cts.odb
+write_def $flow_dir/4_cts.def

@@ -11,6 +11,9 @@ module crete_sll_tb;
   localparam longint StallCycles = 40000;
   localparam longint MaxCycles = 500000;
   localparam int ErrorLimit = 10;
+  localparam longint WalkGap = 300;
+  // An input stall longer than linking a full event buffer (512 events at 16 cycles)
+  localparam longint BackupCycles = 9000;
 
   typedef enum int {
     ReadyHigh,
@@ -97,6 +100,7 @@ module crete_sll_tb;
   gap_style_t   gap_style = GapNone;
   ready_style_t ready_style = ReadyHigh;
   int           ready_left = 0;
+  bit           bist_noise = 1'b0;
 
   // monitor state
   longint       cycle = 0;
@@ -107,6 +111,7 @@ module crete_sll_tb;
   int           words_checked = 0;
   int           zones_checked = 0;
   longint       first_word_cycle = 0;
+  longint       last_word_cycle = 0;
   longint       first_event_cycle = 0;
   longint       last_result_cycle = 0;
   longint       last_progress_cycle = 0;
@@ -118,6 +123,10 @@ module crete_sll_tb;
   longint       cycles_since_release = 0;
   longint       event_waits = 0;
   longint       result_waits = 0;
+  longint       event_wait_run = 0;
+  logic         res_ready_before = 1'b0;
+  bit           backup_pending = 1'b0;
+  int           backups = 0;
 
   // clock
   initial begin
@@ -207,6 +216,21 @@ module crete_sll_tb;
     if (evt_valid && !evt_ready) begin
       event_waits++;
     end
+
+    // count input stalls that last until held results are taken again
+    if (res_ready && !res_ready_before && event_wait_run >= BackupCycles) begin
+      backup_pending = 1'b1;
+    end
+    if (!res_ready) begin
+      backup_pending = 1'b0;
+    end
+    if (evt_valid && evt_ready && backup_pending) begin
+      backups++;
+      backup_pending = 1'b0;
+      $display("%s: case %s: input resumed after a stall of %0d cycles behind held results, cycle %0d", run_name, case_name, event_wait_run, cycle);
+    end
+    event_wait_run = (evt_valid && !evt_ready) ? event_wait_run + 1 : 0;
+    res_ready_before = res_ready;
     if (res_valid && !res_ready) begin
       result_waits++;
     end
@@ -222,6 +246,7 @@ module crete_sll_tb;
         events_total++;
       end
       words_total++;
+      last_word_cycle = cycle;
       last_progress_cycle = cycle;
       if (rst_n) begin
         quiet = 1'b0;
@@ -328,10 +353,27 @@ module crete_sll_tb;
     endcase
   endfunction
 
+  // offer random BIST accesses, which must have no effect while rst_n is high
+  function automatic void drive_bist_noise();
+    logic [31:0] draw;
+    draw = next_random();
+    bist_en = draw[0];
+    bist_men = draw[1];
+    bist_wen = draw[2];
+    bist_ren = draw[3] & !draw[2];
+    bist_sel = draw[6:4];
+    bist_addr = draw[15:7];
+    bist_din = draw[23:16];
+    bist_slice = draw[26:24];
+  endfunction
+
   task automatic step();
     @(negedge clk);
     drive_event();
     drive_ready();
+    if (bist_noise) begin
+      drive_bist_noise();
+    end
   endtask
 
   // hold rst_n low for the given number of rising edges
@@ -479,6 +521,10 @@ module crete_sll_tb;
     longint wait_start;
     apply_reset(ResetEdges);
 
+    // Leave bist_en high from here on. The BIST window then raises BIST_EN for a cycle in
+    // each short reset, and the macros' models flag any access next to its edges.
+    bist_en = 1'b1;
+
     // cut reset_a where an event and a result word are both taken on the first reset edge
     start_case("reset_a", ReadyHigh, GapNone, 1'b0);
     while (results_total - case_result_base == 0 && next_word < stimulus_count) begin
@@ -502,6 +548,17 @@ module crete_sll_tb;
     end
     $display("%s: reset with results held at cycle %0d after %0d input words (evt_valid %0d, evt_ready %0d, res_valid %0d)", run_name, cycle, next_word, evt_valid, evt_ready, res_valid);
     reset_into_reset_b();
+
+    // open a zone and reset while its scrub walk runs in the idle gap after the zone start
+    start_case("reset_c", ReadyHigh, GapNone, 1'b1);
+    wait_case_done();
+    feeding = 1'b0;
+    while (cycle - last_word_cycle < WalkGap) begin
+      step();
+    end
+    $display("%s: reset %0d cycles after the zone start of reset_c, cycle %0d", run_name, cycle - last_word_cycle, cycle);
+    reset_into_reset_b();
+    bist_en = 1'b0;
   endtask
 
   function automatic logic [7:0] bist_pattern(int macro, int index);
@@ -527,16 +584,37 @@ module crete_sll_tb;
     return 1 << (index - 1);
   endfunction
 
-  task automatic bist_write(int macro, int address, logic [7:0] value);
+  // write one byte, or with enable low offer a cycle that is no access
+  task automatic bist_write(int macro, int address, logic [7:0] value, logic enable = 1'b1);
     bist_sel = 3'(macro);
     bist_addr = 9'(address);
     bist_din = value;
     bist_wen = 1'b1;
     bist_ren = 1'b0;
-    bist_men = 1'b1;
+    bist_men = enable;
     step();
     bist_men = 1'b0;
     bist_wen = 1'b0;
+  endtask
+
+  // Hold an access on the bus while bist_en falls. The macros' models flag any access
+  // next to a BIST_EN change, which the block must hold off.
+  task automatic bist_switch_off(int macro, bit write);
+    bist_sel = 3'(macro);
+    bist_addr = 9'd3;
+    bist_din = 8'h1b;
+    bist_wen = write;
+    bist_ren = !write;
+    bist_men = 1'b1;
+    repeat (2) step();
+    bist_en = 1'b0;
+    repeat (3) step();
+    bist_men = 1'b0;
+    bist_wen = 1'b0;
+    bist_ren = 1'b0;
+    step();
+    bist_en = 1'b1;
+    repeat (3) step();
   endtask
 
   // read the pattern addresses back to back, one byte slice per burst
@@ -575,8 +653,19 @@ module crete_sll_tb;
     int addresses;
     rst_n = 1'b0;
     repeat (8) step();
+
+    // raise bist_en under a held read of bank 0; the block must keep the access off the
+    // edge at which BIST_EN rises and the one after it
+    bist_sel = 3'd0;
+    bist_addr = '0;
+    bist_ren = 1'b1;
+    bist_men = 1'b1;
     bist_en = 1'b1;
     repeat (3) step();
+    bist_men = 1'b0;
+    bist_ren = 1'b0;
+    step();
+    $display("%s: bist_en raised with a read held on the bus, cycle %0d", run_name, cycle);
 
     // fill the banks with epoch 1 so that a missing clear shows in the first zone
     for (int macro = 0; macro < 4; macro++) begin
@@ -587,11 +676,27 @@ module crete_sll_tb;
     end
     $display("%s: banks filled through the BIST bus, cycle %0d", run_name, cycle);
 
+    // switch BIST off under a held read, then a held write, of every macro
+    for (int macro = 0; macro < 6; macro++) begin
+      bist_switch_off(macro, 1'b0);
+      bist_switch_off(macro, 1'b1);
+    end
+    $display("%s: bist_en switched with accesses held on the bus, cycle %0d", run_name, cycle);
+
     // write every macro before reading any, so that aliasing shows
     for (int macro = 0; macro < 6; macro++) begin
       addresses = $clog2(bist_depth(macro)) + 2;
       for (int index = 0; index < addresses; index++) begin
         bist_write(macro, bist_address(macro, index), bist_pattern(macro, index));
+      end
+      step();
+    end
+
+    // offer the inverted pattern with bist_men low, which must not write
+    for (int macro = 0; macro < 6; macro++) begin
+      addresses = $clog2(bist_depth(macro)) + 2;
+      for (int index = 0; index < addresses; index++) begin
+        bist_write(macro, bist_address(macro, index), ~bist_pattern(macro, index), 1'b0);
       end
       step();
     end
@@ -611,7 +716,16 @@ module crete_sll_tb;
     bist_din = '0;
     bist_slice = '0;
     rst_n = 1'b1;
+    repeat (2) step();
+
+    // run hotbin with random BIST accesses offered in every cycle
+    bist_noise = 1'b1;
     run_case("hotbin", ReadyHigh, GapNone);
+    bist_noise = 1'b0;
+    bist_en = 1'b0;
+    bist_men = 1'b0;
+    bist_wen = 1'b0;
+    bist_ren = 1'b0;
   endtask
 
   // test sequence
@@ -644,12 +758,18 @@ module crete_sll_tb;
         run_case("order_a", ReadyHigh, GapNone);
         apply_reset(ResetEdges);
         run_case("order_b", ReadyHigh, GapNone);
+        apply_reset(ResetEdges);
+        run_case("rank_end", ReadyHigh, GapNone);
       end
       "drops": begin
         apply_reset(ResetEdges);
         run_case("drops", ReadyHigh, GapNone);
         apply_reset(ResetEdges);
+        backups = 0;
         run_case("drops", ReadyStretches, GapNone);
+        if (backups == 0) begin
+          fail($sformatf("case drops: the input never stalled for %0d cycles behind held results", BackupCycles));
+        end
       end
       "corner": begin
         apply_reset(ResetEdges);

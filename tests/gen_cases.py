@@ -343,6 +343,61 @@ def case_order():
     return streams
 
 
+RANK_END_SHIFT = 5
+RANK_END_COUNT = 12
+
+
+def arc_radius(rng, radius_index):
+    """Return a radius inside the given radius bin at the rank_end radius shift."""
+    width = 1 << RANK_END_SHIFT
+    return radius_index * width + width // 2 + rng.randint(-4, 4)
+
+
+def case_rank_end():
+    rng = random.Random(14014)
+    stream = Stream()
+    stream.config(min_count=RANK_END_COUNT, rho_shift=8, radius_shift=RANK_END_SHIFT, origin=(0, 0))
+    zone_index = 0
+    for ahead in range(4, 13):
+        for leader in (False, True):
+            stream.start(0x0E00 + zone_index)
+            tracker = model.Zone(tag=0, config=model.decode_config(stream.words[0]))
+
+            def emit(radius, angle, strong):
+                stream.polar_event(radius, angle & 0xFFFF, strong, amplitude(rng, strong))
+                model.accept_event(tracker, model.decode_event(stream.words[-1]))
+
+            # Tie the target arc with the arcs of lower radius bins, one vote short of its total
+            arcs = [(100 + 10 * index, RANK_END_COUNT) for index in range(ahead + 1)]
+            if leader:
+                arcs.append((100 + 10 * (ahead + 1), RANK_END_COUNT + 3))
+            target = arcs[ahead][0]
+            votes = []
+            for radius_index, count in arcs:
+                phase = rng.randrange(65536)
+                for step in range(count):
+                    votes.append((arc_radius(rng, radius_index),
+                                  phase + step * 65536 // count + rng.randint(-300, 300), True))
+            votes += [(arc_radius(rng, rng.choice(arcs)[0]), rng.randrange(65536), False)
+                      for _ in range(24)]
+            rng.shuffle(votes)
+            for vote in votes:
+                emit(*vote)
+
+            # End the zone with a filler event and the target's last vote, which lifts
+            # the target from the back of the tie to rank 0 or 1
+            emit(arc_radius(rng, 60), rng.randrange(65536), True)
+            before = [target_bin for target_bin, _ in model.rank_candidates(tracker.votes, RANK_END_COUNT)]
+            emit(arc_radius(rng, target), rng.randrange(65536), True)
+            after = [target_bin for target_bin, _ in model.rank_candidates(tracker.votes, RANK_END_COUNT)]
+            arc = model.arc_bin(target)
+            assert before.index(arc) == ahead + leader and after.index(arc) == int(leader)
+            assert all(target_bin >= model.ARC_BASE for target_bin in after)
+            stream.end()
+            zone_index += 1
+    return stream.words
+
+
 def halves_target(centre, theta_zero_bin, theta_ninety_bin):
     """Return a point whose rho bins at 0 and 90 degrees are the given bins (rho_shift 6)."""
     return (centre[0] + (theta_zero_bin - 32) * 64 + 32,
@@ -420,6 +475,17 @@ def case_drops():
         stream.start(0x0500 + zone_index)
         stream.defects(drops_zone(rng, centre, strong, weak))
         stream.end()
+
+    # Follow with short zones of 97 result words each, so that held results fill the
+    # chain table and then stop the event stream
+    for zone_index in range(3, 13):
+        centre = (rng.uniform(-60, 60) * MM, rng.uniform(-60, 60) * MM)
+        stream.config(min_count=3, rho_shift=7, radius_shift=7, origin=centre)
+        stream.start(0x0500 + zone_index)
+        stream.defects(drops_zone(rng, centre, 32, 12))
+        stream.end()
+    expected = model.run(stream.words)
+    assert len(expected) == 13 * 97, f"drops gives {len(expected)} result words"
     return stream.words
 
 
@@ -638,6 +704,21 @@ def case_reset_b():
     return stream.words
 
 
+def case_reset_c():
+    rng = random.Random(15015)
+    stream = Stream()
+    centre = (-20 * MM, 35 * MM)
+    stream.config(min_count=2, rho_shift=6, radius_shift=7, origin=centre)
+    for zone_index in range(3):
+        stream.start(0x0F00 + zone_index)
+        stream.defects(background(rng, centre, 40 * MM, 12, 4))
+        stream.end()
+
+    # Open one more zone and leave it, so that its scrub walk runs while the bench resets
+    stream.start(0x0F03)
+    return stream.words
+
+
 def case_zone_rules():
     rng = random.Random(13013)
     stream = Stream()
@@ -719,6 +800,7 @@ def main(argv):
         "random_a": lambda: case_random(1, 2000),
         "random_b": lambda: case_random(2, 2400),
         "hotbin": case_hotbin,
+        "rank_end": case_rank_end,
         "halves": case_halves,
         "drops": case_drops,
         "config": case_config,
@@ -728,6 +810,7 @@ def main(argv):
         "mincount0": case_mincount0,
         "reset_a": case_reset_a,
         "reset_b": case_reset_b,
+        "reset_c": case_reset_c,
         "zone_rules": case_zone_rules,
     }
     cases = {}

@@ -12,9 +12,9 @@ sys.path.insert(0, str(ROOT / "model"))
 
 import crete_sll_model as model  # noqa: E402
 
-CASES = ["workload", "random_a", "random_b", "hotbin", "order_a", "order_b", "halves",
+CASES = ["workload", "random_a", "random_b", "hotbin", "order_a", "order_b", "rank_end", "halves",
          "drops", "config", "epoch", "saturate", "arcwrap", "mincount0", "reset_a",
-         "reset_b", "zone_rules"]
+         "reset_b", "reset_c", "zone_rules"]
 
 
 def zone(events, tag=0x1234, **config):

@@ -401,7 +401,8 @@ reaches the memories and closes when the reset ends. A test follows these steps.
 
 1. Drive ``rst_n`` low and hold it low for at least 8 cycles with ``bist_en`` and
    ``bist_men`` low.
-2. Raise ``bist_en`` and wait at least 2 cycles.
+2. Raise ``bist_en`` and wait at least 3 cycles. The block holds every ``MEN`` low until
+   ``BIST_EN`` has been high at two edges, so an access offered earlier is not made.
 3. Make the accesses.
 4. Lower ``bist_men`` and wait at least 2 cycles. Then lower ``bist_en`` and wait at least
    2 cycles.

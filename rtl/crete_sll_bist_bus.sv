@@ -39,6 +39,7 @@ module crete_sll_bist_bus (
   logic        window_q;
   logic        enable_q;
   logic        enable_delay_q;
+  logic        enable_settled_q;
 
   logic        enable_request;
   logic        access_allowed;
@@ -64,15 +65,17 @@ module crete_sll_bist_bus (
   end
 
   // Delay BIST_EN by a cycle behind the request and hold MEN low for a cycle on each side of it.
-  // The macros forbid any access in the cycle before and after BIST_EN changes.
+  // The macros forbid any access in the cycle before and after BIST_EN changes, so MEN may
+  // rise only once the macro has seen BIST_EN high at two edges.
   assign enable_request = en_q & window_q;
 
   always_ff @(posedge clk) begin
     enable_q <= enable_request;
     enable_delay_q <= enable_q;
+    enable_settled_q <= enable_delay_q;
   end
 
-  assign access_allowed = enable_request & enable_q & enable_delay_q & men_q & ~scan_en;
+  assign access_allowed = enable_request & enable_q & enable_delay_q & enable_settled_q & men_q & ~scan_en;
 
   // Drive the macro pins, forced idle while scan shifts
   assign macro_bist_en = enable_q & ~scan_en;

@@ -12,8 +12,8 @@ FLOW_COMMON = flow/settings.tcl flow/libraries.tcl $(SDC)
 # Run a step into its log, and show the log's end if it fails
 run = $(1) > $(2) 2>&1 || { tail -30 $(2); echo "failed: see $(2)"; exit 1; }
 
-.PHONY: all synth floorplan pdn place picture check-floorplan cts groute route fill eco eco-signoff final gds \
-    layout-picture power-sources signoff-layout signoff-physical clean-flow
+.PHONY: signoff all synth floorplan pdn place picture check-floorplan cts groute route fill eco eco-signoff final gds \
+    layout-picture power-sources signoff-layout signoff-physical clean-flow handoff
 .DELETE_ON_ERROR:
 
 all: place picture check-floorplan
@@ -148,3 +148,71 @@ clean-flow:
 
 # Own checks and the CI sequence
 include tools/verify.mk
+
+# Sign-off: the whole command, then the project's own checks on the final layout
+SIGNOFF_FULL_OUT := build/signoff/$(TOP)
+signoff: final power-sources
+	@echo "own checks on the final layout"
+	$(PYTHON) scripts/check_floorplan.py --def $(FINAL)/$(TOP).def --settings flow/settings.tcl \
+	    --pin-order flow/pin_order.txt --chains-simulated
+	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(FINAL)/$(TOP).v
+	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FINAL)/$(TOP).v
+	@echo "sign-off"
+	$(SIGNOFF) signoff/$(TOP).toml --out $(SIGNOFF_FULL_OUT)
+
+# Hand-off views for the chip, from copies of the final layout: GDS, abstract, netlist,
+# pin order, constraints by mode, and a timing view and parasitics for each corner
+HANDOFF := build/handoff
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_ENV = $(FLOW_ENV) HANDOFF_DIR=$(HANDOFF) SIGNOFF_SPEF_DIR=$(SIGNOFF_FULL_OUT)/parasitics
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v .sdc _shift.sdc _pin_order.txt) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib $(HANDOFF)/$(TOP)_$(corner).spef)
+HANDOFF_CHECKS := $(HANDOFF)/check_abstract.log $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/check_$(corner).log)
+ABSTRACT_READER := openroad -threads $(THREADS) -no_splash -exit
+TIMING_READER := sta -no_splash -exit
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
+	@echo "hand-off views in $(HANDOFF)"
+	@cd $(HANDOFF) && ls -l $(notdir $(HANDOFF_VIEWS)) | awk '{ printf "  %-36s %11d bytes\n", $$9, $$5 }'
+	@grep -h -E "^(Parasitics: (sign|own)|Corner )" $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/handoff_$(corner).log)
+	@grep -h -E "^(PASS|FAIL) " $(HANDOFF_CHECKS)
+
+$(HANDOFF):
+	mkdir -p $@
+
+# Copies of the final layout, netlist and pin order
+$(HANDOFF)/$(TOP).odb: $(FINAL)/$(TOP).odb | $(HANDOFF)
+	cp -p $< $@
+$(HANDOFF)/$(TOP).gds: $(FINAL)/$(TOP).gds | $(HANDOFF)
+	cp $< $@
+$(HANDOFF)/$(TOP).v: $(FINAL)/$(TOP).v | $(HANDOFF)
+	cp $< $@
+$(HANDOFF)/$(TOP)_pin_order.txt: flow/pin_order.txt | $(HANDOFF)
+	cp $< $@
+
+# Constraints of the timing views: write_timing_model would count a port's driving
+# cell into every arc, and the chip drives the ports with its own cells
+$(HANDOFF)/$(TOP)_views.sdc: $(SDC) | $(HANDOFF)
+	sed '/set_driving_cell/d' $< > $@
+
+# Timing view and parasitics, one corner per session
+$(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef: $(HANDOFF)/$(TOP).odb $(HANDOFF)/$(TOP)_views.sdc \
+    flow/handoff.tcl flow/settings.tcl $(wildcard $(SIGNOFF_FULL_OUT)/parasitics/*.spef)
+	@echo "timing view, corner $*"
+	@$(call run,$(HANDOFF_ENV) HANDOFF_CORNER=$* $(PLACE_AND_ROUTE) flow/handoff.tcl,$(HANDOFF)/handoff_$*.log)
+
+# Abstract and constraints by mode, resolved at the slow corner
+$(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).sdc &: $(HANDOFF)/$(TOP)_slow_1p08V_125C.spef $(SDC) \
+    flow/handoff.tcl flow/settings.tcl
+	@echo "abstract and constraints, mode func"
+	@$(call run,$(HANDOFF_ENV) HANDOFF_CORNER=slow_1p08V_125C HANDOFF_MODE=func $(PLACE_AND_ROUTE) flow/handoff.tcl,$(HANDOFF)/handoff_func.log)
+$(HANDOFF)/$(TOP)_shift.sdc: $(HANDOFF)/$(TOP)_slow_1p08V_125C.spef $(SDC) flow/handoff.tcl flow/settings.tcl
+	@echo "constraints, mode shift"
+	@$(call run,$(HANDOFF_ENV) HANDOFF_CORNER=slow_1p08V_125C HANDOFF_MODE=shift $(PLACE_AND_ROUTE) flow/handoff.tcl,$(HANDOFF)/handoff_shift.log)
+
+# Read the abstract back against the final DEF, and each timing view in the timer
+$(HANDOFF)/check_abstract.log: $(HANDOFF)/$(TOP).lef $(FINAL)/$(TOP).def scripts/check_abstract.tcl
+	@$(call run,$(FLOW_ENV) ABSTRACT_LEF=$< FINAL_DEF=$(FINAL)/$(TOP).def $(ABSTRACT_READER) scripts/check_abstract.tcl,$@)
+$(HANDOFF)/check_%.log: $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP).v flow/pin_order.txt scripts/check_timing_view.tcl
+	@$(call run,$(FLOW_ENV) TIMING_VIEW=$< NETLIST=$(HANDOFF)/$(TOP).v PIN_ORDER=flow/pin_order.txt \
+	    $(TIMING_READER) scripts/check_timing_view.tcl,$@)

@@ -6,8 +6,8 @@ The plan was reviewed by reviewers who had no part in it and were given only the
 requirements and the plan. They worked concrete cases through it and reported the faults
 that they could show. Findings DR-1 to DR-17 come from the review of the Crete-SLL
 architecture, and R2-1 to R2-4 from a second review of the plan with those fixes in place.
-Each finding below has a test or run that covers it, marked planned until it has been
-made.
+Each finding below has a test or run that covers it, and the last column names it with
+its result.
 
 .. list-table::
    :header-rows: 1
@@ -26,14 +26,14 @@ made.
      - The queue keeps one entry per bin with the larger count. Membership and the weakest
        entry are checked again when an entry leaves the queue, and an in-place update
        never lowers a count.
-     - testbench run test=hotbin, planned
+     - testbench run test=hotbin, passes
    * - DR-2
      - Two bins ending at equal counts took extractor slots in the order the crossbar
        delivered them, which a per-zone model cannot predict.
      - serious
      - The candidates are ranked at zone end by count and then by lower bin index, and
        the linker and egress use that order.
-     - testbench run test=order, planned
+     - testbench run test=order, passes
    * - DR-3
      - Rho bins r and r + 4 at one theta share a word. A vote on one half, read before the
        write of a vote on the other half, wrote the old other half back, and a scrub could
@@ -42,14 +42,15 @@ made.
      - Only the changed half is written through ``B_BM``, the newest whole word is
        forwarded (see R2-1), and the scrub rewrites only halves still stale at its update
        stage.
-     - testbench run test=halves, planned
+     - testbench run test=halves, passes; forwarding at
+       distances 1 to 3 also in the bank controller's unit bench
    * - DR-4
      - While zone Z held 400 buffer entries during its linking, whether the 113th weak
        event of zone Z + 1 was dropped depended on zone Z and on ``res_ready``.
      - serious
      - A zone may use all 512 entries and only its own events past 512 are dropped. A weak
        event of the next zone waits with ``evt_ready`` low while space is held.
-     - testbench run test=drops, planned
+     - testbench run test=drops, passes
    * - DR-5
      - One set of configuration registers served two zones, so the linker could replay
        zone Z with the origin of zone Z + 1, and a change of min_count inside a zone acted
@@ -57,13 +58,14 @@ made.
      - serious
      - A zone context is latched at zone start and handed to the linker with the
        candidates. A configuration word inside a zone applies from the next zone start.
-     - testbench run test=config, planned
+     - testbench run test=config, passes
    * - DR-6
      - An idle lane's clock gate closed as soon as its sequencer was reset, so its vote
        queues kept a random state and sent random bins after the clear.
      - serious
      - Every clock gate enable is ORed with its region's reset.
-     - testbench run test=reset, planned
+     - testbench run test=reset, passes; four-state check
+       after reset passes on the final netlist
    * - DR-7
      - The post-reset clear could start in the cycle after ``BIST_EN`` fell, which the
        SRAM datasheet forbids. ``BIST_CLK`` came from the bus, and scan shift toggled
@@ -72,15 +74,15 @@ made.
      - ``BIST_CLK`` is tied to ``clk``, ``BIST_EN`` changes only with every ``MEN`` low,
        the clear starts 2 cycles after it falls, and ``scan_en`` forces ``BIST_EN`` and
        ``MEN`` low.
-     - testbench run test=bist, planned
+     - testbench run test=bist, passes
    * - DR-8
      - Hold into the SRAMs at the fast corner was not budgeted. The fast SRAM views need
        0.2 to 0.4 ns of hold against 0.12 to 0.17 ns of flop clock-to-output.
      - serious
      - 600 to 1,500 delay cells are counted in the size estimate, hold is repaired with
        margin, and unused SRAM inputs are tied to constants.
-     - fast-corner hold at placement and after the clock tree, run record in runs/,
-       planned
+     - fast-corner hold at placement (misses, as expected) and after the tree (met),
+       runs/first_placement.rst and runs/first_layout.rst
    * - DR-9
      - The unit sum was 4% over 32,000 cells before hold and clock tree cells, each
        linker engine needs a rho datapath, and at L = 2 a queue model gives 35.3 cycles
@@ -89,53 +91,55 @@ made.
      - The linker's engine count is its own parameter (2 planned), and L is the value in
        2 to 8 nearest 32,000 placed cells among those that meet the throughput target
        with 10% margin.
-     - first synthesis cell count per unit in runs/, planned, and testbench run
-       test=workload, planned
+     - first synthesis per lane count and the workload at L = 2, 3 and 4,
+       runs/lane_count.rst
    * - DR-10
      - The single-port event buffer serves both new weak events and the linker.
      - minor
      - A write takes the port first and pauses the linker for one cycle.
-     - testbench run test=drops, planned
+     - testbench run test=drops, passes
    * - DR-11
      - A stall threshold that ignores updates already in flight lets a queue overflow.
      - minor
      - Vote queues and replacement queues stall while their free entries do not exceed
        the updates in flight toward them.
-     - stall-threshold assertions in the RTL and testbench run test=random, planned
+     - stall-threshold assertions in the RTL and testbench run test=random, passes
    * - DR-12
      - ``evt_ready`` and ``res_valid`` must fall from the first reset stage, and the last
        and first transfers around a reset were not named.
      - minor
      - Both are forced low from reset stage 1, and the Crete-SLL interface
        specification, section Reset, names the transfers.
-     - testbench run test=reset, planned
+     - testbench run test=reset, passes; four-state check
+       after reset passes on the final netlist
    * - DR-13
      - ``scan_en`` was held constant in both modes, so no mode timed its buffer tree.
      - minor
      - Mode shift times ``scan_en`` as an input at 40% of the 50 ns period.
-     - shift mode timing of ``scan_en``, planned
+     - shift mode timing of ``scan_en`` in the sign-off run, passes
    * - DR-14
      - The first sketch placed the single-port macros under the north pins.
      - minor
      - They sit back to back with bank2 and bank3.
-     - the floorplan check script, planned
+     - the floorplan check script, passes
    * - DR-15
      - The SRAM read margin was given as 1.2 ns and is about 0.95 ns.
      - minor
      - Every macro's read data is registered at its pins with nothing in between.
-     - SRAM read path timing report, planned
+     - SRAM read path timing at every stage, +0.93 ns or more on the
+       banks, runs/first_layout.rst
    * - DR-16
      - Two CORDIC iterations per cycle are estimated at 7.8 to 8.4 ns against the 8.25 ns
        left after uncertainty.
      - minor
      - That stage is synthesized on its own before the rest of the block.
-     - CORDIC trial synthesis in runs/, planned
+     - CORDIC trial synthesis, runs/cordic_trial.rst
    * - DR-17
      - The port list gives 135 north pins where the requirements speak of 140-odd.
      - minor
      - The interface specification fixes the list and order from the router's bit order,
        135 pins north and 52 south.
-     - the floorplan check script (pin count), planned
+     - the floorplan check script (pin count), passes
    * - R2-1
      - Bins 2k and 2k + 1 of a bank share a word. With an update of 2k in the request
        register in cycle 0 and of 2k + 1 in cycle 3, the second read collides with the
@@ -145,13 +149,14 @@ made.
      - The update and write-back registers keep the whole merged word, and the forward
        takes the newest entry by word address. The testbench's SRAM model returns
        corrupted data when one address is read and written at the same edge.
-     - testbench run test=halves, planned
+     - testbench run test=halves, passes; forwarding at
+       distances 1 to 3 also in the bank controller's unit bench
    * - R2-2
      - The entry chosen for eviction receives an in-place update in the replacement
        cycle, and either the update or the replacement is lost.
      - serious
      - The update is applied, the new bin stays queued and the check repeats.
-     - testbench run test=hotbin, planned
+     - testbench run test=hotbin, passes
    * - R2-3
      - An arc's angular extent wraps at 0 degrees. Members at 358, 359, 1 and 2 degrees
        read as an arc of 358 degrees.
@@ -159,10 +164,10 @@ made.
      - The minimum and maximum angle are kept with the circle cut at 0 and at 180
        degrees, and the shorter span is reported as start and end angles with the cut
        bit.
-     - testbench run test=arcwrap, planned
+     - testbench run test=corner (case arcwrap), passes
    * - R2-4
      - With min_count 0, bins written only by the scrub could become candidates.
      - serious
      - Only bins with at least one vote in the zone qualify, and scrub and clear writes
        never reach the extractor.
-     - testbench run test=mincount0, planned
+     - testbench run test=corner (case mincount0), passes

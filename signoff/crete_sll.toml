@@ -43,3 +43,9 @@ extra_rules = false
 # so the placed DEF can't be read against them.
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+# Reserved in every event-stream word format (interface specification, section Input words)
+[[allow]]
+what = "unread_input"
+names = ["evt_data[60]"]
+reason = "bit 60 is reserved and ignored in every word type, so nothing reads it"

@@ -17,7 +17,7 @@ UNMATCHED_SDC := \[WARNING STA-[0-9]+\].*(not found|does nothing)|\[SDC-002\]
 
 # Sign-off runs of CI
 SIGNOFF_CONFIG := signoff/crete_sll.toml
-CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_CI_OUT ?= build/signoff_ci
 SIGNOFF_EARLY_OUT ?= build/signoff_early
 

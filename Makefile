@@ -12,7 +12,7 @@ FLOW_COMMON = flow/settings.tcl flow/libraries.tcl $(SDC)
 # Run a step into its log, and show the log's end if it fails
 run = $(1) > $(2) 2>&1 || { tail -30 $(2); echo "failed: see $(2)"; exit 1; }
 
-.PHONY: signoff all synth floorplan pdn place picture check-floorplan cts groute route fill eco eco-signoff final gds \
+.PHONY: signoff doc-picture all synth floorplan pdn place picture check-floorplan cts groute route fill eco eco-signoff final gds \
     layout-picture power-sources signoff-layout signoff-physical clean-flow handoff
 .DELETE_ON_ERROR:
 
@@ -151,6 +151,8 @@ include tools/verify.mk
 
 # Sign-off: the whole command, then the project's own checks on the final layout
 SIGNOFF_FULL_OUT := build/signoff/$(TOP)
+# Give SIGNOFF_FLAGS=--record after a change that moves the main figures
+SIGNOFF_FLAGS ?=
 signoff: final power-sources
 	@echo "own checks on the final layout"
 	$(PYTHON) scripts/check_floorplan.py --def $(FINAL)/$(TOP).def --settings flow/settings.tcl \
@@ -158,7 +160,7 @@ signoff: final power-sources
 	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(FINAL)/$(TOP).v
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FINAL)/$(TOP).v
 	@echo "sign-off"
-	$(SIGNOFF) signoff/$(TOP).toml --out $(SIGNOFF_FULL_OUT)
+	$(SIGNOFF) signoff/$(TOP).toml --out $(SIGNOFF_FULL_OUT) $(SIGNOFF_FLAGS)
 
 # Hand-off views for the chip, from copies of the final layout: GDS, abstract, netlist,
 # pin order, constraints by mode, and a timing view and parasitics for each corner
@@ -167,7 +169,9 @@ HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_ENV = $(FLOW_ENV) HANDOFF_DIR=$(HANDOFF) SIGNOFF_SPEF_DIR=$(SIGNOFF_FULL_OUT)/parasitics
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v .sdc _shift.sdc _pin_order.txt) \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib $(HANDOFF)/$(TOP)_$(corner).spef)
-HANDOFF_CHECKS := $(HANDOFF)/check_abstract.log $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/check_$(corner).log)
+HANDOFF_SDC_CHECKS := $(HANDOFF)/check_func.log $(HANDOFF)/check_shift.log
+HANDOFF_CHECKS := $(HANDOFF)/check_abstract.log $(HANDOFF_SDC_CHECKS) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/check_$(corner).log)
 ABSTRACT_READER := openroad -threads $(THREADS) -no_splash -exit
 TIMING_READER := sta -no_splash -exit
 
@@ -210,9 +214,20 @@ $(HANDOFF)/$(TOP)_shift.sdc: $(HANDOFF)/$(TOP)_slow_1p08V_125C.spef $(SDC) flow/
 	@echo "constraints, mode shift"
 	@$(call run,$(HANDOFF_ENV) HANDOFF_CORNER=slow_1p08V_125C HANDOFF_MODE=shift $(PLACE_AND_ROUTE) flow/handoff.tcl,$(HANDOFF)/handoff_shift.log)
 
-# Read the abstract back against the final DEF, and each timing view in the timer
+# Read the abstract back against the final DEF, the constraints onto the netlist, and
+# each timing view in the timer
 $(HANDOFF)/check_abstract.log: $(HANDOFF)/$(TOP).lef $(FINAL)/$(TOP).def scripts/check_abstract.tcl
 	@$(call run,$(FLOW_ENV) ABSTRACT_LEF=$< FINAL_DEF=$(FINAL)/$(TOP).def $(ABSTRACT_READER) scripts/check_abstract.tcl,$@)
 $(HANDOFF)/check_%.log: $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP).v flow/pin_order.txt scripts/check_timing_view.tcl
 	@$(call run,$(FLOW_ENV) TIMING_VIEW=$< NETLIST=$(HANDOFF)/$(TOP).v PIN_ORDER=flow/pin_order.txt \
 	    $(TIMING_READER) scripts/check_timing_view.tcl,$@)
+$(HANDOFF)/check_func.log: $(HANDOFF)/$(TOP).sdc
+$(HANDOFF)/check_shift.log: $(HANDOFF)/$(TOP)_shift.sdc
+$(HANDOFF_SDC_CHECKS): $(HANDOFF)/check_%.log: $(HANDOFF)/$(TOP).v scripts/check_constraints.tcl
+	@$(call run,$(FLOW_ENV) CHECK_SDC=$(filter %.sdc,$^) NETLIST=$(HANDOFF)/$(TOP).v \
+	    $(TIMING_READER) scripts/check_constraints.tcl,$@)
+
+# Small picture of the routed layout for the README, committed
+doc-picture: $(FINAL)/$(TOP).odb flow/layout_picture.tcl
+	@$(call run,$(FLOW_ENV) PICTURE_DEF=$(FINAL)/$(TOP).def PICTURE=doc/layout.png PICTURE_WIDTH=560 \
+	    $(VIEWER) flow/layout_picture.tcl,$(BUILD)/doc_picture.log)

@@ -609,10 +609,13 @@ delay cells (16 um\ :sup:`2`), average about 10.4 um\ :sup:`2` and take
 1,438,000 um\ :sup:`2`, and at 53% the core is 2.71 mm\ :sup:`2`, which at 3:2 is about
 2,017 x 1,345 um.
 
-The plan uses a core of about 2,020 x 1,340 um (53.1%) on the site and row grid, inside a
-die of 2,040 x 1,360 um, which is exactly 3:2 with a margin of about 10 um on every side.
-The outline is recomputed by the same rule from the first synthesis's cell area, with
-allowances for scan flops, the clock tree and repair, and frozen at RTL freeze.
+The plan used a core of about 2,020 x 1,340 um (53.1%) inside a die of 2,040 x 1,360 um.
+At RTL freeze the outline was computed by the same rule from the frozen netlist, with the
+flops already swapped to scan flops: 667,761 um\ :sup:`2` of cells and
+845,883 um\ :sup:`2` of SRAMs need a core of 2.855 mm\ :sup:`2` at 53%. The frozen die
+is 2,098.08 x 1,398.60 um (3:2), with a core of 2,077.92 x 1,375.92 um (364 rows) inside
+margins of 10.08 um and 11.34 um, for a starting utilization of 52.9%. The bands below
+keep their order on the frozen core, which is 58 um wider and 36 um taller than the plan's.
 
 
 Bands
@@ -680,7 +683,7 @@ The grid has three levels.
 
 * Metal1 rails follow the cell rows (0.44 um wide, rows 3.78 um tall).
 * TopMetal1 straps run north to south over the whole core, 6 um wide, VDD and VSS each
-  at a 100 um pitch and offset from each other by 50 um. They are the block's supply pins
+  at a 50 um pitch, half the pitch that the estimate below assumes. They are the block's supply pins
   and reach the Metal1 rails through via stacks at every crossing.
 * Metal5 straps, 1.8 um wide at a 15.12 um pitch, run east to west across every macro.
   They cross the macro's Metal4 supply pins (``VDD!`` and ``VDDARRAY!`` to VDD, ``VSS!``

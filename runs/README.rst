@@ -1,0 +1,103 @@
+Runs
+====
+
+One row for each run that decided something. WNS and hold are in ns at the slow and fast
+corners with 5% OCV; overflow is the count of global-route gcell edges over the adjusted
+capacity (all had free real tracks); area is standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - Setup WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - P1
+     - L = 4, 44,816 cells
+     - detailed placement, ideal clocks
+     - +0.993
+     - 0
+     - -0.637 (SRAM pins, before repair)
+     - 15
+     - not routed
+     - 667,000 (synthesis)
+     - first_placement.rst
+   * - R1
+     - L = 4
+     - routed, own extraction
+     - -0.069
+     - -0.069
+     - +0.072
+     - 26
+     - 0
+     - 797,660
+     - first_layout.rst
+   * - R2
+     - L = 4
+     - sign-off, layout checks
+     - -0.212
+     - -0.334
+     - +0.085
+     - 20
+     - 0
+     - 797,660
+     - first_layout.rst
+   * - R3
+     - L = 4
+     - sign-off, layout checks
+     - +0.700
+     - 0
+     - +0.091
+     - 24
+     - 0
+     - 804,510
+     - first_layout.rst
+   * - R4
+     - L = 4
+     - sign-off, 17 layout and physical checks pass
+     - +0.819
+     - 0
+     - +0.078
+     - 22
+     - 0
+     - 805,140
+     - first_layout.rst
+   * - R5
+     - L = 2, 38,233 cells
+     - sign-off, 17 layout and physical checks pass
+     - +0.627
+     - 0
+     - +0.075
+     - 38
+     - 0
+     - 728,130
+     - first_layout.rst
+   * - F1
+     - L = 2, frozen outline
+     - whole sign-off: structure and record fail
+     - +0.345
+     - 0
+     - +0.040
+     - 15
+     - 0
+     - 736,080
+     - rtl_freeze.rst
+   * - F2
+     - L = 2, frozen, BIST guard
+     - whole sign-off: SIGNOFF PASS
+     - +0.525
+     - 0
+     - +0.059
+     - 13
+     - 0
+     - 730,682
+     - rtl_freeze.rst
+
+Other records: lane_count.rst (the lane count), cordic_trial.rst (CORDIC trial synthesis).
+signoff.csv holds the main figures of F2, which the sign-off's record check compares.

@@ -7,7 +7,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC := constraints/crete_sll.sdc
 BUILD ?= build/flow
 FLOW_ENV = FLOW_DIR=$(BUILD) SDC_FILE=$(SDC) NETLIST=$(BUILD)/$(TOP).v
-FLOW_COMMON = flow/settings.tcl flow/libraries.tcl $(SDC)
+FLOW_COMMON = flow/settings.tcl flow/libraries.tcl flow/unloaded_buffers.tcl $(SDC)
 
 # Run a step into its log, and show the log's end if it fails
 run = $(1) > $(2) 2>&1 || { tail -30 $(2); echo "failed: see $(2)"; exit 1; }

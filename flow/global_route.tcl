@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/libraries.tcl
+source [file dirname [info script]]/unloaded_buffers.tcl
 source [file dirname [info script]]/report.tcl
 source $::env(PNR_HOOKS)
 
@@ -37,6 +38,7 @@ set hold_margin 0.1
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+remove_unloaded_buffers
 detailed_placement
 check_placement
 global_route -start_incremental

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/libraries.tcl
+source [file dirname [info script]]/unloaded_buffers.tcl
 
 read_db $flow_dir/2_pdn.odb
 read_sdc $sdc_file
@@ -21,6 +22,7 @@ source [file dirname [info script]]/scan_stitch.tcl
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+remove_unloaded_buffers
 detailed_placement
 check_placement
 

@@ -98,8 +98,8 @@ The static IR drop analysis fed the block from an assumed chip TopMetal2 grid of
 pitch in both directions for each net, the VSS grid half a pitch from the VDD grid, with
 a feed at every crossing of a chip strap and a block strap of the same net. Your grid
 must provide that pitch or a denser one. The drops of the two levels add, and they share
-the specification's limit of 3% per rail. The block's own drop was 0.025% on VDD
-(0.30 mV) and 0.018% on VSS (0.22 mV) at 1.20 V and 40.8 mW in the full sign-off run of
+the specification's limit of 3% per rail. The block's own drop was 0.034% on VDD
+(0.41 mV) and 0.019% on VSS (0.23 mV) at 1.20 V and 40.8 mW in the full sign-off run of
 the frozen layout, which passed, so your grid may drop up to 2.97% (35.7 mV) at the
 block's straps.
 
@@ -121,16 +121,16 @@ run of the frozen layout.
      - typ
      - fast
    * - Latency from ``clk`` to the mean register clock pin
-     - 1.336 ns
-     - 0.836 ns
-     - 0.556 ns
+     - 1.210 ns
+     - 0.765 ns
+     - 0.512 ns
    * - Spread of the port registers around that mean
      - 37 ps
      - 24 ps
      - 25 ps
 
-The skew between any two registers is 116 ps at most, and the largest slew at a clock
-pin is 82 ps at the typical corner. The timing views carry the latency as their clock
+The skew between any two registers is 109 ps at most, and the largest slew at a clock
+pin is 83 ps at the typical corner. The timing views carry the latency as their clock
 tree path. Balance your tree so that the block's registers, at the arrival on ``clk``
 plus this latency, line up with the chip registers that exchange data with the block.
 
@@ -195,7 +195,7 @@ Hold into the SRAMs
 ===================
 
 The block's thinnest margin is hold into the SRAM address pins at the fast corner. In
-the full sign-off run it was 59 ps, at ``A_ADDR[8]`` of bank1, timed with the SRAMs'
+the full sign-off run it was 67 ps, at ``A_ADDR[8]`` of bank1, timed with the SRAMs'
 fast_1p32V_m55C views. The path lies inside the block, so the chip's timing can't move
 it, but the router's own timer reads it about 20 ps lower on the same parasitics. If
 you time the block flat with margins of your own, such as crosstalk or larger derates,

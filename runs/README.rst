@@ -98,6 +98,16 @@ capacity (all had free real tracks); area is standard-cell area without fill.
      - 0
      - 730,682
      - rtl_freeze.rst
+   * - F3
+     - L = 2, frozen, unloaded buffer removed
+     - whole sign-off: SIGNOFF PASS
+     - +0.778
+     - 0
+     - +0.067
+     - 13
+     - 0
+     - 727,335
+     - rtl_freeze.rst
 
 Other records: lane_count.rst (the lane count), cordic_trial.rst (CORDIC trial synthesis).
-signoff.csv holds the main figures of F2, which the sign-off's record check compares.
+signoff.csv holds the main figures of F3, which the sign-off's record check compares.

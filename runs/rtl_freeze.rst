@@ -53,9 +53,15 @@ checks:
 
 Bit 60 of the event stream is reserved in every word format, so it is listed with that
 reason in the configuration. The record was written by the next run (``make signoff
-SIGNOFF_FLAGS=--record``), which also carried the BIST guard. That run gave SIGNOFF PASS,
+SIGNOFF_FLAGS=--record``), which also carried the BIST guard. That run (F2) gave SIGNOFF PASS,
 29 checks passed, with frozen, rebuilt, levels and faults not applicable and record
 written rather than compared.
+
+The netlist of F2 still held one buffer that drove nothing (``rebuffer4``), left by timing
+repair at placement when a later move took its last load away. The placement, clock tree
+and global route stages now remove every unloaded buffer after their repairs (one at
+placement, none later), and the run F3 below, with the record written again, is the
+layout of the hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -76,14 +82,30 @@ written rather than compared.
      - +0.748
      - +0.178 / +0.074
      - 0 router violations
-   * - sign-off (maximum and minimum RC)
+   * - sign-off (maximum and minimum RC), F2
      - +0.525
      - +0.187 / +0.059
      - 40.8 mW, skew 116 ps, latency 1.34 ns slow
+   * - clock tree and repair, F3
+     - +0.935
+     - +0.215 / +0.101
+     -
+   * - global route, F3
+     - +0.927
+     - +0.210 / +0.100
+     - 13 gcell edges over the adjusted capacity
+   * - detailed route and fill, extracted, F3
+     - +0.804
+     - +0.206 / +0.069
+     - 0 router violations
+   * - sign-off (maximum and minimum RC), F3
+     - +0.778
+     - +0.237 / +0.067
+     - 40.8 mW, skew 109 ps, latency 1.21 ns slow
 
-Other sign-off figures: 45,694 placed cells, 730,682 um2 of cells, 2.77 m of signal wire,
-none above Metal5, static drop 0.30 mV (0.025%) at the 1,190
-feed points of the assumed 100 um TopMetal2 grid, clock-pin slew 82 ps at the typical
+Other sign-off figures of F3: 45,400 placed cells, 727,335 um2 of cells, 2.75 m of signal wire,
+none above Metal5, static drop 0.41 mV (0.034%) at the 1,120
+feed points of the assumed 100 um TopMetal2 grid, clock-pin slew 83 ps at the typical
 corner, lines 99.9% and branches 99.5% covered, 90% of mutants caught in both draws.
 
 Not checked: the kit's extra DRC rules and density rules (sign-off leaves them out at this

@@ -91,8 +91,8 @@ its result.
      - The linker's engine count is its own parameter (2 planned), and L is the value in
        2 to 8 nearest 32,000 placed cells among those that meet the throughput target
        with 10% margin.
-     - first synthesis per lane count and the workload at L = 2, 3 and 4,
-       runs/lane_count.rst
+     - first synthesis per lane and engine count and the workload at each,
+       runs/lane_count.rst (L = 2, E = 1 chosen)
    * - DR-10
      - The single-port event buffer serves both new weak events and the linker.
      - minor

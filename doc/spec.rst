@@ -101,10 +101,10 @@ sends them on the result stream. Linking of one zone runs while the next zone vo
 The theta table, the lanes and the crossbar sit in ``crete_sll_vote_unit``. The sum is
 about 33,000 logic cells with 4,300 flops before the clock tree and repair, and about
 35,000 placed cells with them at L = 4. The first synthesis came out larger (see
-Throughput), and the lane rule then set L to 2.
+Throughput), and the sizing rule then set L to 2 and E to 1.
 
 Two parameters scale the block. ``LANES`` (L) is 2 and may be 2 to 8.
-``ENGINES`` (E) is 2 by default and may be 1, 2 or 4. Neither changes any output. They
+``ENGINES`` (E) is 1 and may be 1, 2 or 4. Neither changes any output. They
 change only size and throughput.
 
 
@@ -454,7 +454,7 @@ L = 4, 27.9 at L = 3 and 35.3 at L = 2 (Crete-SLL architecture, section Throughp
 events of one scratch merge or fall in neighbouring banks, which costs less.
 
 A weak event casts no vote. It costs 8 CORDIC cycles and one buffer write, and later
-ceil(32 / E) cycles of linking (16 at E = 2), which run beside the next zone's voting. The
+ceil(32 / E) cycles of linking (32 at E = 1), which run beside the next zone's voting. The
 result stream carries at most 97 words per zone.
 
 The target is one event per 36 cycles on the testbench's scratch-dense workload. The
@@ -473,6 +473,12 @@ meets the target wins. The workload measured 14.48 cycles per event at L = 4, 17
 L = 3 and 23.88 at L = 2, all within 32.7, so L is 2 (runs/lane_count.rst). Note that
 a workload of random strong events alone would miss the target at L = 2. The scratch-dense
 workload meets it because the votes of one scratch merge or fall in neighbouring banks.
+
+The linker's engine count E is its own parameter (DR-9), and the same rule was applied to
+it once L was 2, since the design still lay well above 32,000 cells. E = 1 takes 34,992
+cells against 38,211 at E = 2, and the workload measured 24.64 cycles per event against
+23.88, because a zone's linking still runs beside the next zone's voting and only the
+last zone's linking is exposed. So E is 1.
 
 
 Memories
@@ -611,11 +617,11 @@ delay cells (16 um\ :sup:`2`), average about 10.4 um\ :sup:`2` and take
 
 The plan used a core of about 2,020 x 1,340 um (53.1%) inside a die of 2,040 x 1,360 um.
 At RTL freeze the outline was computed by the same rule from the frozen netlist, with the
-flops already swapped to scan flops: 667,761 um\ :sup:`2` of cells and
-845,883 um\ :sup:`2` of SRAMs need a core of 2.855 mm\ :sup:`2` at 53%. The frozen die
-is 2,098.08 x 1,398.60 um (3:2), with a core of 2,077.92 x 1,375.92 um (364 rows) inside
-margins of 10.08 um and 11.34 um, for a starting utilization of 52.9%. The bands below
-keep their order on the frozen core, which is 58 um wider and 36 um taller than the plan's.
+flops already swapped to scan flops: 629,130 um\ :sup:`2` of cells and
+845,883 um\ :sup:`2` of SRAMs need a core of 2.783 mm\ :sup:`2` at 53%. The frozen die
+is 2,069.76 x 1,379.70 um (3:2), with a core of 2,049.60 x 1,357.02 um (359 rows) inside
+margins of 10.08 um and 11.34 um, for a starting utilization of 53.0%. The bands below
+keep their order on the frozen core, which is 30 um wider and 17 um taller than the plan's.
 
 
 Bands

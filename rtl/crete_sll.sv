@@ -25,7 +25,7 @@ module crete_sll (
 );
 
   localparam int LANES = 2;
-  localparam int ENGINES = 2;
+  localparam int ENGINES = 1;
 
   // Reset regions, one stage-3 copy each
   localparam int FRONT = 0;

@@ -43,3 +43,32 @@ Not checked: a workload of random strong events alone. The vote unit on its own 
 about 38.5 cycles per random strong event at L = 2 in its unit bench, so such a workload
 would miss 36. The scratch-dense workload meets it because the votes of a scratch merge
 or fall in neighbouring banks.
+
+Engine count
+------------
+
+With L = 2 the design still came out near 38,000 synthesized cells, so the same rule was
+applied to the linker's engine count E, which is its own parameter (DR-9). Both were
+built from the frozen RTL with only ``ENGINES`` changed, synthesized, and run through all
+twelve bench runs, which passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - E
+     - Synthesized cells
+     - Registers
+     - Workload cycles per event
+   * - 2
+     - 38,211
+     - 5,758
+     - 23.88
+   * - 1
+     - 34,992
+     - 5,604
+     - 24.64
+
+Linking a weak event takes 32 cycles at E = 1 instead of 16, but a zone's linking runs
+beside the next zone's voting, so only the last zone's linking adds to the workload's
+time. E = 1 meets the target with the required margin and is nearer 32,000 cells, so it
+was chosen, and the outline was derived again from that netlist (rtl_freeze.rst).

@@ -98,7 +98,7 @@ $(BUILD)/7_fill.odb: $(BUILD)/6_route.odb flow/fill.tcl flow/report.tcl $(FLOW_C
 # parasitics still show, and otherwise passes the database on unchanged
 FINAL := $(BUILD)/final
 eco: $(FINAL)/$(TOP).odb
-$(FINAL)/$(TOP).odb: $(BUILD)/7_fill.odb flow/eco.tcl flow/report.tcl $(LAYOUT_HOOKS) $(FLOW_COMMON) | $(FINAL)
+$(FINAL)/$(TOP).odb: $(BUILD)/7_fill.odb flow/eco.tcl flow/eco_reroute.txt flow/report.tcl $(LAYOUT_HOOKS) $(FLOW_COMMON) | $(FINAL)
 	@echo "ECO"
 	@$(call run,$(FLOW_ENV) SIGNOFF_SPEF_DIR=$(SIGNOFF_OUT)/parasitics $(PLACE_AND_ROUTE) flow/eco.tcl,$(BUILD)/8_eco.log)
 	@grep -E "^ECO|^  (slow|fast)" $(BUILD)/8_eco.log

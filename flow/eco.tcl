@@ -157,8 +157,43 @@ if {$setup_miss < 0.0 || $hold_miss < 0.0 || $limit_misses > 0} {
     check_placement
     set eco_done 1
 } else {
-    puts "ECO: nothing to repair, the routed database passes on unchanged"
+    puts "ECO: no timing or limit repair needed"
     set eco_done 0
+}
+
+# Route again the nets that a routing check of sign-off marked, as the committed list
+# names them, so that the router lays them out afresh on the same guides
+set reroute_file [file dirname [info script]]/eco_reroute.txt
+set reroute {}
+if {[file exists $reroute_file]} {
+    set handle [open $reroute_file]
+    foreach line [split [read $handle] "\n"] {
+        set name [lindex [string trim $line] 0]
+        if {$name eq "" || [string index $name 0] eq "#"} {
+            continue
+        }
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "ECO: net $name of $reroute_file is not in the design"
+        }
+        lappend reroute $net
+    }
+    close $handle
+}
+if {[llength $reroute]} {
+    global_route -start_incremental
+    foreach net $reroute {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+        -output_drc $flow_dir/8_eco_reroute_drc.rpt -verbose 1
+    puts "ECO: [llength $reroute] listed nets routed again, router violations [count_violations $flow_dir/8_eco_reroute_drc.rpt]"
+    puts "ECO: wiring faults [mend_wiring]"
+    set eco_done 1
 }
 
 # Save the final views before extraction, which drops the router's patches, and

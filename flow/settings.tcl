@@ -13,14 +13,14 @@ set thread_count 8
 
 # Floorplan: core from the netlist's cell area with allowances, plus the macros.
 # Once the outline freezes, frozen_core holds its width and height in um instead.
-# Frozen at RTL freeze: die 2098.08 x 1398.60 um (3:2), core 2077.92 x 1375.92 um
-# (364 rows), 52.9% starting utilization from 667,761 um2 of scan-swapped cells and
+# Frozen at RTL freeze: die 2069.76 x 1379.70 um (3:2), core 2049.60 x 1357.02 um
+# (359 rows), 53.0% starting utilization from 629,130 um2 of scan-swapped cells and
 # 845,883 um2 of SRAMs (runs/rtl_freeze.rst).
 set target_utilization 0.53
 set scan_allowance 0.12
 set repair_allowance 0.15
 set core_aspect 1.5
-set frozen_core {2077.92 1375.92}
+set frozen_core {2049.60 1357.02}
 set core_margin {10.08 11.34}
 set macro_halo 20.0
 set min_row_width 10.0

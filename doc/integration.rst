@@ -65,8 +65,8 @@ port). ``evt_data[60]`` is a reserved bit that the block never reads, so it has 
 Outline
 =======
 
-The die is 2098.08 x 1398.60 um, a 3:2 rectangle, with its origin at the lower left. The
-core rows span 2077.92 x 1375.92 um from (10.08, 11.34) um. Signals are routed on Metal1
+The die is 2069.76 x 1379.70 um, a 3:2 rectangle, with its origin at the lower left. The
+core rows span 2049.60 x 1357.02 um from (10.08, 11.34) um. Signals are routed on Metal1
 to Metal5, and the abstract obstructs those layers over the whole die.
 
 
@@ -78,8 +78,8 @@ Every signal pin is a 0.20 x 0.72 um Metal4 shape on the die edge.
 * The north edge carries 135 pins, west to east, in the router's frozen bit order: the
   event stream over the west half, ``rst_n`` and ``clk`` in the middle and the result
   stream over the east half. The pin order file holds that order.
-* The south edge carries the 17 scan pins and the 35 BIST pins, between x = 721.8 and
-  1376.3 um.
+* The south edge carries the 17 scan pins and the 35 BIST pins, between x = 721.9 and
+  1347.8 um.
 * The east and west edges carry no pins.
 
 The exact order is given in the Crete-SLL interface specification, section Pin order.
@@ -89,18 +89,18 @@ Supply
 ======
 
 VDD and VSS are TopMetal1 straps, 6 um wide, running north to south over the core
-(y = 11.12 to 1387.48 um). Each net has a strap every 50 um, centred at x = 47.58 um
+(y = 11.12 to 1368.99 um). Each net has a strap every 50 um, centred at x = 47.58 um
 plus multiples of 50 um for VDD (41 straps) and at x = 22.58 um plus multiples of 50 um
-for VSS (42 straps). The straps are the block's supply pins. TopMetal2 is left to the
+for VSS (41 straps). The straps are the block's supply pins. TopMetal2 is left to the
 chip.
 
 The static IR drop analysis fed the block from an assumed chip TopMetal2 grid of 100 um
 pitch in both directions for each net, the VSS grid half a pitch from the VDD grid, with
 a feed at every crossing of a chip strap and a block strap of the same net. Your grid
 must provide that pitch or a denser one. The drops of the two levels add, and they share
-the specification's limit of 3% per rail. The block's own drop was 0.034% on VDD
-(0.41 mV) and 0.019% on VSS (0.23 mV) at 1.20 V and 40.8 mW in the full sign-off run of
-the frozen layout, which passed, so your grid may drop up to 2.97% (35.7 mV) at the
+the specification's limit of 3% per rail. The block's own drop was 0.046% on VDD
+(0.55 mV) and 0.030% on VSS (0.36 mV) at 1.20 V and 40.0 mW in the full sign-off run of
+the frozen layout, which passed, so your grid may drop up to 2.95% (35.4 mV) at the
 block's straps.
 
 
@@ -121,16 +121,16 @@ run of the frozen layout.
      - typ
      - fast
    * - Latency from ``clk`` to the mean register clock pin
-     - 1.210 ns
-     - 0.765 ns
-     - 0.512 ns
+     - 1.247 ns
+     - 0.791 ns
+     - 0.532 ns
    * - Spread of the port registers around that mean
-     - 37 ps
-     - 24 ps
-     - 25 ps
+     - 45 ps
+     - 35 ps
+     - 33 ps
 
-The skew between any two registers is 109 ps at most, and the largest slew at a clock
-pin is 83 ps at the typical corner. The timing views carry the latency as their clock
+The skew between any two registers is 102 ps at most, and the largest slew at a clock
+pin is 81 ps at the typical corner. The timing views carry the latency as their clock
 tree path. Balance your tree so that the block's registers, at the arrival on ``clk``
 plus this latency, line up with the chip registers that exchange data with the block.
 
@@ -180,9 +180,9 @@ The block was closed with inputs driven by ``sg13g2_buf_2`` (``clk`` by
 Scan and BIST
 =============
 
-The block has 8 scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, with 5,759 flops
-in all. Chains 0 to 6 hold 720 flops and chain 7 holds 719. Shift them at up to
-20 MHz with ``scan_en`` high, so a load takes 720 cycles. Keep ``scan_en`` low in
+The block has 8 scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, with 5,604 flops
+in all. Chains 0 to 3 hold 701 flops and chains 4 to 7 hold 700. Shift them at up to
+20 MHz with ``scan_en`` high, so a load takes 701 cycles. Keep ``scan_en`` low in
 functional use, and reset the block after a scan session. The Crete-SLL interface
 specification, section Scan, gives the rest.
 
@@ -195,7 +195,7 @@ Hold into the SRAMs
 ===================
 
 The block's thinnest margin is hold into the SRAM address pins at the fast corner. In
-the full sign-off run it was 67 ps, at ``A_ADDR[8]`` of bank1, timed with the SRAMs'
+the full sign-off run it was 65 ps, at an address pin of bank1, timed with the SRAMs'
 fast_1p32V_m55C views. The path lies inside the block, so the chip's timing can't move
 it, but the router's own timer reads it about 20 ps lower on the same parasitics. If
 you time the block flat with margins of your own, such as crosstalk or larger derates,

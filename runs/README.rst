@@ -99,7 +99,7 @@ capacity (all had free real tracks); area is standard-cell area without fill.
      - 730,682
      - rtl_freeze.rst
    * - F3
-     - L = 2, frozen, unloaded buffer removed
+     - L = 2, E = 2, frozen, unloaded buffer removed
      - whole sign-off: SIGNOFF PASS
      - +0.778
      - 0
@@ -108,6 +108,26 @@ capacity (all had free real tracks); area is standard-cell area without fill.
      - 0
      - 727,335
      - rtl_freeze.rst
+   * - F4
+     - E = 1, outline derived again
+     - whole sign-off: routing fails (1 Metal1 marker)
+     - +0.402
+     - 0
+     - +0.065
+     - 32
+     - 1 (sign-off's router check)
+     - 688,445
+     - rtl_freeze.rst
+   * - F5
+     - E = 1, listed net routed again by the ECO
+     - whole sign-off: SIGNOFF PASS
+     - +0.402
+     - 0
+     - +0.065
+     - 32
+     - 0
+     - 688,445
+     - rtl_freeze.rst
 
 Other records: lane_count.rst (the lane count), cordic_trial.rst (CORDIC trial synthesis).
-signoff.csv holds the main figures of F3, which the sign-off's record check compares.
+signoff.csv holds the main figures of F5, which the sign-off's record check compares.

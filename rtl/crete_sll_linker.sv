@@ -69,6 +69,7 @@ module crete_sll_linker #(
   logic [5:0]              rank;
   logic [5:0]              pass_base;
   logic [ENGINE_WIDTH-1:0] engine;
+  logic [ENGINE_WIDTH-1:0] engine_pick;
   logic                    chain_b;
   logic                    take;
   logic                    give_back;
@@ -255,6 +256,10 @@ module crete_sll_linker #(
   // Finish a pass once its last event has been counted
   assign pass_done = (linked_count == 10'd0) | last_m;
 
+  // Read the results of the engine in turn. With one engine its counter never leaves 0,
+  // so the index is tied to 0 and no out-of-range read appears to a formal check.
+  assign engine_pick = (ENGINES > 1) ? engine : ENGINE_WIDTH'(0);
+
   // Form the next result word
   always_comb begin
     case (state)
@@ -263,9 +268,9 @@ module crete_sll_linker #(
       end
       CHAINS: begin
         if (chain_b) begin
-          word = {2'b10, engine_rank[4:0], &rank_bin[11:8], 24'd0, extent_end[engine], extent_start[engine]};
+          word = {2'b10, engine_rank[4:0], &rank_bin[11:8], 24'd0, extent_end[engine_pick], extent_start[engine_pick]};
         end else begin
-          word = {2'b01, engine_rank[4:0], &rank_bin[11:8], rank_bin, members[engine], amp_sum[engine], flag[engine], 16'd0};
+          word = {2'b01, engine_rank[4:0], &rank_bin[11:8], rank_bin, members[engine_pick], amp_sum[engine_pick], flag[engine_pick], 16'd0};
         end
       end
       default: begin

@@ -128,6 +128,16 @@ capacity (all had free real tracks); area is standard-cell area without fill.
      - 0
      - 688,445
      - rtl_freeze.rst
+   * - F6
+     - E = 1, engine index tied at one engine
+     - whole sign-off: SIGNOFF PASS, figures equal to F5
+     - +0.402
+     - 0
+     - +0.065
+     - 32
+     - 0
+     - 688,445
+     - rtl_freeze.rst
 
 Other records: lane_count.rst (the lane count), cordic_trial.rst (CORDIC trial synthesis).
-signoff.csv holds the main figures of F5, which the sign-off's record check compares.
+signoff.csv holds the main figures of F5 and F6, which the sign-off's record check compares.

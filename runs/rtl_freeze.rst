@@ -121,6 +121,20 @@ stage now routes again the nets that a committed list (flow/eco_reroute.txt) nam
 their marker. Run F5 routed that net afresh with no violation and gave SIGNOFF PASS, with
 the record written again. F5 is the layout of the hand-off.
 
+A clean checkout of F5's commit then failed CI at the equivalence step:
+
+::
+
+    Verdict: INCONCLUSIVE (exit 2): golden-x a difference at _6892_[0]:data rests on
+    an open bit of the golden
+
+The register is ``linker.ct_word``. With one engine the linker's engine index is a
+one-bit register whose value 1 never occurs, but indexing the engine results with it
+reads past the array, an unknown that the formal check cannot close. The sign-off's own
+equivalence checks had passed, since they match an unknown of the RTL with either value.
+The index is now tied to 0 at one engine (a change to the frozen RTL, for that failing
+check). The rebuilt layout, F6, gave the same sign-off figures as F5 to the last digit.
+
 .. list-table::
    :header-rows: 1
 

@@ -156,7 +156,9 @@ its result.
        cycle, and either the update or the replacement is lost.
      - serious
      - The update is applied, the new bin stays queued and the check repeats.
-     - testbench run test=hotbin, passes
+     - the extractor's unit bench (the eviction race, with a fault that drops the
+       same-cycle update caught), and testbench runs test=hotbin and test=order (case
+       rank_end), pass
    * - R2-3
      - An arc's angular extent wraps at 0 degrees. Members at 358, 359, 1 and 2 degrees
        read as an arc of 358 degrees.

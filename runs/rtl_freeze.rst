@@ -133,7 +133,10 @@ one-bit register whose value 1 never occurs, but indexing the engine results wit
 reads past the array, an unknown that the formal check cannot close. The sign-off's own
 equivalence checks had passed, since they match an unknown of the RTL with either value.
 The index is now tied to 0 at one engine (a change to the frozen RTL, for that failing
-check). The rebuilt layout, F6, gave the same sign-off figures as F5 to the last digit.
+check). The rebuilt layout, F6, gave the same sign-off figures as F5 to the last digit. A clean
+checkout of F6's commit then passed CI (model, sign-off's function checks with mutants,
+placement, equivalence, early check and floorplan check) and ``make signoff`` with its
+record compared (SIGNOFF PASS, 30 checks), and built the hand-off views.
 
 .. list-table::
    :header-rows: 1

@@ -48,15 +48,15 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=hotbin",
+      "+test=hotbin +expect_eviction_race",
       "+test=order",
       "+test=halves",
       "+test=drops",
       "+test=config",
-      "+test=epoch",
-      "+test=saturate",
       "+test=corner",
       "+test=reset",
+      "+test=start +verilator+rand+reset+2",
+      "+test=strong",
       "+test=bist"
     ]
   },

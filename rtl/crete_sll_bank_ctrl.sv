@@ -465,32 +465,56 @@ module crete_sll_bank_ctrl (
     .b_bist_bm   ({32{1'b1}})
   );
 
+`ifndef SYNTHESIS
+  // Hold the checks off until the region has been in reset for 4 edges, the minimum. A
+  // random start state breaks the invariants until then, and the reset pipeline's own
+  // start state can pulse the region's reset for up to 3 edges before the real one.
+  logic [2:0] reset_history;
+  logic       reset_seen;
+
+  initial begin
+    reset_history = 3'b000;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[1:0], rst};
+    if (rst && reset_history == 3'b111) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check pipeline invariants
-  no_request_while_clearing: assert property (@(posedge clk) disable iff (rst) clear_active |-> !req_valid && !req_ready)
+  no_request_while_clearing: assert property (@(posedge clk) disable iff (rst || !reset_seen) clear_active |-> !req_valid && !req_ready)
     else $error("bank request during the initial clear");
 
-  no_accept_before_clear_done: assert property (@(posedge clk) disable iff (rst) !clear_done |-> !req_ready)
+  no_accept_before_clear_done: assert property (@(posedge clk) disable iff (rst || !reset_seen) !clear_done |-> !req_ready)
     else $error("bank ready before the clear completed");
 
-  no_lost_update: assert property (@(posedge clk) disable iff (rst) ext_push && !ext_pop |-> ext_used < 3'(EXT_DEPTH))
+  no_lost_update: assert property (@(posedge clk) disable iff (rst || !reset_seen) ext_push && !ext_pop |-> ext_used < 3'(EXT_DEPTH))
     else $error("extractor queue overflow");
 
-  vote_reaches_update: assert property (@(posedge clk) disable iff (rst) $past(accept & ~rst, 4) && !$past(rst, 3) && !$past(rst, 2) && !$past(rst, 1) |-> update_vote)
+  vote_reaches_update: assert property (@(posedge clk) disable iff (rst || !reset_seen) $past(accept & ~rst, 4) && !$past(rst, 3) && !$past(rst, 2) && !$past(rst, 1) |-> update_vote)
     else $error("accepted vote did not reach the update stage");
 
-  ext_holds_under_stall: assert property (@(posedge clk) disable iff (rst) ext_valid && !ext_ready |=> ext_valid && $stable(ext_bin) && $stable(ext_count))
+  ext_holds_under_stall: assert property (@(posedge clk) disable iff (rst || !reset_seen) ext_valid && !ext_ready |=> ext_valid && $stable(ext_bin) && $stable(ext_count))
     else $error("extractor update changed while stalled");
 
-  forward_select_onehot: assert property (@(posedge clk) disable iff (rst) $onehot0({merge_from_update, merge_from_writeback1, merge_from_writeback2}))
+  forward_select_onehot: assert property (@(posedge clk) disable iff (rst || !reset_seen) $onehot0({merge_from_update, merge_from_writeback1, merge_from_writeback2}))
     else $error("forward select not one-hot");
 
-  scrub_keeps_current_halves: assert property (@(posedge clk) disable iff (rst) merge_scrub |-> (mask_next & half_current) == 2'b00)
+  scrub_keeps_current_halves: assert property (@(posedge clk) disable iff (rst || !reset_seen) merge_scrub |-> (mask_next & half_current) == 2'b00)
     else $error("scrub rewrote a current half");
 
-  forward_distance_1: cover property (@(posedge clk) disable iff (rst) merge_vote && merge_from_update);
-  forward_distance_2: cover property (@(posedge clk) disable iff (rst) merge_vote && merge_from_writeback1);
-  forward_distance_3: cover property (@(posedge clk) disable iff (rst) merge_vote && merge_from_writeback2);
-  forward_other_half_1: cover property (@(posedge clk) disable iff (rst) merge_vote && merge_from_update && update_vote && update_bin[2] != merge_bin[2]);
-  scrub_meets_vote: cover property (@(posedge clk) disable iff (rst) merge_scrub && merge_from_update && update_vote);
+  gated_clock_when_enabled: assert property (@(posedge gated_clk) disable iff (!reset_seen) clock_enable || scan_en)
+    else $error("bank clock pulsed with its gate enable and scan_en low");
+
+  forward_distance_1: cover property (@(posedge clk) disable iff (rst || !reset_seen) merge_vote && merge_from_update);
+  forward_distance_2: cover property (@(posedge clk) disable iff (rst || !reset_seen) merge_vote && merge_from_writeback1);
+  forward_distance_3: cover property (@(posedge clk) disable iff (rst || !reset_seen) merge_vote && merge_from_writeback2);
+  forward_other_half_1: cover property (@(posedge clk) disable iff (rst || !reset_seen) merge_vote && merge_from_update && update_vote && update_bin[2] != merge_bin[2]);
+  scrub_meets_vote: cover property (@(posedge clk) disable iff (rst || !reset_seen) merge_scrub && merge_from_update && update_vote);
+
+`endif
 
 endmodule

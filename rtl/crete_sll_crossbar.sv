@@ -142,13 +142,34 @@ module crete_sll_crossbar #(
 
   assign idle = ~|head_valid & ~|upd_valid;
 
+`ifndef SYNTHESIS
+  // Hold the checks off until the region has been in reset for 4 edges, the minimum. A
+  // random start state breaks the invariants until then, and the reset pipeline's own
+  // start state can pulse the region's reset for up to 3 edges before the real one.
+  logic [2:0] reset_history;
+  logic       reset_seen;
+
+  initial begin
+    reset_history = 3'b000;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[1:0], rst};
+    if (rst && reset_history == 3'b111) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check queue invariants
   for (genvar l = 0; l < LANES; l++) begin : g_check
-    no_queue_overflow: assert property (@(posedge clk) disable iff (rst) push_valid[l] && !pop[l] |-> used[l] < 3'(DEPTH))
+    no_queue_overflow: assert property (@(posedge clk) disable iff (rst || !reset_seen) push_valid[l] && !pop[l] |-> used[l] < 3'(DEPTH))
       else $error("vote queue %0d overflow", l);
 
-    pops_with_winner: assert property (@(posedge clk) disable iff (rst) match[l] |-> head_bin[l] == winner_bin[head_bin[l][1:0]])
+    pops_with_winner: assert property (@(posedge clk) disable iff (rst || !reset_seen) match[l] |-> head_bin[l] == winner_bin[head_bin[l][1:0]])
       else $error("lane %0d pops a bin that is not its bank's winner", l);
   end
+
+`endif
 
 endmodule

@@ -227,14 +227,35 @@ module crete_sll_event_buffer (
 
   assign wk_idle = ~port_write;
 
+`ifndef SYNTHESIS
+  // Hold the checks off until the region has been in reset for 4 edges, the minimum. A
+  // random start state breaks the invariants until then, and the reset pipeline's own
+  // start state can pulse the region's reset for up to 3 edges before the real one.
+  logic [2:0] reset_history;
+  logic       reset_seen;
+
+  initial begin
+    reset_history = 3'b000;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[1:0], rst};
+    if (rst && reset_history == 3'b111) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Buffer invariants
-  space_never_exceeded: assert property (@(posedge clk) disable iff (rst) used <= 10'd512)
+  space_never_exceeded: assert property (@(posedge clk) disable iff (rst || !reset_seen) used <= 10'd512)
     else $error("event buffer over-committed");
 
-  space_accounted: assert property (@(posedge clk) disable iff (rst) used == current_count + linked_count)
+  space_accounted: assert property (@(posedge clk) disable iff (rst || !reset_seen) used == current_count + linked_count)
     else $error("event buffer space out of step");
 
-  no_start_with_events: assert property (@(posedge clk) disable iff (rst) zone_start_q |-> current_count == 10'd0)
+  no_start_with_events: assert property (@(posedge clk) disable iff (rst || !reset_seen) zone_start_q |-> current_count == 10'd0)
     else $error("zone start with weak events of an unlinked zone");
+
+`endif
 
 endmodule

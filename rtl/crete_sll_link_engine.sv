@@ -161,8 +161,29 @@ module crete_sll_link_engine (
 
   assign flag = candidate_arc ? (cut & (members != 10'd0)) : candidate_axis_y;
 
+`ifndef SYNTHESIS
+  // Hold the checks off until the region has been in reset for 4 edges, the minimum. A
+  // random start state breaks the invariants until then, and the reset pipeline's own
+  // start state can pulse the region's reset for up to 3 edges before the real one.
+  logic [2:0] reset_history;
+  logic       reset_seen;
+
+  initial begin
+    reset_history = 3'b000;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[1:0], rst};
+    if (rst && reset_history == 3'b111) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Engine invariants
-  members_fit: assert property (@(posedge clk) disable iff (rst) valid_m && member_m |-> members != 10'd1023)
+  members_fit: assert property (@(posedge clk) disable iff (rst || !reset_seen) valid_m && member_m |-> members != 10'd1023)
     else $error("member count overflow");
+
+`endif
 
 endmodule

@@ -376,11 +376,32 @@ module crete_sll_linker #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Hold the checks off until the region has been in reset for 4 edges, the minimum. A
+  // random start state breaks the invariants until then, and the reset pipeline's own
+  // start state can pulse the region's reset for up to 3 edges before the real one.
+  logic [2:0] reset_history;
+  logic       reset_seen;
+
+  initial begin
+    reset_history = 3'b000;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[1:0], rst};
+    if (rst && reset_history == 3'b111) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Linker invariants
-  rank_in_range: assert property (@(posedge clk) disable iff (rst) state == CHAINS |-> engine_rank < zone_n)
+  rank_in_range: assert property (@(posedge clk) disable iff (rst || !reset_seen) state == CHAINS |-> engine_rank < zone_n)
     else $error("chain word for a missing candidate");
 
-  list_held_while_read: assert property (@(posedge clk) disable iff (rst) state == CANDIDATES |-> list_valid)
+  list_held_while_read: assert property (@(posedge clk) disable iff (rst || !reset_seen) state == CANDIDATES |-> list_valid)
     else $error("candidate list withdrawn before the hand-off");
+
+`endif
 
 endmodule

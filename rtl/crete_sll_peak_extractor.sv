@@ -359,22 +359,106 @@ module crete_sll_peak_extractor #(
   assign list_bin = entry_bin;
   assign list_count = entry_count;
 
+`ifndef SYNTHESIS
+  // Hold the checks off until the region has been in reset for 4 edges, the minimum. A
+  // random start state breaks the invariants until then, and the reset pipeline's own
+  // start state can pulse the region's reset for up to 3 edges before the real one.
+  logic [2:0] reset_history;
+  logic       reset_seen;
+
+  initial begin
+    reset_history = 3'b000;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[1:0], rst};
+    if (rst && reset_history == 3'b111) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Extractor invariants
-  no_update_outside_zone: assert property (@(posedge clk) disable iff (rst) |in_valid |-> active)
+  no_update_outside_zone: assert property (@(posedge clk) disable iff (rst || !reset_seen) |in_valid |-> active)
     else $error("bank update while the extractor ranks or presents");
 
-  in_place_never_lowers: assert property (@(posedge clk) disable iff (rst) keep_held |-> candidate_count >= (entry_count[$clog2(candidate_hit)]))
+  in_place_never_lowers: assert property (@(posedge clk) disable iff (rst || !reset_seen) keep_held |-> candidate_count >= (entry_count[$clog2(candidate_hit)]))
     else $error("in-place update lowers a count");
 
-  single_hit: assert property (@(posedge clk) disable iff (rst) $onehot0(candidate_hit))
+  single_hit: assert property (@(posedge clk) disable iff (rst || !reset_seen) $onehot0(candidate_hit))
     else $error("candidate bin held twice");
 
-  ranked_when_presented: assert property (@(posedge clk) disable iff (rst) list_valid |-> entry_disorder == 32'd0)
+  ranked_when_presented: assert property (@(posedge clk) disable iff (rst || !reset_seen) list_valid |-> entry_disorder == 32'd0)
     else $error("list presented out of order");
 
   for (genvar p = 0; p < 31; p++) begin : g_order_check
-    ranked_pair: assert property (@(posedge clk) disable iff (rst) list_valid |-> entry_key[p] >= entry_key[p+1])
+    ranked_pair: assert property (@(posedge clk) disable iff (rst || !reset_seen) list_valid |-> entry_key[p] >= entry_key[p+1])
       else $error("ranked list out of order");
   end
+
+  // Count the queue cases of DR-1 and R2-2. A queue fills, an update merges into the
+  // queued entry of a bin that is not held but ranks above the weakest entry, and a new
+  // bin waits because the weakest entry was updated in place in the cycle before.
+  logic [3:0]  queue_full;
+  logic [3:0]  queue_merge;
+  logic [3:0]  update_held;
+  logic        weakest_updated;
+  int unsigned full_queues;
+  int unsigned unheld_merges;
+  int unsigned eviction_races;
+
+  for (genvar b = 0; b < 4; b++) begin : g_merge_cover
+    assign queue_full[b] = g_queue[b].u_queue.used == QUEUE_DEPTH;
+    assign queue_merge[b] = g_queue[b].u_queue.merge;
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      update_held[b] = 1'b0;
+      for (int j = 0; j < 32; j++) begin
+        update_held[b] = update_held[b] | (entry_valid[j] & (entry_bin[j] == in_bin[b]));
+      end
+    end
+  end
+
+  initial begin
+    weakest_updated = 1'b0;
+    full_queues = 0;
+    unheld_merges = 0;
+    eviction_races = 0;
+  end
+
+  always @(posedge clk) begin
+    if (rst || !reset_seen) begin
+      weakest_updated <= 1'b0;
+    end else begin
+      weakest_updated <= keep_held & candidate_hit[31];
+      full_queues <= full_queues + $countones(queue_full);
+      unheld_merges <= unheld_merges + $countones(queue_merge & ~update_held);
+      if (weakest_updated && decide && !candidate_held && above_floor && !last_exact) begin
+        eviction_races <= eviction_races + 1;
+      end
+    end
+  end
+
+  // Report the counts at each zone end, and fail at the end of a run that must reach all three
+  always @(posedge clk) begin
+    if (zone_done && $test$plusargs("expect_eviction_race")) begin
+      $display("%m: %0d full queue cycles, %0d merged updates of bins not held, %0d eviction races", full_queues, unheld_merges, eviction_races);
+    end
+  end
+
+  final begin
+    if ($test$plusargs("expect_eviction_race")) begin
+      reached_full_queue: assert (full_queues != 0)
+        else $error("no queue filled");
+      reached_unheld_merge: assert (unheld_merges != 0)
+        else $error("no update merged into the queued entry of a bin that is not held");
+      reached_eviction_race: assert (eviction_races != 0)
+        else $error("no new bin waited on an in-place update of the weakest entry");
+    end
+  end
+
+`endif
 
 endmodule

@@ -98,14 +98,35 @@ module crete_sll_peak_queue #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Hold the checks off until the region has been in reset for 4 edges, the minimum. A
+  // random start state breaks the invariants until then, and the reset pipeline's own
+  // start state can pulse the region's reset for up to 3 edges before the real one.
+  logic [2:0] reset_history;
+  logic       reset_seen;
+
+  initial begin
+    reset_history = 3'b000;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[1:0], rst};
+    if (rst && reset_history == 3'b111) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Queue invariants
-  no_overflow: assert property (@(posedge clk) disable iff (rst) push && !(|match) |-> used != USED_WIDTH'(DEPTH))
+  no_overflow: assert property (@(posedge clk) disable iff (rst || !reset_seen) push && !(|match) |-> used != USED_WIDTH'(DEPTH))
     else $error("peak queue overflow");
 
-  merge_never_lowers: assert property (@(posedge clk) disable iff (rst) merge |-> push_count >= slot_count[$clog2(match)])
+  merge_never_lowers: assert property (@(posedge clk) disable iff (rst || !reset_seen) merge |-> push_count >= slot_count[$clog2(match)])
     else $error("peak queue merge lowers a count");
 
-  pop_from_head: assert property (@(posedge clk) disable iff (rst) pop |-> head_valid)
+  pop_from_head: assert property (@(posedge clk) disable iff (rst || !reset_seen) pop |-> head_valid)
     else $error("peak queue pop while empty");
+
+`endif
 
 endmodule

@@ -177,8 +177,29 @@ module crete_sll_result_queue (
   assign res_data = slot_data[0];
   assign res_last = slot_last[0] & slot_valid[0];
 
+`ifndef SYNTHESIS
+  // Hold the checks off until the region has been in reset for 4 edges, the minimum. A
+  // random start state breaks the invariants until then, and the reset pipeline's own
+  // start state can pulse the region's reset for up to 3 edges before the real one.
+  logic [2:0] reset_history;
+  logic       reset_seen;
+
+  initial begin
+    reset_history = 3'b000;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[1:0], rst};
+    if (rst && reset_history == 3'b111) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Queue invariants
-  no_lost_word: assert property (@(posedge clk) disable iff (rst) data_read |-> occupied - 2'(send) < 2'(SLOTS))
+  no_lost_word: assert property (@(posedge clk) disable iff (rst || !reset_seen) data_read |-> occupied - 2'(send) < 2'(SLOTS))
     else $error("egress buffer overflow");
+
+`endif
 
 endmodule

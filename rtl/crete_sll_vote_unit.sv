@@ -159,8 +159,34 @@ module crete_sll_vote_unit #(
 
   assign idle = ~|slot_full & ~sweep_active & ~coef_valid & ~pair_valid[0] & ~lane_output_valid & crossbar_idle;
 
+`ifndef SYNTHESIS
+  // Hold the checks off until the region has been in reset for 4 edges, the minimum. A
+  // random start state breaks the invariants until then, and the reset pipeline's own
+  // start state can pulse the region's reset for up to 3 edges before the real one.
+  logic [2:0] reset_history;
+  logic       reset_seen;
+
+  initial begin
+    reset_history = 3'b000;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[1:0], rst};
+    if (rst && reset_history == 3'b111) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check sequencer invariants
-  sweep_starts_loaded: assert property (@(posedge clk) disable iff (rst) issue && next_step == 6'd0 |-> |slot_full)
+  sweep_starts_loaded: assert property (@(posedge clk) disable iff (rst || !reset_seen) issue && next_step == 6'd0 |-> |slot_full)
     else $error("sweep started with no event loaded");
+
+  for (genvar l = 0; l < LANES; l++) begin : g_gate_check
+    gated_clock_when_enabled: assert property (@(posedge lane_clk[l]) disable iff (!reset_seen) lane_enable[l] || scan_en)
+      else $error("lane %0d clock pulsed with its gate enable and scan_en low", l);
+  end
+
+`endif
 
 endmodule

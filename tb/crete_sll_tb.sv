@@ -14,6 +14,8 @@ module crete_sll_tb;
   localparam longint WalkGap = 300;
   // An input stall longer than linking a full event buffer (512 events at 16 cycles)
   localparam longint BackupCycles = 9000;
+  // Random strong events at two lanes, 25% above the queue model's 35.3 cycles
+  localparam real StrongBound = 44.0;
 
   typedef enum int {
     ReadyHigh,
@@ -79,6 +81,7 @@ module crete_sll_tb;
   string        test_name = "";
   string        run_name = "";
   int           seed = 1;
+  int           reset_edges = ResetEdges;
   logic [31:0]  random_state = 32'h1;
 
   // case under test
@@ -383,6 +386,21 @@ module crete_sll_tb;
     rst_n = 1'b1;
   endtask
 
+  // Print a case's cycles per event, from the first accepted event word to the last
+  // accepted result word
+  task automatic report_cycles_per_event(string figure, output real per_event);
+    int     events;
+    longint span;
+    events = event_words();
+    if (events_total - case_event_base != events) begin
+      fail($sformatf("case %s: %0d event words taken, %0d in the input", case_name, events_total - case_event_base, events));
+    end
+    span = last_result_cycle - first_event_cycle;
+    per_event = real'(span) / real'(events);
+    $display("%s: %0d events, first accepted at cycle %0d, last result at cycle %0d, %0d cycles", run_name, events, first_event_cycle, last_result_cycle, span);
+    $display("FIGURE %s %0.2f", figure, per_event);
+  endtask
+
   task automatic load_case(string name);
     string stem;
     stem = {"tests/cases/", name};
@@ -471,19 +489,10 @@ module crete_sll_tb;
   endtask
 
   task automatic run_workload();
-    int     events;
-    longint span;
-    real    per_event;
-    apply_reset(ResetEdges);
+    real per_event;
+    apply_reset(reset_edges);
     run_case("workload", ReadyHigh, GapNone);
-    events = event_words();
-    if (events_total - case_event_base != events) begin
-      fail($sformatf("case workload: %0d event words taken, %0d in the input", events_total - case_event_base, events));
-    end
-    span = last_result_cycle - first_event_cycle;
-    per_event = real'(span) / real'(events);
-    $display("%s: %0d events, first accepted at cycle %0d, last result at cycle %0d, %0d cycles", run_name, events, first_event_cycle, last_result_cycle, span);
-    $display("FIGURE cycles_per_event %0.2f", per_event);
+    report_cycles_per_event("cycles_per_event", per_event);
     $display("FIGURE workload_start_ns %0.1f", (real'(first_event_cycle) - 0.5) * period_ns);
     $display("FIGURE workload_end_ns %0.1f", (real'(last_result_cycle) - 0.5) * period_ns);
   endtask
@@ -493,7 +502,7 @@ module crete_sll_tb;
     longint release_cycle;
 
     // offer reset_a words through the reset, then nothing in its last cycle
-    apply_reset(ResetEdges);
+    apply_reset(reset_edges);
     feeding = 1'b0;
     evt_valid = 1'b0;
     accepted_seen = words_total;
@@ -519,7 +528,7 @@ module crete_sll_tb;
 
   task automatic run_reset();
     longint wait_start;
-    apply_reset(ResetEdges);
+    apply_reset(reset_edges);
 
     // Leave bist_en high from here on. The BIST window then raises BIST_EN for a cycle in
     // each short reset, and the macros' models flag any access next to its edges.
@@ -559,6 +568,31 @@ module crete_sll_tb;
     $display("%s: reset %0d cycles after the zone start of reset_c, cycle %0d", run_name, cycle - last_word_cycle, cycle);
     reset_into_reset_b();
     bist_en = 1'b0;
+  endtask
+
+  // Start from the state that the simulator left, which +verilator+rand+reset+2 makes
+  // random, and reset at the minimum length into reset_b. The outputs must show that
+  // the registers behind them did not start at zero.
+  task automatic run_start();
+    logic [63:0] start_data;
+    #(period_ns / 4.0);
+    start_data = res_data;
+    $display("%s: res_data %016h and bist_dout %02h before the first edge", run_name, start_data, bist_dout);
+    if (start_data == '0 && bist_dout == '0) begin
+      fail("the run did not start from a random state: res_data and bist_dout are 0 before the first edge");
+    end
+    reset_into_reset_b();
+  endtask
+
+  // Measure random strong events alone, with res_ready held high
+  task automatic run_strong();
+    real per_event;
+    apply_reset(reset_edges);
+    run_case("strong", ReadyHigh, GapNone);
+    report_cycles_per_event("strong_cycles_per_event", per_event);
+    if (per_event > StrongBound) begin
+      fail($sformatf("case strong: %0.2f cycles per event, over the bound of %0.1f", per_event, StrongBound));
+    end
   endtask
 
   function automatic logic [7:0] bist_pattern(int macro, int index);
@@ -732,39 +766,46 @@ module crete_sll_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("reset_edges=%d", reset_edges));
     run_name = test_name;
     if (test_name == "random") begin
       run_name = $sformatf("random seed %0d", seed);
     end
     random_state = 32'h9e37_79b9 ^ 32'(seed);
-    $display("%s: period %0.3f ns", run_name, period_ns);
+    $display("%s: period %0.3f ns, reset %0d cycles", run_name, period_ns, reset_edges);
 
     case (test_name)
       "workload": begin
         run_workload();
       end
       "random": begin
-        apply_reset(ResetEdges);
+        apply_reset(reset_edges);
         run_case("random_a", ReadyRandom, GapRandom);
-        apply_reset(ResetEdges);
+        apply_reset(reset_edges);
         run_case("random_b", ReadyRandom, GapRandom);
       end
-      "hotbin", "halves", "config", "epoch", "saturate": begin
-        apply_reset(ResetEdges);
+      "hotbin", "halves": begin
+        apply_reset(reset_edges);
         run_case(test_name, ReadyHigh, GapNone);
       end
+      "config": begin
+        apply_reset(reset_edges);
+        run_case("config", ReadyHigh, GapNone);
+        apply_reset(reset_edges);
+        run_case("epoch", ReadyHigh, GapNone);
+      end
       "order": begin
-        apply_reset(ResetEdges);
+        apply_reset(reset_edges);
         run_case("order_a", ReadyHigh, GapNone);
-        apply_reset(ResetEdges);
+        apply_reset(reset_edges);
         run_case("order_b", ReadyHigh, GapNone);
-        apply_reset(ResetEdges);
+        apply_reset(reset_edges);
         run_case("rank_end", ReadyHigh, GapNone);
       end
       "drops": begin
-        apply_reset(ResetEdges);
+        apply_reset(reset_edges);
         run_case("drops", ReadyHigh, GapNone);
-        apply_reset(ResetEdges);
+        apply_reset(reset_edges);
         backups = 0;
         run_case("drops", ReadyStretches, GapNone);
         if (backups == 0) begin
@@ -772,15 +813,23 @@ module crete_sll_tb;
         end
       end
       "corner": begin
-        apply_reset(ResetEdges);
+        apply_reset(reset_edges);
         run_case("arcwrap", ReadyHigh, GapNone);
-        apply_reset(ResetEdges);
+        apply_reset(reset_edges);
         run_case("mincount0", ReadyHigh, GapNone);
-        apply_reset(ResetEdges);
+        apply_reset(reset_edges);
         run_case("zone_rules", ReadyHigh, GapNone);
+        apply_reset(reset_edges);
+        run_case("saturate", ReadyHigh, GapNone);
       end
       "reset": begin
         run_reset();
+      end
+      "start": begin
+        run_start();
+      end
+      "strong": begin
+        run_strong();
       end
       "bist": begin
         run_bist();

@@ -252,57 +252,60 @@ def case_hotbin():
         stream.start(0x0200 + zone_index)
         tracker = model.Zone(tag=0, config=model.decode_config(stream.words[-2]))
 
-        def emit(item):
-            stream.defect(item)
+        def emit(x, y):
+            stream.defect(Defect(x, y, True, amplitude(rng, True)))
             model.accept_event(tracker, model.decode_event(stream.words[-1]))
 
-        # Fill the candidates with many near-threshold bins
-        clusters = []
-        for _ in range(45):
-            x = centre[0] + rng.uniform(-12, 12) * MM
-            y = centre[1] + rng.uniform(-12, 12) * MM
-            clusters.append(cluster(rng, x, y, rng.choice([3, 4, 4, 5, 5, 6])))
-        early = [item for group in clusters for item in group[:-1]]
-        late = [group[-1] for group in clusters]
-        rng.shuffle(early)
-        rng.shuffle(late)
-        for item in early:
-            emit(item)
+        # Raise 24 points by one vote a round, so that many bins cross the weakest entry
+        # together and the bank queues fill
+        points = [(centre[0] + rng.uniform(-12, 12) * MM, centre[1] + rng.uniform(-12, 12) * MM)
+                  for _ in range(25)]
+        hot = points.pop()
 
-        # Place one hot line on a bin centre
-        theta_index = rng.randrange(60)
-        theta = math.radians(3 * theta_index)
-        rho = (rng.randrange(-20, 20) + 0.5) * 64
-        base = (centre[0] + rho * math.cos(theta), centre[1] + rho * math.sin(theta))
-        direction = (-math.sin(theta), math.cos(theta))
-        start = (base[0] - 5 * MM * direction[0], base[1] - 5 * MM * direction[1])
-        end = (base[0] + 5 * MM * direction[0], base[1] + 5 * MM * direction[1])
-        hot = line_defects(rng, start, end, 48, 12, width=2.0)
-        hot_strong = [item for item in hot if item.strong]
-        hot_weak = [item for item in hot if not item.strong]
-        x, y = model.cordic(*polar(*base))
+        # Send the hot point twice after every third point. The two copies load both lanes
+        # of one sweep, and where the lanes have drifted apart, their updates of one bin
+        # reach the bank in different cycles and meet in its queue.
+        for _ in range(8):
+            rng.shuffle(points)
+            for index, point in enumerate(points):
+                emit(*point)
+                if index % 3 == 0:
+                    emit(*hot)
+                    emit(*hot)
+        stream.defects(background(rng, centre, 12 * MM, 0, 10))
+        stream.end()
+
+        # The hot point's bins tie, and more of them than the list holds reach the weakest
+        # entry, so they race for its last places until the zone ends
+        x, y = model.cordic(*polar(*hot))
         config = tracker.config
-        hot_bin = model.line_bin(theta_index, model.rho_bin(
-            x, y, theta_index, config.origin_x, config.origin_y, config.rho_shift))
+        hot_bins = [model.line_bin(index, model.rho_bin(x, y, index, config.origin_x,
+                                                       config.origin_y, config.rho_shift))
+                    for index in range(model.THETA_STEPS)]
+        ranked = model.rank_candidates(tracker.votes, min_count)
+        weakest = ranked[-1][1]
+        racing = sum(1 for target in hot_bins if tracker.votes.get(target, 0) >= weakest)
+        assert racing > model.CANDIDATES, f"only {racing} hot bins reach the weakest entry"
+    return stream.words
 
-        # Drive the hot bin past the weakest entry in a sweep of four hot events
-        crossings = 0
-        patterns = ["HCHC", "HHCC", "CHHH", "HCCH", "CCHH", "HHHC"]
-        while hot_strong:
-            ranked = model.rank_candidates(tracker.votes, min_count)
-            held = any(target == hot_bin for target, _ in ranked)
-            hot_count = min(model.COUNT_MAX, tracker.votes.get(hot_bin, 0))
-            near = not held and hot_count >= ranked[-1][1] - 4
-            for symbol in "HHHH" if near else rng.choice(patterns):
-                source = hot_strong if symbol == "H" or not late else late
-                if source:
-                    emit(source.pop())
-            if near and any(target == hot_bin
-                            for target, _ in model.rank_candidates(tracker.votes, min_count)):
-                crossings += 1
-        assert crossings == 1, f"hot bin {hot_bin} crossed {crossings} times in one sweep"
-        for item in late + hot_weak + background(rng, centre, 12 * MM, 0, 20):
-            emit(item)
+
+def case_strong():
+    rng = random.Random(16016)
+    stream = Stream()
+    for zone_index in range(6):
+        centre = (rng.uniform(-60, 60) * MM, rng.uniform(-60, 60) * MM)
+        stream.config(min_count=2, rho_shift=7, radius_shift=7, origin=centre)
+        stream.start(0x1000 + zone_index)
+
+        # Spread the events over a disc that the 64 distance bins just cover, so that
+        # their bins fall at random over the four banks
+        reach = 30 << 7
+        for _ in range(80):
+            while True:
+                x, y = rng.uniform(-reach, reach), rng.uniform(-reach, reach)
+                if math.hypot(x, y) <= reach and on_wafer(centre[0] + x, centre[1] + y, 10):
+                    break
+            stream.defect(Defect(centre[0] + x, centre[1] + y, True, amplitude(rng, True)))
         stream.end()
     return stream.words
 
@@ -800,6 +803,7 @@ def main(argv):
         "random_a": lambda: case_random(1, 2000),
         "random_b": lambda: case_random(2, 2400),
         "hotbin": case_hotbin,
+        "strong": case_strong,
         "rank_end": case_rank_end,
         "halves": case_halves,
         "drops": case_drops,

@@ -66,3 +66,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_cycles_per_event"
 max = 36
+
+# outline frozen at RTL freeze: 3:2 die of 2,069.76 x 1,379.70 um at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 2855647
+max = 2855648

@@ -1,51 +1,7 @@
-include = ["signoff/crete_sll.limits.toml", "signoff/crete_sll.power.toml"]
-design = "design.json"
+# Sign-off and release configuration of crete_sll
+include = ["signoff/crete_sll.base.toml"]
+name = "crete_sll"
 
-[files]
-synth = "build/flow/crete_sll.v"
-def = "build/flow/final/crete_sll.def"
-gds = "build/flow/final/crete_sll.gds"
-
-# Functional mode: scan_en held low by the SDC's case analysis
-[[mode]]
-name = "func"
-sdc = ["constraints/crete_sll.sdc"]
-
-# Scan shift at 50 ns, scan_en timed as an input
-[[mode]]
-name = "shift"
-sdc = ["constraints/crete_sll.sdc"]
-
-# The testbench's SRAM models corrupt the read data of a same-address read and write
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-model = ["tb/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-model = ["tb/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-model = ["tb/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the scan chains are stitched by location after global placement"
-
+# The kit's main DRC deck; its extra and density rules run in crete_sll_full_decks.toml
 [decks]
 extra_rules = false
-
-# The layout is built on the kit's own technology and cell LEF. The default platform
-# views lack the TopMetal1 via rule (viaTop1Array) that the power grid's via stacks use,
-# so the placed DEF can't be read against them.
-[platform]
-lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
-
-# Reserved in every event-stream word format (interface specification, section Input words)
-[[allow]]
-what = "unread_input"
-names = ["evt_data[60]"]
-reason = "bit 60 is reserved and ignored in every word type, so nothing reads it"

@@ -12,7 +12,7 @@ FLOW_COMMON = flow/settings.tcl flow/libraries.tcl flow/unloaded_buffers.tcl $(S
 # Run a step into its log, and show the log's end if it fails
 run = $(1) > $(2) 2>&1 || { tail -30 $(2); echo "failed: see $(2)"; exit 1; }
 
-.PHONY: signoff doc-picture all synth floorplan pdn place picture check-floorplan cts groute route fill eco eco-signoff final gds \
+.PHONY: signoff doc-picture route-check all synth floorplan pdn place picture check-floorplan cts groute route fill eco eco-signoff final gds \
     layout-picture power-sources signoff-layout signoff-physical clean-flow handoff
 .DELETE_ON_ERROR:
 
@@ -87,6 +87,17 @@ $(BUILD)/6_route.odb: $(BUILD)/5_groute.odb flow/detailed_route.tcl flow/report.
 	@$(call run,$(FLOW_ENV) $(PLACE_AND_ROUTE) flow/detailed_route.tcl,$(BUILD)/6_route.log)
 	@grep -E "^(Router violations|Antenna faults|Wiring faults)" $(BUILD)/6_route.log
 
+# Routing check of the DEF as written, on the tile sizes of sign-off's router check. The
+# ECO routes again every net that it names, and the final layout must have no marker.
+ROUTE_CHECKER := openroad -threads $(THREADS) -no_splash -exit
+ROUTE_CHECK_TILES := 29.1 37 46.3
+route_check = ROUTE_TILES="$(ROUTE_CHECK_TILES)" ROUTE_DEF=$(1) ROUTE_REPORT=$(2).rpt ROUTE_NETS=$(2).nets \
+    $(3) $(ROUTE_CHECKER) scripts/check_routing.tcl
+$(BUILD)/6_route_check.rpt $(BUILD)/6_route_check.nets &: $(BUILD)/6_route.odb scripts/check_routing.tcl
+	@echo "routing check"
+	@$(call run,$(call route_check,$(BUILD)/6_route.def,$(BUILD)/6_route_check),$(BUILD)/6_route_check.log)
+	@grep -E "^  |^Routing markers" $(BUILD)/6_route_check.log | grep -v "^  Complete"
+
 # Fill cells and the routed timing on extracted wires
 fill: $(BUILD)/7_fill.odb
 $(BUILD)/7_fill.odb: $(BUILD)/6_route.odb flow/fill.tcl flow/report.tcl $(FLOW_COMMON)
@@ -98,9 +109,10 @@ $(BUILD)/7_fill.odb: $(BUILD)/6_route.odb flow/fill.tcl flow/report.tcl $(FLOW_C
 # parasitics still show, and otherwise passes the database on unchanged
 FINAL := $(BUILD)/final
 eco: $(FINAL)/$(TOP).odb
-$(FINAL)/$(TOP).odb: $(BUILD)/7_fill.odb flow/eco.tcl flow/eco_reroute.txt flow/report.tcl $(LAYOUT_HOOKS) $(FLOW_COMMON) | $(FINAL)
+$(FINAL)/$(TOP).odb: $(BUILD)/7_fill.odb $(BUILD)/6_route_check.nets flow/eco.tcl flow/report.tcl $(LAYOUT_HOOKS) $(FLOW_COMMON) | $(FINAL)
 	@echo "ECO"
-	@$(call run,$(FLOW_ENV) SIGNOFF_SPEF_DIR=$(SIGNOFF_OUT)/parasitics $(PLACE_AND_ROUTE) flow/eco.tcl,$(BUILD)/8_eco.log)
+	@$(call run,$(FLOW_ENV) SIGNOFF_SPEF_DIR=$(SIGNOFF_OUT)/parasitics ECO_REROUTE=$(BUILD)/6_route_check.nets \
+	    $(PLACE_AND_ROUTE) flow/eco.tcl,$(BUILD)/8_eco.log)
 	@grep -E "^ECO|^  (slow|fast)" $(BUILD)/8_eco.log
 	cp $(SDC) $(FINAL)/$(TOP).sdc
 
@@ -112,14 +124,32 @@ eco-signoff:
 $(FINAL):
 	mkdir -p $@
 
-# GDS streamed by KLayout from the final DEF, with the kit's layer map and cell layouts
+# Routing check of the final layout, which fails on any marker
+route-check: $(FINAL)/route_check.rpt
+$(FINAL)/route_check.rpt: $(FINAL)/$(TOP).odb scripts/check_routing.tcl
+	@echo "routing check of the final layout"
+	@$(call run,$(call route_check,$(FINAL)/$(TOP).def,$(FINAL)/route_check,ROUTE_FAIL=1),$(BUILD)/9_route_check.log)
+	@grep -E "^Routing markers" $(BUILD)/9_route_check.log
+
+# GDS streamed by KLayout from the final DEF, with the kit's layer map and cell layouts,
+# then filled for the kit's density rules
+FILL_LAYERS := Activ Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 gds: $(FINAL)/$(TOP).gds
-$(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).odb flow/stream_gds.py
+$(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).odb flow/stream_gds.py flow/fill_gds.py
 	@echo "GDS"
 	@$(call run,FLOW_DIR=$(BUILD) $(STREAM) flow/stream_gds.py,$(BUILD)/9_gds.log)
-	@tail -3 $(BUILD)/9_gds.log
+	@tail -1 $(BUILD)/9_gds.log
+	@echo "fill, one layer a process"
+	@pids=""; for layer in $(FILL_LAYERS); do \
+	    $(STREAM) flow/fill_gds.py -rd gds=$@ -rd layer=$$layer -rd out=$(FINAL)/fill_$$layer.gds \
+	        > $(BUILD)/9_fill_$$layer.log 2>&1 & pids="$$pids $$!"; \
+	done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	grep -h -E "density" $(foreach layer,$(FILL_LAYERS),$(BUILD)/9_fill_$(layer).log); \
+	if [ $$failed -ne 0 ]; then echo "failed: see $(BUILD)/9_fill_*.log"; exit 1; fi
+	@$(call run,$(STREAM) flow/fill_gds.py -rd gds=$@ -rd merge="$(foreach layer,$(FILL_LAYERS),$(FINAL)/fill_$(layer).gds)",$(BUILD)/9_fill_merge.log)
+	@tail -1 $(BUILD)/9_fill_merge.log
 
-final: gds layout-picture
+final: gds route-check layout-picture
 
 # Picture of the routed layout
 layout-picture: $(FINAL)/layout.png

@@ -161,25 +161,23 @@ if {$setup_miss < 0.0 || $hold_miss < 0.0 || $limit_misses > 0} {
     set eco_done 0
 }
 
-# Route again the nets that a routing check of sign-off marked, as the committed list
-# names them, so that the router lays them out afresh on the same guides
-set reroute_file [file dirname [info script]]/eco_reroute.txt
+# Route again the nets that the routing check of the detailed route marked, so that
+# the router lays them out afresh on the same guides
+set reroute_file $::env(ECO_REROUTE)
 set reroute {}
-if {[file exists $reroute_file]} {
-    set handle [open $reroute_file]
-    foreach line [split [read $handle] "\n"] {
-        set name [lindex [string trim $line] 0]
-        if {$name eq "" || [string index $name 0] eq "#"} {
-            continue
-        }
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            error "ECO: net $name of $reroute_file is not in the design"
-        }
-        lappend reroute $net
+set handle [open $reroute_file]
+foreach name [split [string trim [read $handle]] "\n"] {
+    if {$name eq ""} {
+        continue
     }
-    close $handle
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "ECO: net $name of $reroute_file is not in the design"
+    }
+    lappend reroute $net
 }
+close $handle
+puts "ECO: [llength $reroute] nets named by the routing check"
 if {[llength $reroute]} {
     global_route -start_incremental
     foreach net $reroute {

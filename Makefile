@@ -46,7 +46,7 @@ $(BUILD)/2_pdn.odb: $(BUILD)/1_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
 	@$(call run,$(FLOW_ENV) $(PLACE_AND_ROUTE) flow/pdn.tcl,$(BUILD)/2_pdn.log)
 
 # Placement through detailed placement, scan stitching included
-$(BUILD)/3_place.odb: $(BUILD)/2_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
+$(BUILD)/3_place.odb: $(BUILD)/2_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/sram_ties.tcl $(FLOW_COMMON)
 	@echo "placement"
 	@$(call run,$(FLOW_ENV) $(PLACE_AND_ROUTE) flow/place.tcl,$(BUILD)/3_place.log)
 	@grep -E "^  chain|^worst slack|^tns" $(BUILD)/3_place.log

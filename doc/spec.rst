@@ -470,15 +470,147 @@ random strong events, L = 2 misses (35.3), while L = 3 (27.9) and L = 4 (24.6) p
 The first synthesis and workload runs decided it. Synthesis gave 44,016 cells at L = 4,
 41,131 at L = 3 and 38,188 at L = 2, so every L is above 32,000 and the smallest L that
 meets the target wins. The workload measured 14.48 cycles per event at L = 4, 17.58 at
-L = 3 and 23.88 at L = 2, all within 32.7, so L is 2 (runs/lane_count.rst). Note that
-a workload of random strong events alone would miss the target at L = 2. The scratch-dense
-workload meets it because the votes of one scratch merge or fall in neighbouring banks.
+L = 3 and 23.88 at L = 2, all within 32.7, so L is 2 (runs/lane_count.rst).
+
+Random strong events alone miss the target at L = 2, so the rate ends there. The
+testbench run test=strong sends 480 strong events at random points in six zones with
+``res_ready`` held high, and measures 40.08 cycles per event (``FIGURE
+strong_cycles_per_event``, counted as for the workload), above the queue model's 35.3.
+With all 480 events in one zone it gives 39.29, so zone ends cost about 0.8 cycles per
+event. The run fails above 44 cycles per event. The scratch-dense workload meets the
+target because the votes of one scratch merge or fall in neighbouring banks.
 
 The linker's engine count E is its own parameter (DR-9), and the same rule was applied to
 it once L was 2, since the design still lay well above 32,000 cells. E = 1 takes 34,992
 cells against 38,211 at E = 2, and the workload measured 24.64 cycles per event against
 23.88, because a zone's linking still runs beside the next zone's voting and only the
 last zone's linking is exposed. So E is 1.
+
+
+Size
+====
+
+The plan's figure of about 32,000 placed cells was an estimate made before any
+synthesis. With L and E at their smallest legal values the design is larger, and the
+plan is now about 41,000 placed cells: 35,000 synthesized cells and about 6,000 that
+the layout adds. The table gives each unit's estimate from the Units table, its
+synthesized cells and flops, and the cells that it keeps in the final layout with their
+share of all placed cells. Figures are from run F7 (runs/release_1_0.rst), counted by
+scripts/cell_count.py from the synthesized netlist and the final DEF. A unit's placed
+count is lower than its synthesized count, since repair takes out synthesis's buffers
+and rebuilds some gates, whose new cells count under repair.
+
+.. list-table:: Size by unit, run F7
+   :header-rows: 1
+
+   * - Unit
+     - Estimate
+     - Synthesized cells
+     - Flops
+     - Placed cells
+     - Share
+   * - ingress
+     - 1,500
+     - 1,134
+     - 279
+     - 1,030
+     - 2.5%
+   * - CORDIC
+     - 3,000
+     - 2,886
+     - 257
+     - 2,660
+     - 6.4%
+   * - vote lanes (2), theta table, crossbar, sequencer
+     - 6,200
+     - 6,284
+     - 480
+     - 5,873
+     - 14.2%
+   * - bank controllers (4, with their clock gates and SRAM wrappers)
+     - 3,600
+     - 5,454
+     - 1,568
+     - 4,966
+     - 12.0%
+   * - peak extractor
+     - 7,000
+     - 9,600
+     - 1,438
+     - 9,120
+     - 22.1%
+   * - linker (engine, event buffer)
+     - 5,000
+     - 7,692
+     - 1,166
+     - 7,213
+     - 17.5%
+   * - egress
+     - 2,000
+     - 1,336
+     - 364
+     - 1,175
+     - 2.8%
+   * - BIST bus, reset pipeline, top level
+     - 1,500
+     - 600
+     - 52
+     - 486
+     - 1.2%
+   * - all units
+     - 29,800
+     - 34,986
+     - 5,604
+     - 32,523
+     - 78.8%
+
+The peak extractor came out 1.4 times its estimate because the estimate counted its 32
+entries and four queues but not the network that keeps the list ranked, 31 comparators
+of 24-bit keys with the swap multiplexers of every entry, and the match of a bin against
+all 32 entries. The linker came out 1.5 times its estimate, with E already at 1, because
+the link engine alone is 3,239 cells (two products of 16-bit offsets with 14-bit
+coefficients for rho, the distance test and the extent), and the linker keeps its own
+copy of the 32-entry candidate list so that the extractor can rank the next zone. The
+bank controllers came out 1.5 times theirs for the merged-word forwarding of R2-1.
+
+The layout adds the cells of the next table to the synthesized netlist. Scan adds no
+cell, since each flop is swapped for its scan twin, and the chains are stitched with the
+flops' own pins.
+
+.. list-table:: Cells that the layout adds, run F7
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Reason
+   * - setup and slew repair
+     - 6,624, against 2,463 synthesized buffers and gates taken out
+     - the kit's fanout limit of 8, the slew held to 40% of the limit (section Timing
+       budgets), and setup repair at the SRAM read paths
+   * - clock tree
+     - 1,012
+     - buffers and inverters from ``clk`` to 5,604 flops, six SRAMs and six clock gates
+   * - hold delay cells
+     - 766
+     - most on the SRAM data and address inputs, which need hold at the fast corner
+   * - port buffers
+     - 193
+     - one on every port that switches, and the eight scan-out buffers
+   * - ties
+     - 152
+     - constant SRAM inputs (byte masks, BIST data, unused enables), one tie cell for up
+       to eight neighbouring pins
+   * - all added
+     - 6,284 net
+     -
+
+Repair first gave each of the 922 constant SRAM pins a tie cell of its own. The
+placement stage now ties them in groups of up to eight pins of one value within 40 um
+(flow/sram_ties.tcl), which took 772 cells out. No other kind was found to hold cells
+without need: the hold cells sit on ends that miss hold without them, and the repair
+buffers are what the fanout and slew limits ask for: a trial placement in which the
+placer left the netlist alone ended within one cell of the same total, since repair
+then added the buffers itself.
 
 
 Memories
@@ -689,22 +821,32 @@ The grid has three levels.
 
 * Metal1 rails follow the cell rows (0.44 um wide, rows 3.78 um tall).
 * TopMetal1 straps run north to south over the whole core, 6 um wide, VDD and VSS each
-  at a 50 um pitch, half the pitch that the estimate below assumes. They are the block's supply pins
-  and reach the Metal1 rails through via stacks at every crossing.
+  at a 50 um pitch. They are the block's supply pins and reach the Metal1 rails through
+  via stacks at every crossing.
 * Metal5 straps, 1.8 um wide at a 15.12 um pitch, run east to west across every macro.
   They cross the macro's Metal4 supply pins (``VDD!`` and ``VDDARRAY!`` to VDD, ``VSS!``
   to VSS) and meet the TopMetal1 straps above. Over the logic, Metal5 is left to signals.
 
-TopMetal2 stays empty for the chip. The limit is 3% of the supply on each rail, 36 mV at
-the 1.20 V of the power analysis. The analysis feeds each net at the points where an
-assumed chip TopMetal2 strap pitch of 100 um would cross the block's TopMetal1 straps,
-that is every 100 um along each strap. The drop of the chip's own TopMetal2 straps adds
-to the block's and belongs to the chip's share, so the integration notes must carry the
-100 um pitch and the block's measured drop.
+TopMetal2 stays empty for the chip, whose own TopMetal2 straps feed the block's TopMetal1
+straps. The limit is 3% of the supply on each rail, at the cells, which is 36 mV at the
+1.20 V of the power analysis. The drop in the chip, from its supply pads to the block's
+straps, adds to the block's own drop from there to the cells, so the two levels share the
+limit. The block takes 0.5% (6 mV) and leaves 2.5% (30 mV) to the chip.
 
-The budget is derived for a power density of 100 mW/mm\ :sup:`2` under the logic, 2.7
-times the core average of a block that draws 100 mW. That is a current density of
-0.083 uA/um\ :sup:`2`.
+The chip needs most of the limit because its path is far longer, and a drop grows with
+the square of the distance between feeds. Its TopMetal2 (0.0145 ohm/sq) carries the
+current of the whole die from the supply pads over millimetres, whereas each TopMetal1
+strap of the block carries only the current of its own 50 um column over at most its
+1,350 um length. At the density used below, a chip TopMetal2 mesh with the metal share of
+the block's TopMetal1 (6 um in 50 um for each net, so 0.12 ohm/sq) drops
+J x R x D\ :sup:`2` / 8 midway between two rows of supply pads D apart. That is 20 mV at
+D = 4 mm, before the pads, the bond wires and the package.
+
+The block's share is derived for a power density of 100 mW/mm\ :sup:`2` under the
+logic, 2.7 times the core average of a block that draws 100 mW, which is a current density
+of 0.083 uA/um\ :sup:`2`. It assumes the sparsest feed that the chip can give without
+crossing the block, one feed point at each end of every TopMetal1 strap, about 1,350 um
+apart.
 
 * A rail collects 0.31 uA per um. A 100 um segment fed at both ends carries 31 uA through
   30.7 ohm (0.135 ohm/sq over 0.44 um), so its middle drops 31 uA x 30.7 ohm / 8, about
@@ -712,16 +854,22 @@ times the core average of a block that draws 100 mW. That is a current density o
 * The via stack from Metal1 to TopMetal1 (four via layers at 20 ohm per cut with eight
   cuts or more each, and TopVia1) is at most about 11 ohm and carries 31 uA, at most
   0.35 mV.
-* A TopMetal1 strap segment between two feed points serves 100 x 100 um\ :sup:`2`, carries
-  0.83 mA through 0.35 ohm (0.021 ohm/sq over 6 um) and drops about 0.04 mV.
+* A TopMetal1 strap serves a column 50 um wide, so it carries
+  0.083 uA/um\ :sup:`2` x 50 um x 1,350 um, which is 5.6 mA, through 4.7 ohm
+  (0.021 ohm/sq over 6 um). Fed at both ends, its middle drops 5.6 mA x 4.7 ohm / 8,
+  about 3.3 mV. Fed every 100 um it would drop 0.02 mV.
 * A bank at full rate reads and writes every cycle, 36 pJ and 42 pJ per access at the
-  typical corner, which is 9.2 mW or 7.7 mA. Shared by its Metal5 straps and fed every
-  100 um, it drops well under 1 mV.
+  typical corner, which is 9.2 mW or 7.7 mA. The 14 straps of each net over it take
+  0.55 mA each, and where bank2 and bank3 sit midway along the straps that drops
+  0.55 mA x 4.7 ohm / 4, about 0.65 mV.
 
-The estimate is about 1 mV per rail, so the 36 mV limit holds even if the chip's straps
-were four times sparser, since TopMetal1's share grows with the square of the feed
-spacing. These figures are estimates, and sign-off's IR analysis at the workload's power
-decides.
+The estimate is 4.4 mV per rail (0.37%), within the 6 mV share with a quarter to spare,
+so the block asks the chip only for the feed at the two ends of each strap. These figures
+are estimates, and sign-off's IR analysis decides, at the workload's power and with that
+feed (signoff/crete_sll.power.toml, generated from the final DEF). On the F6 layout the
+drop with the ends feed was 0.097% on VDD and 0.080% on VSS (run F6-ends), and denser
+feeds gave less (runs/ir_feed.rst). The integration notes state the feed and the share
+for the chip.
 
 
 Timing budgets

@@ -17,6 +17,7 @@ unset_case_analysis [get_ports scan_en]
 set timing_option [expr {$place_timing_driven ? "-timing_driven" : ""}]
 global_placement {*}$timing_option -density $place_density -random_seed $place_seed
 source [file dirname [info script]]/scan_stitch.tcl
+source [file dirname [info script]]/sram_ties.tcl
 
 # Repair slew, capacitance and fanout, the scan enable tree included, then setup
 estimate_parasitics -placement

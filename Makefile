@@ -158,10 +158,11 @@ $(FINAL)/layout.png: $(FINAL)/$(TOP).odb flow/layout_picture.tcl
 	@$(call run,$(FLOW_ENV) PICTURE_DEF=$(FINAL)/$(TOP).def PICTURE=$@ PICTURE_WIDTH=1000 \
 	    $(VIEWER) flow/layout_picture.tcl,$(BUILD)/layout_picture.log)
 
-# Supply feed points for the static IR drop analysis
+# Supply feed points for the static IR drop analysis: the chip feeds both ends of each
+# TopMetal1 strap, as the integration notes require
 power-sources: signoff/$(TOP).power.toml
 signoff/$(TOP).power.toml: $(FINAL)/$(TOP).odb scripts/power_sources.py
-	$(PYTHON) scripts/power_sources.py --def $(FINAL)/$(TOP).def --out $@
+	$(PYTHON) scripts/power_sources.py --def $(FINAL)/$(TOP).def --out $@ --ends
 
 # Sign-off of the layout groups, without power, drop and the decks
 SIGNOFF_OUT := $(BUILD)/signoff

@@ -7,6 +7,10 @@ SG13G2 with one clock, one synchronous reset and a single supply. You place it a
 from its abstract and time it from its Liberty views, or flat from its netlist and
 parasitics. Its behaviour at the ports is given in the Crete-SLL interface specification.
 
+The figures below come from the sign-off run of the frozen layout, F6 (runs/rtl_freeze.rst),
+and from the supply runs made on that layout, F6-ends and F6-400 (runs/ir_feed.rst). A
+figure is marked with the run that gave it.
+
 
 Hand-off views
 ==============
@@ -62,12 +66,26 @@ the timer (its ports against the pin order, and an arc or a check on every conne
 port). ``evt_data[60]`` is a reserved bit that the block never reads, so it has no arc.
 
 
-Outline
-=======
+Placement
+=========
 
 The die is 2069.76 x 1379.70 um, a 3:2 rectangle, with its origin at the lower left. The
-core rows span 2049.60 x 1357.02 um from (10.08, 11.34) um. Signals are routed on Metal1
-to Metal5, and the abstract obstructs those layers over the whole die.
+core rows span 2049.60 x 1357.02 um from (10.08, 11.34) um (F6).
+
+Place the block at R0, with the stream, clock and reset pins on the north edge facing
+the event router. MX is also allowed, because it keeps every SRAM inside at R0 or MX, and
+it puts those pins on the south edge in the same west-to-east order. Other orientations
+are not supported, because MY and R180 reverse the router's bit order along the edge and
+the rotations turn the supply straps east to west.
+
+The block needs no halo for the layout rules. Apart from the signal pins, its metal stays
+at least 3.7 um inside the outline, and its supply metal at least 7 um (F6), which is more
+than any spacing rule of the kit up to TopMetal1. Your cells and wires may therefore come
+up to the outline. If your router needs room to reach the pins, leave it along the north
+and south edges only, since the east and west edges carry no pins.
+
+Your wiring may cross the block on TopMetal2 only. The abstract obstructs Metal1 to
+Metal5 over the whole die, and TopMetal1 holds the block's supply straps.
 
 
 Pins
@@ -75,33 +93,74 @@ Pins
 
 Every signal pin is a 0.20 x 0.72 um Metal4 shape on the die edge.
 
-* The north edge carries 135 pins, west to east, in the router's frozen bit order: the
-  event stream over the west half, ``rst_n`` and ``clk`` in the middle and the result
-  stream over the east half. The pin order file holds that order.
-* The south edge carries the 17 scan pins and the 35 BIST pins, between x = 721.9 and
-  1347.8 um.
-* The east and west edges carry no pins.
+.. list-table:: Signal pins (F6)
+   :header-rows: 1
+   :widths: 14 12 30 44
 
-The exact order is given in the Crete-SLL interface specification, section Pin order.
+   * - Edge
+     - Pins
+     - Span (x, um) and least pitch
+     - Contents, west to east
+   * - north
+     - 135
+     - 17.76 to 2052.00, 14.88 um
+     - the event stream, ``rst_n``, ``clk``, the result stream, in the router's frozen
+       bit order
+   * - south
+     - 52
+     - 721.92 to 1347.84, 12.00 um
+     - ``scan_en``, the scan pairs, the BIST bus
+   * - east, west
+     - 0
+     -
+     -
+
+The pin order file holds the order, and the Crete-SLL interface specification, section
+Pin order, gives it in full.
 
 
 Supply
 ======
 
-VDD and VSS are TopMetal1 straps, 6 um wide, running north to south over the core
-(y = 11.12 to 1368.99 um). Each net has a strap every 50 um, centred at x = 47.58 um
-plus multiples of 50 um for VDD (41 straps) and at x = 22.58 um plus multiples of 50 um
-for VSS (41 straps). The straps are the block's supply pins. TopMetal2 is left to the
-chip.
+VDD and VSS are TopMetal1 straps, 6 um wide, running north to south over the core. Each
+net has 41 straps, 50 um apart, centred at x = 47.58 um plus multiples of 50 um for VDD
+(y = 11.12 to 1368.99 um) and at x = 22.58 um plus multiples of 50 um for VSS
+(y = 10.71 to 1368.58 um). The straps are the block's supply pins (F6). TopMetal2 is left
+to the chip.
 
-The static IR drop analysis fed the block from an assumed chip TopMetal2 grid of 100 um
-pitch in both directions for each net, the VSS grid half a pitch from the VDD grid, with
-a feed at every crossing of a chip strap and a block strap of the same net. Your grid
-must provide that pitch or a denser one. The drops of the two levels add, and they share
-the specification's limit of 3% per rail. The block's own drop was 0.046% on VDD
-(0.55 mV) and 0.030% on VSS (0.36 mV) at 1.20 V and 40.0 mW in the full sign-off run of
-the frozen layout, which passed, so your grid may drop up to 2.95% (35.4 mV) at the
-block's straps.
+Feed every strap of each net from your TopMetal2 at least at both of its ends, once at
+its north end and once at its south end. The analysis placed each feed 3 um inside the
+strap's end. Further feed points along the straps only lower the block's drop, and a
+TopMetal2 grid across the block of 400 um pitch or less for each net also serves in place
+of the ends.
+
+The specification limits the static drop to 3% per rail at the cells, 36 mV at 1.20 V.
+The block's share is 0.5% (6 mV), so your grid may drop 2.5% (30 mV) up to the block's
+straps. The share is derived in the Crete-SLL specification, section Power grid and IR
+drop.
+
+.. list-table:: Block's own drop at the workload's 40.0 mW (F6), typical corner
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Feed
+     - VDD
+     - VSS
+     - Run
+   * - both ends of every strap
+     - 0.097% (1.17 mV)
+     - 0.080% (0.96 mV)
+     - F6-ends
+   * - 400 um grid
+     - 0.050% (0.61 mV)
+     - 0.036% (0.44 mV)
+     - F6-400
+
+The block draws 33.3 mA on each net in the workload, and no feed point carried more
+than 0.61 mA with the ends feed (F6-ends). With that feed, your straps along the north
+and south edges carry all of the block's current, and their drop counts in your share.
+TopMetal2 lines wider than 5 um that run side by side for over 50 um need 5 um between
+them (the kit's TM2.bR), which applies to those straps too.
 
 
 Clocking
@@ -109,10 +168,9 @@ Clocking
 
 The block has one clock, ``clk``, on the rising edge: 8.5 ns in mode ``func`` and 50 ns
 in mode ``shift``. The constraints carry 0.25 ns of setup and 50 ps of hold uncertainty
-and 5% derates on cells and nets. The table gives the clock tree of the full sign-off
-run of the frozen layout.
+and 5% derates on cells and nets. The tree is the same in both modes.
 
-.. list-table::
+.. list-table:: Clock tree (F6)
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -124,83 +182,218 @@ run of the frozen layout.
      - 1.247 ns
      - 0.791 ns
      - 0.532 ns
-   * - Spread of the port registers around that mean
+   * - Earliest and latest register clock pin
+     - 1.199, 1.301 ns
+     - 0.756, 0.836 ns
+     - 0.501, 0.571 ns
+   * - Skew between any two registers
+     - 102 ps
+     - 81 ps
+     - 70 ps
+   * - Spread of the port registers around the mean
      - 45 ps
      - 35 ps
      - 33 ps
 
-The skew between any two registers is 102 ps at most, and the largest slew at a clock
-pin is 81 ps at the typical corner. The timing views carry the latency as their clock
-tree path. Balance your tree so that the block's registers, at the arrival on ``clk``
-plus this latency, line up with the chip registers that exchange data with the block.
+The largest slew at a register clock pin is 81 ps at the typical corner (F6). The timing
+views carry the latency as their clock tree path. Balance your tree so that your
+registers that exchange data with the block are clocked at the arrival on ``clk`` plus
+this latency, because every port budget counts from the block's mean register clock
+arrival.
 
 
 Reset
 =====
 
 ``rst_n`` is synchronous and active low, with an input budget of 4.25 ns. Hold it low at
-4 consecutive rising edges of ``clk`` at least. The transfers before and after a reset
-are given in the Crete-SLL interface specification, section Reset.
+4 consecutive rising edges of ``clk`` at least. The block then clears its accumulator
+banks, and ``evt_ready`` rose 523 cycles after ``rst_n`` went high in the four-state
+simulation of the final netlist (F6). Wait on ``evt_ready`` rather than count cycles. The
+transfers before and after a reset are given in the Crete-SLL interface specification,
+section Reset.
 
 
-Port timing budgets
-===================
+Port timing
+===========
 
 A budget is the delay outside the block, counted from the mean clock arrival at the
-block's registers. The block keeps the rest of the period less the uncertainty. Every
-budget has a minimum outside delay of 0 ns.
+block's registers, and the block keeps the rest of the period less the uncertainty. Every
+budget has a minimum outside delay of 0 ns. The slack is the block's own margin beyond
+the budget, at the slow corner for setup and at the fast corner for hold, where hold is
+the same in both modes.
+
+.. list-table:: Port budgets and slack (F6)
+   :header-rows: 1
+   :widths: 30 14 12 14 14 16
+
+   * - Ports
+     - Budget in ``func``
+     - Budget in ``shift``
+     - Setup slack in ``func``
+     - Setup slack in ``shift``
+     - Hold slack
+   * - ``evt_valid``, ``evt_data`` (in)
+     - 3.4 ns
+     - 20 ns
+     - 2.00 ns
+     - 26.90 ns
+     - 0.135 ns
+   * - ``evt_ready`` (out)
+     - 3.4 ns
+     - 20 ns
+     - 2.36 ns
+     - 27.26 ns
+     - 0.260 ns
+   * - ``res_ready`` (in)
+     - 3.8 ns
+     - 20 ns
+     - 1.70 ns
+     - 27.00 ns
+     - 0.228 ns
+   * - ``res_valid``, ``res_data``, ``res_last`` (out)
+     - 3.8 ns
+     - 20 ns
+     - 2.40 ns
+     - 27.70 ns
+     - 0.197 ns
+   * - ``rst_n`` (in)
+     - 4.25 ns
+     - 20 ns
+     - 2.83 ns
+     - 28.58 ns
+     - 0.244 ns
+   * - ``scan_en`` (in)
+     - held at 0
+     - 20 ns
+     -
+     - 26.18 ns
+     - 0.248 ns
+   * - ``scan_in`` (in)
+     - 3.4 ns
+     - 20 ns
+     - 3.31 ns
+     - 28.21 ns
+     - 0.125 ns
+   * - ``scan_out`` (out)
+     - 3.4 ns
+     - 20 ns
+     - 3.24 ns
+     - 28.14 ns
+     - 0.218 ns
+   * - ``bist_*`` inputs
+     - 3.4 ns
+     - 20 ns
+     - 3.22 ns
+     - 28.12 ns
+     - 0.116 ns
+   * - ``bist_dout`` (out)
+     - 3.4 ns
+     - 20 ns
+     - 3.46 ns
+     - 28.36 ns
+     - 0.199 ns
+
+The test ports in mode ``func`` and every port in mode ``shift`` are held to 40% of the
+period. The block was closed with inputs driven by ``sg13g2_buf_2`` (``clk`` by
+``sg13g2_buf_8``) and 20 fF on every output, and every port meets a buffer inside the
+block.
+
+
+Scan
+====
+
+The block has 8 scan chains, chain i running from ``scan_in[i]`` to ``scan_out[i]``, with
+5,604 flops in all.
+
+.. list-table:: Scan chains (F6)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Chains 0 to 3
+     - 701 flops each
+   * - Chains 4 to 7
+     - 700 flops each
+   * - Shift enable
+     - ``scan_en``, active high
+   * - Shift clock
+     - ``clk`` at up to 20 MHz (50 ns), so a load takes 701 cycles, 35.05 us
+   * - Capture
+     - ``clk`` with ``scan_en`` low, timed as mode ``func``
+
+Every flop shifts on the rising edge of ``clk``, and the clock gates open while
+``scan_en`` is high. While ``scan_en`` is high, every SRAM's ``BIST_EN`` and ``MEN`` are
+forced low, so shifting never touches an SRAM, and your test must treat the SRAMs as
+black boxes. Keep ``scan_en`` low in functional use, and reset the block after a scan
+session. The scan shift simulation of the final netlist passed on all eight chains with
+no mismatch and no unknown bit (F6). The Crete-SLL interface specification, section Scan,
+gives the rest.
+
+
+SRAM BIST bus
+=============
+
+The BIST bus on the south edge gives your test controller direct access to the six SRAMs
+while ``rst_n`` is low. Outside reset the block ignores it, so in a chip without SRAM test
+you may tie its inputs low.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 20 10 10 60
 
-   * - Ports
-     - Input
-     - Output
-   * - ``evt_valid``, ``evt_data``, ``evt_ready``
-     - 3.4 ns
-     - 3.4 ns
-   * - ``res_ready``, ``res_valid``, ``res_data``, ``res_last``
-     - 3.8 ns
-     - 3.8 ns
-   * - ``rst_n``
-     - 4.25 ns
-     -
-   * - ``scan_*`` and ``bist_*``, 40% of the period
-     - 3.4 ns
-     - 3.4 ns
-   * - every port in mode ``shift``, 40% of the period
-     - 20 ns
-     - 20 ns
+   * - Port
+     - Dir
+     - Width
+     - Use
+   * - ``bist_en``
+     - in
+     - 1
+     - BIST mode request, raised after ``rst_n`` falls
+   * - ``bist_sel``
+     - in
+     - 3
+     - macro, 0 to 3 for bank0 to bank3, 4 for the event buffer, 5 for the chain table
+   * - ``bist_men``
+     - in
+     - 1
+     - macro enable for one access
+   * - ``bist_wen``, ``bist_ren``
+     - in
+     - 1, 1
+     - write or read access
+   * - ``bist_addr``
+     - in
+     - 9
+     - word address (8 bits for the chain table)
+   * - ``bist_din``
+     - in
+     - 8
+     - write byte, repeated over the word
+   * - ``bist_slice``
+     - in
+     - 3
+     - byte of the read word shown on ``bist_dout``
+   * - ``bist_dout``
+     - out
+     - 8
+     - read byte
 
-The block was closed with inputs driven by ``sg13g2_buf_2`` (``clk`` by
-``sg13g2_buf_8``) and 20 fF on every output.
-
-
-Scan and BIST
-=============
-
-The block has 8 scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, with 5,604 flops
-in all. Chains 0 to 3 hold 701 flops and chains 4 to 7 hold 700. Shift them at up to
-20 MHz with ``scan_en`` high, so a load takes 701 cycles. Keep ``scan_en`` low in
-functional use, and reset the block after a scan session. The Crete-SLL interface
-specification, section Scan, gives the rest.
-
-The BIST bus on the south edge reaches the six SRAMs and may be used only while
-``rst_n`` is low, in the steps given in the Crete-SLL interface specification, section
-BIST bus.
+An access sampled at edge n is made at edge n + 1, and a read's byte is on ``bist_dout``
+after edge n + 3. The steps of a test, and the waits around ``bist_en`` that the macro's
+datasheet requires, are given in the Crete-SLL interface specification, section BIST bus.
 
 
 Hold into the SRAMs
 ===================
 
-The block's thinnest margin is hold into the SRAM address pins at the fast corner. In
-the full sign-off run it was 65 ps, at an address pin of bank1, timed with the SRAMs'
-fast_1p32V_m55C views. The path lies inside the block, so the chip's timing can't move
-it, but the router's own timer reads it about 20 ps lower on the same parasitics. If
-you time the block flat with margins of your own, such as crosstalk or larger derates,
-check these pins first. The hold budget is derived in the Crete-SLL specification,
-section Hold into the SRAMs.
+The block's thinnest margin is hold into the SRAM data and address pins at the fast
+corner, timed with the SRAMs' fast_1p32V_m55C views. Sign-off found 65 ps at ``B_DIN[20]``
+of bank1, where the flow's own timer, on its own extraction, read 78 ps as the worst fast
+hold of the block (F6). The path lies inside the block, so the chip's timing can't move
+it. If you time the block flat with margins of your own, such as crosstalk or larger
+derates, check these pins first.
+The hold budget is derived in the Crete-SLL specification, section Hold into the SRAMs.
 
 
 Not included

@@ -258,7 +258,11 @@ $(HANDOFF_SDC_CHECKS): $(HANDOFF)/check_%.log: $(HANDOFF)/$(TOP).v scripts/check
 	@$(call run,$(FLOW_ENV) CHECK_SDC=$(filter %.sdc,$^) NETLIST=$(HANDOFF)/$(TOP).v \
 	    $(TIMING_READER) scripts/check_constraints.tcl,$@)
 
-# Small picture of the routed layout for the README, committed
-doc-picture: $(FINAL)/$(TOP).odb flow/layout_picture.tcl
-	@$(call run,$(FLOW_ENV) PICTURE_DEF=$(FINAL)/$(TOP).def PICTURE=doc/layout.png PICTURE_WIDTH=560 \
+# Pictures for the README and the run record, committed: the cells by unit with the
+# SRAMs by role, and the routed layout
+RUN ?= F7
+doc-picture: $(FINAL)/$(TOP).odb flow/unit_picture.py flow/layout_picture.tcl
+	$(PYTHON) flow/unit_picture.py --def $(FINAL)/$(TOP).def --out doc/layout.png --width 640 \
+	    --title "Crete-SLL cells by unit, run $(RUN)"
+	@$(call run,$(FLOW_ENV) PICTURE_DEF=$(FINAL)/$(TOP).def PICTURE=runs/$(RUN)_routed.png PICTURE_WIDTH=800 \
 	    $(VIEWER) flow/layout_picture.tcl,$(BUILD)/doc_picture.log)

@@ -26,7 +26,11 @@ its result.
      - The queue keeps one entry per bin with the larger count. Membership and the weakest
        entry are checked again when an entry leaves the queue, and an in-place update
        never lowers a count.
-     - testbench run test=hotbin, passes
+     - testbench run test=hotbin, passes, with 402 cycles of a full queue and 9 updates
+       merged into the queued entry of a bin that is not held, counted by the
+       extractor's simulation code, which fails the run on a count of 0; the fault
+       tests/faults/eviction_drops_update.patch fails the testbench (sign-off check
+       faults)
    * - DR-2
      - Two bins ending at equal counts took extractor slots in the order the crossbar
        delivered them, which a per-zone model cannot predict.
@@ -64,8 +68,10 @@ its result.
        queues kept a random state and sent random bins after the clear.
      - serious
      - Every clock gate enable is ORed with its region's reset.
-     - testbench run test=reset, passes; four-state check
-       after reset passes on the final netlist
+     - testbench runs test=reset and test=start (random start state, reset of 4 cycles,
+       every RTL assertion live), pass; four-state check after reset passes on the final
+       netlist; a lane gate enable without the reset term still passes every run
+       (tb/README.rst, Known weaknesses)
    * - DR-7
      - The post-reset clear could start in the cycle after ``BIST_EN`` fell, which the
        SRAM datasheet forbids. ``BIST_CLK`` came from the bus, and scan shift toggled
@@ -92,7 +98,9 @@ its result.
        2 to 8 nearest 32,000 placed cells among those that meet the throughput target
        with 10% margin.
      - first synthesis per lane and engine count and the workload at each,
-       runs/lane_count.rst (L = 2, E = 1 chosen)
+       runs/lane_count.rst (L = 2, E = 1 chosen); random strong events alone give 40.08
+       cycles per event, testbench run test=strong; the placed size against the corrected
+       plan in the specification, section Size
    * - DR-10
      - The single-port event buffer serves both new weak events and the linker.
      - minor
@@ -110,8 +118,8 @@ its result.
      - minor
      - Both are forced low from reset stage 1, and the Crete-SLL interface
        specification, section Reset, names the transfers.
-     - testbench run test=reset, passes; four-state check
-       after reset passes on the final netlist
+     - testbench runs test=reset and test=start, pass; four-state check after reset
+       passes on the final netlist
    * - DR-13
      - ``scan_en`` was held constant in both modes, so no mode timed its buffer tree.
      - minor
@@ -156,9 +164,10 @@ its result.
        cycle, and either the update or the replacement is lost.
      - serious
      - The update is applied, the new bin stays queued and the check repeats.
-     - the extractor's unit bench (the eviction race, with a fault that drops the
-       same-cycle update caught), and testbench runs test=hotbin and test=order (case
-       rank_end), pass
+     - testbench run test=hotbin, passes, with 107 new bins waiting on an in-place
+       update of the weakest entry; the fault tests/faults/eviction_drops_update.patch,
+       which drops that update, fails 10 of the 12 runs (sign-off check faults); the
+       extractor's unit bench and test=order (case rank_end) pass
    * - R2-3
      - An arc's angular extent wraps at 0 degrees. Members at 358, 359, 1 and 2 degrees
        read as an arc of 358 degrees.

@@ -1,0 +1,95 @@
+#!/usr/bin/env python3
+"""Crete-SLL worst paths by group, from sign-off's timing tables."""
+
+import argparse
+import os
+import re
+import sys
+
+SRAM_OUTPUT = re.compile(r"u_macro/[AB]_DOUT")
+SRAM_PIN = re.compile(r"u_macro/[AB]_")
+
+
+def is_port(name):
+    return "/" not in name
+
+
+def setup_group(end, start):
+    """Return the group of a setup path by its ends."""
+    if SRAM_OUTPUT.search(start):
+        return "SRAM read data"
+    if is_port(start) or is_port(end):
+        return "port budgets"
+    if start.startswith("bist_bus.") or end.startswith("bist_bus."):
+        return "BIST"
+    if re.match(r"g_bank\[\d\]\.bank\.", end) and re.match(r"g_bank\[\d\]\.bank\.", start) \
+            and ("update_" in end or "merge_" in end):
+        return "accumulate loop"
+    if end.startswith("peak_extractor."):
+        return "peak extractor"
+    if end.startswith("linker."):
+        return "linker"
+    return "other logic"
+
+
+def hold_group(end, start):
+    """Return the group of a hold path by its ends."""
+    if SRAM_PIN.search(end):
+        return "into the SRAMs"
+    if is_port(start) or is_port(end):
+        return "at the ports"
+    return "between registers"
+
+
+def read_slacks(path, kind):
+    """Return (slack, end, start) of every path of one kind in a timing table."""
+    if not os.path.exists(path):
+        sys.exit(f"{path}: no timing table")
+    rows = []
+    with open(path) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "slack" and fields[2] == kind:
+                rows.append((float(fields[4]), fields[5], fields[6]))
+    if not rows:
+        sys.exit(f"{path}: no {kind} slack rows")
+    return rows
+
+
+def report(title, rows, grouping, order):
+    """Print the worst path of each group."""
+    worst = {}
+    counts = {}
+    for slack, end, start in rows:
+        group = grouping(end, start)
+        counts[group] = counts.get(group, 0) + 1
+        if group not in worst or slack < worst[group][0]:
+            worst[group] = (slack, end, start)
+    print(f"\n{title}")
+    print(f"{'group':22s} {'ends':>6s} {'slack ns':>9s}  worst path")
+    for group in order:
+        if group not in worst:
+            print(f"{group:22s} {0:6d} {'-':>9s}")
+            continue
+        slack, end, start = worst[group]
+        print(f"{group:22s} {counts[group]:6d} {slack:9.3f}  {start} -> {end}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--timing", required=True, help="sign-off's timing folder")
+    args = parser.parse_args()
+
+    # Setup at the slow corner and hold at the fast one, functional mode
+    slow = os.path.join(args.timing, "func", "slow_1p08V_125C", "sta.tsv")
+    fast = os.path.join(args.timing, "func", "fast_1p32V_m40C", "sta.tsv")
+    print(f"reading {slow} and {fast}")
+    report("Setup, slow corner, mode func", read_slacks(slow, "setup"), setup_group,
+           ["SRAM read data", "accumulate loop", "peak extractor", "linker", "port budgets", "BIST",
+            "other logic"])
+    report("Hold, fast corner, mode func", read_slacks(fast, "hold"), hold_group,
+           ["into the SRAMs", "at the ports", "between registers"])
+
+
+if __name__ == "__main__":
+    main()

@@ -7,8 +7,8 @@ SG13G2 with one clock, one synchronous reset and a single supply. You place it a
 from its abstract and time it from its Liberty views, or flat from its netlist and
 parasitics. Its behaviour at the ports is given in the Crete-SLL interface specification.
 
-The figures below come from the sign-off run of the frozen layout, F6 (runs/rtl_freeze.rst),
-and from the supply runs made on that layout, F6-ends and F6-400 (runs/ir_feed.rst). A
+The figures below come from the sign-off run of layout F7 (runs/signoff.csv), and from
+the supply runs made on the earlier layout F6, F6-ends and F6-400 (runs/ir_feed.rst). A
 figure is marked with the run that gave it.
 
 
@@ -70,7 +70,7 @@ Placement
 =========
 
 The die is 2069.76 x 1379.70 um, a 3:2 rectangle, with its origin at the lower left. The
-core rows span 2049.60 x 1357.02 um from (10.08, 11.34) um (F6).
+core rows span 2049.60 x 1357.02 um from (10.08, 11.34) um (F7).
 
 Place the block at R0, with the stream, clock and reset pins on the north edge facing
 the event router. MX is also allowed, because it keeps every SRAM inside at R0 or MX, and
@@ -78,10 +78,12 @@ it puts those pins on the south edge in the same west-to-east order. Other orien
 are not supported, because MY and R180 reverse the router's bit order along the edge and
 the rotations turn the supply straps east to west.
 
-The block needs no halo for the layout rules. Apart from the signal pins, its metal stays
-at least 3.7 um inside the outline, and its supply metal at least 7 um (F6), which is more
-than any spacing rule of the kit up to TopMetal1. Your cells and wires may therefore come
-up to the outline. If your router needs room to reach the pins, leave it along the north
+The block needs no halo for the layout rules. Its wires come near the outline only on the
+north and south edges, where they join the pins (Metal2 to Metal4, up to 0.32 um from the
+edge). Elsewhere its drawn metal stays at least 4.1 um inside the outline, its metal fill
+at least 1.2 um (TopMetal1 2.6 um) and its Activ fill 1.3 um (F7), which is more than any
+spacing rule of the kit up to TopMetal1. Your cells and wires may therefore come up to
+the outline, away from the pins. If your router needs room to reach the pins, leave it along the north
 and south edges only, since the east and west edges carry no pins.
 
 Your wiring may cross the block on TopMetal2 only. The abstract obstructs Metal1 to
@@ -93,7 +95,7 @@ Pins
 
 Every signal pin is a 0.20 x 0.72 um Metal4 shape on the die edge.
 
-.. list-table:: Signal pins (F6)
+.. list-table:: Signal pins (F7)
    :header-rows: 1
    :widths: 14 12 30 44
 
@@ -125,7 +127,8 @@ Supply
 VDD and VSS are TopMetal1 straps, 6 um wide, running north to south over the core. Each
 net has 41 straps, 50 um apart, centred at x = 47.58 um plus multiples of 50 um for VDD
 (y = 11.12 to 1368.99 um) and at x = 22.58 um plus multiples of 50 um for VSS
-(y = 10.71 to 1368.58 um). The straps are the block's supply pins (F6). TopMetal2 is left
+(y = 11.12 to 1368.58 um, the 13 straps from x = 722.58 to 1322.58 um from y = 10.71 um).
+The straps are the block's supply pins (F7). TopMetal2 is left
 to the chip.
 
 Feed every strap of each net from your TopMetal2 at least at both of its ends, once at
@@ -139,7 +142,7 @@ The block's share is 0.5% (6 mV), so your grid may drop 2.5% (30 mV) up to the b
 straps. The share is derived in the Crete-SLL specification, section Power grid and IR
 drop.
 
-.. list-table:: Block's own drop at the workload's 40.0 mW (F6), typical corner
+.. list-table:: Block's own drop at the workload's 40.0 mW (F6) and 39.9 mW (F7), typical corner
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -151,12 +154,16 @@ drop.
      - 0.097% (1.17 mV)
      - 0.080% (0.96 mV)
      - F6-ends
+   * - both ends of every strap
+     - 0.071% (0.85 mV)
+     - 0.078% (0.93 mV)
+     - F7
    * - 400 um grid
      - 0.050% (0.61 mV)
      - 0.036% (0.44 mV)
      - F6-400
 
-The block draws 33.3 mA on each net in the workload, and no feed point carried more
+The block draws 33.2 mA on each net in the workload (F7), and no feed point carried more
 than 0.61 mA with the ends feed (F6-ends). With that feed, your straps along the north
 and south edges carry all of the block's current, and their drop counts in your share.
 TopMetal2 lines wider than 5 um that run side by side for over 50 um need 5 um between
@@ -170,7 +177,7 @@ The block has one clock, ``clk``, on the rising edge: 8.5 ns in mode ``func`` an
 in mode ``shift``. The constraints carry 0.25 ns of setup and 50 ps of hold uncertainty
 and 5% derates on cells and nets. The tree is the same in both modes.
 
-.. list-table:: Clock tree (F6)
+.. list-table:: Clock tree (F7)
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -179,23 +186,23 @@ and 5% derates on cells and nets. The tree is the same in both modes.
      - typ
      - fast
    * - Latency from ``clk`` to the mean register clock pin
-     - 1.247 ns
-     - 0.791 ns
-     - 0.532 ns
+     - 1.216 ns
+     - 0.764 ns
+     - 0.510 ns
    * - Earliest and latest register clock pin
-     - 1.199, 1.301 ns
-     - 0.756, 0.836 ns
-     - 0.501, 0.571 ns
+     - 1.172, 1.286 ns
+     - 0.729, 0.814 ns
+     - 0.475, 0.557 ns
    * - Skew between any two registers
-     - 102 ps
-     - 81 ps
-     - 70 ps
+     - 113 ps
+     - 85 ps
+     - 82 ps
    * - Spread of the port registers around the mean
-     - 45 ps
-     - 35 ps
-     - 33 ps
+     - 31 ps
+     - 28 ps
+     - 29 ps
 
-The largest slew at a register clock pin is 81 ps at the typical corner (F6). The timing
+The largest slew at a register clock pin is 82 ps at the typical corner (F7). The timing
 views carry the latency as their clock tree path. Balance your tree so that your
 registers that exchange data with the block are clocked at the arrival on ``clk`` plus
 this latency, because every port budget counts from the block's mean register clock
@@ -208,7 +215,7 @@ Reset
 ``rst_n`` is synchronous and active low, with an input budget of 4.25 ns. Hold it low at
 4 consecutive rising edges of ``clk`` at least. The block then clears its accumulator
 banks, and ``evt_ready`` rose 523 cycles after ``rst_n`` went high in the four-state
-simulation of the final netlist (F6). Wait on ``evt_ready`` rather than count cycles. The
+simulation of the final netlist (F7). Wait on ``evt_ready`` rather than count cycles. The
 transfers before and after a reset are given in the Crete-SLL interface specification,
 section Reset.
 
@@ -222,7 +229,7 @@ budget has a minimum outside delay of 0 ns. The slack is the block's own margin 
 the budget, at the slow corner for setup and at the fast corner for hold, where hold is
 the same in both modes.
 
-.. list-table:: Port budgets and slack (F6)
+.. list-table:: Port budgets and slack (F7)
    :header-rows: 1
    :widths: 30 14 12 14 14 16
 
@@ -235,63 +242,63 @@ the same in both modes.
    * - ``evt_valid``, ``evt_data`` (in)
      - 3.4 ns
      - 20 ns
-     - 2.00 ns
-     - 26.90 ns
-     - 0.135 ns
+     - 2.04 ns
+     - 26.94 ns
+     - 0.108 ns
    * - ``evt_ready`` (out)
      - 3.4 ns
      - 20 ns
-     - 2.36 ns
-     - 27.26 ns
-     - 0.260 ns
+     - 2.43 ns
+     - 27.33 ns
+     - 0.317 ns
    * - ``res_ready`` (in)
      - 3.8 ns
      - 20 ns
-     - 1.70 ns
-     - 27.00 ns
-     - 0.228 ns
+     - 1.50 ns
+     - 26.80 ns
+     - 0.234 ns
    * - ``res_valid``, ``res_data``, ``res_last`` (out)
      - 3.8 ns
      - 20 ns
-     - 2.40 ns
-     - 27.70 ns
-     - 0.197 ns
+     - 2.71 ns
+     - 28.01 ns
+     - 0.186 ns
    * - ``rst_n`` (in)
      - 4.25 ns
      - 20 ns
-     - 2.83 ns
-     - 28.58 ns
-     - 0.244 ns
+     - 2.85 ns
+     - 28.60 ns
+     - 0.237 ns
    * - ``scan_en`` (in)
      - held at 0
      - 20 ns
      -
-     - 26.18 ns
-     - 0.248 ns
+     - 25.79 ns
+     - 0.194 ns
    * - ``scan_in`` (in)
      - 3.4 ns
      - 20 ns
-     - 3.31 ns
-     - 28.21 ns
-     - 0.125 ns
+     - 3.32 ns
+     - 28.22 ns
+     - 0.131 ns
    * - ``scan_out`` (out)
      - 3.4 ns
      - 20 ns
-     - 3.24 ns
-     - 28.14 ns
-     - 0.218 ns
+     - 3.32 ns
+     - 28.22 ns
+     - 0.228 ns
    * - ``bist_*`` inputs
      - 3.4 ns
      - 20 ns
-     - 3.22 ns
-     - 28.12 ns
-     - 0.116 ns
+     - 3.28 ns
+     - 28.18 ns
+     - 0.138 ns
    * - ``bist_dout`` (out)
      - 3.4 ns
      - 20 ns
-     - 3.46 ns
-     - 28.36 ns
-     - 0.199 ns
+     - 3.58 ns
+     - 28.48 ns
+     - 0.166 ns
 
 The test ports in mode ``func`` and every port in mode ``shift`` are held to 40% of the
 period. The block was closed with inputs driven by ``sg13g2_buf_2`` (``clk`` by
@@ -305,7 +312,7 @@ Scan
 The block has 8 scan chains, chain i running from ``scan_in[i]`` to ``scan_out[i]``, with
 5,604 flops in all.
 
-.. list-table:: Scan chains (F6)
+.. list-table:: Scan chains (F7)
    :header-rows: 1
    :widths: 40 60
 
@@ -327,7 +334,7 @@ Every flop shifts on the rising edge of ``clk``, and the clock gates open while
 forced low, so shifting never touches an SRAM, and your test must treat the SRAMs as
 black boxes. Keep ``scan_en`` low in functional use, and reset the block after a scan
 session. The scan shift simulation of the final netlist passed on all eight chains with
-no mismatch and no unknown bit (F6). The Crete-SLL interface specification, section Scan,
+no mismatch and no unknown bit (F7). The Crete-SLL interface specification, section Scan,
 gives the rest.
 
 
@@ -388,9 +395,9 @@ Hold into the SRAMs
 ===================
 
 The block's thinnest margin is hold into the SRAM data and address pins at the fast
-corner, timed with the SRAMs' fast_1p32V_m55C views. Sign-off found 65 ps at ``B_DIN[20]``
-of bank1, where the flow's own timer, on its own extraction, read 78 ps as the worst fast
-hold of the block (F6). The path lies inside the block, so the chip's timing can't move
+corner, timed with the SRAMs' fast_1p32V_m55C views. Sign-off found 68 ps at ``B_DIN[17]``
+of bank1, where the flow's own timer, on its own extraction, read 82 ps as the worst fast
+hold of the block (F7). The path lies inside the block, so the chip's timing can't move
 it. If you time the block flat with margins of your own, such as crosstalk or larger
 derates, check these pins first.
 The hold budget is derived in the Crete-SLL specification, section Hold into the SRAMs.
@@ -399,7 +406,7 @@ The hold budget is derived in the Crete-SLL specification, section Hold into the
 Not included
 ============
 
-* Density fill. The block's rows hold filler cells only, and the chip's fill must cover
-  the block's area on every layer.
+* Density fill on TopMetal2. The block's GDS carries its own fill on Activ and on Metal1
+  to TopMetal1 (F7), so the chip's fill must cover the block's area on TopMetal2 only.
 * A seal ring, which the chip adds.
 * Timing views of mode ``shift``. The shift constraints are delivered for flat timing.

@@ -138,6 +138,48 @@ capacity (all had free real tracks); area is standard-cell area without fill.
      - 0
      - 688,445
      - rtl_freeze.rst
+   * - S1
+     - F6 netlist, placer left the netlist alone (trial)
+     - ECO, flow's own extraction
+     - +0.505
+     - 0
+     - +0.093
+     - 45
+     - not checked
+     - not counted
+     - release_1_0.rst (Size)
+   * - F7
+     - E = 1, SRAM ties grouped, routing check, GDS fill, strap-end feed
+     - whole sign-off: SIGNOFF PASS
+     - +0.561
+     - 0
+     - +0.068
+     - 27
+     - 0
+     - 683,488
+     - release_1_0.rst
+   * - D1
+     - F6 layout, full decks
+     - drc with the kit's extra and density rules: density fails
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - 0 main and extra, 12 density rules
+     - 688,445
+     - full_decks.rst
+   * - D2
+     - F7 layout, full decks
+     - drc with the kit's extra and density rules: TM2.c alone fails
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - 1 (TM2.c, TopMetal2 left to the chip)
+     - 683,488
+     - full_decks.rst
 
-Other records: lane_count.rst (the lane count), cordic_trial.rst (CORDIC trial synthesis).
-signoff.csv holds the main figures of F5 and F6, which the sign-off's record check compares.
+The runs F6-100, F6-200, F6-400 and F6-ends of the chip's supply feed are in
+ir_feed.rst, and the routing check's run on a database with a marker in
+routing_check.rst. Other records: lane_count.rst (the lane count), cordic_trial.rst (CORDIC trial synthesis).
+signoff.csv holds the main figures of F7, which the sign-off's record check compares.

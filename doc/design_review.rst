@@ -70,7 +70,9 @@ its result.
      - Every clock gate enable is ORed with its region's reset.
      - testbench runs test=reset and test=start (random start state, reset of 4 cycles,
        every RTL assertion live), pass; four-state check after reset passes on the final
-       netlist; a lane gate enable without the reset term still passes every run
+       netlist; a gated-clock assertion in every bank controller and lane, with the
+       planted fault tests/faults/bank_gate_test_enable.patch failing every run (sign-off
+       check faults); a lane gate enable without the reset term still passes every run
        (tb/README.rst, Known weaknesses)
    * - DR-7
      - The post-reset clear could start in the cycle after ``BIST_EN`` fell, which the

@@ -147,7 +147,7 @@ capacity (all had free real tracks); area is standard-cell area without fill.
      - 45
      - not checked
      - not counted
-     - release_1_0.rst (Size)
+     - specification, section Size
    * - F7
      - E = 1, SRAM ties grouped, routing check, GDS fill, strap-end feed
      - whole sign-off: SIGNOFF PASS

@@ -19,6 +19,46 @@ folder, in this order:
    * - ``signoff run signoff/crete_sll.toml --release`` (own output folder)
      - SIGNOFF PASS, 31 checks passed; the kit's extra rules left out, as at every release over 10,000 cells, and density not checked (both run in D2, runs/full_decks.rst)
 
+The check lines of the ``--release`` run:
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 8 s
+    PASS  bench        15 of 15 items passed, 21 s
+    PASS  structure    7 of 7 items passed, 24 s
+    PASS  placement    3 of 3 items passed, 25 s
+    PASS  grid         7 of 7 items passed, 45 s
+    PASS  antenna      1 of 1 items passed, 47 s
+    PASS  crossings    4 of 4 items passed, 79 s
+    PASS  equiv        6 of 6 items passed, 85 s
+    PASS  parasitics   3 of 3 items passed, 89 s
+    PASS  electrical   19 of 19 items passed, 90 s
+    PASS  corners      12 of 12 items passed, 91 s
+    PASS  slack        30 of 30 items passed, 92 s
+    PASS  macros       15 of 15 items passed, 128 s
+    PASS  coverage     3 of 3 items passed, 147 s
+    PASS  exceptions   3 of 3 items passed, 152 s
+    PASS  constrained  19 of 19 items passed, 152 s
+    PASS  clocks       10 of 10 items passed, 152 s
+    PASS  sdc          20 of 20 items passed, 152 s
+    PASS  power        3 of 3 items passed, 259 s
+    PASS  gatesim      24 of 24 items passed, 261 s
+    PASS  routing      6 of 6 items passed, 383 s
+    PASS  ir           2 of 2 items passed, 389 s
+    PASS  rtl          7 of 7 items passed, 431 s
+    PASS  mutants      2 of 2 items passed, 501 s
+    PASS  lvs          12 of 12 items passed, 561 s
+    PASS  drc          3 of 3 items passed, 613 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 12 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS crete_sll: 31 passed; not applicable: frozen, rebuilt, levels
+
 signoff/pending is empty, so nothing was open at the release. The layout is the same as
 that of the F7 run in the development tree (runs/README.rst): the rebuild gave the same
 figures, which the sign-off's record check compared with runs/signoff.csv.

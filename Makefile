@@ -13,7 +13,7 @@ FLOW_COMMON = flow/settings.tcl flow/libraries.tcl flow/unloaded_buffers.tcl $(S
 run = $(1) > $(2) 2>&1 || { tail -30 $(2); echo "failed: see $(2)"; exit 1; }
 
 .PHONY: signoff doc-picture route-check all synth floorplan pdn place picture check-floorplan cts groute route fill eco eco-signoff final gds \
-    layout-picture power-sources signoff-layout signoff-physical clean-flow handoff
+    layout-picture power-sources power-breakdown signoff-layout signoff-physical clean-flow handoff
 .DELETE_ON_ERROR:
 
 all: place picture check-floorplan
@@ -192,6 +192,10 @@ signoff: final power-sources
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FINAL)/$(TOP).v
 	@echo "sign-off"
 	$(SIGNOFF) signoff/$(TOP).toml --out $(SIGNOFF_FULL_OUT) $(SIGNOFF_FLAGS)
+
+# Power of the last sign-off run by kind and by unit
+power-breakdown: $(SIGNOFF_FULL_OUT)/power/instances.tsv scripts/power_breakdown.py scripts/cell_count.py
+	$(PYTHON) scripts/power_breakdown.py --instances $< --run $(RUN)
 
 # Hand-off views for the chip, from copies of the final layout: GDS, abstract, netlist,
 # pin order, constraints by mode, and a timing view and parasitics for each corner

@@ -184,3 +184,77 @@ its result.
      - Only bins with at least one vote in the zone qualify, and scrub and clear writes
        never reach the extractor.
      - testbench run test=corner (case mincount0), passes
+
+Release 1.1 clock gates
+-----------------------
+
+The clock gates that release 1.1 adds change the architecture after RTL freeze, for the
+reason given by the power table of release 1.0 (run record Power of the workload). The
+written change (specification, section Clocking) was reviewed before the RTL changed, by
+a reviewer who had no part in it and who had the requirements, the written change and
+the release 1.0 RTL. The reviewer measured each group's enable duty on the workload with
+probes bound to the release 1.0 RTL, ran the testbench with the newly held registers, and
+timed the longest enable on the release 1.0 netlist. Every enable was found to cover
+every write of its group. G-1 to G-7 are the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - Item
+     - Finding
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - G-1
+     - The change cited a power record that did not exist yet and gave no estimate per
+       group, so nothing showed that 32.0 mW could be reached. The reviewer's estimate
+       was 11.5 mW saved, about 28.4 mW.
+     - moderate
+     - The run record Power of the workload gives release 1.0's table and the result of
+       each run after the change.
+     - sign-off power with the goal of 32.0 mW (runs/power.rst)
+   * - G-2
+     - The CORDIC gain stage's enable (hand-over or gain stage busy) was high in 73% of
+       the workload's cycles, because a finished result waits on the lanes with the
+       gain stage busy, while its registers load in 15% of cycles.
+     - moderate
+     - The enable is the hand-over, the multiply start or a multiply step.
+     - sign-off power by unit (runs/power.rst); testbench, 12 runs, pass
+   * - G-3
+     - The gated-clock assertion holds for any enable, right or wrong, so an entry
+       enable without one swap term would pass it while the entry misses the swap.
+     - moderate
+     - Each extractor entry has an assertion that its enable is high whenever its next
+       value differs from its present one. A planted fault whose entry enables leave out
+       the in-place update must fail the testbench.
+     - tests/faults/entry_gate_misses_update.patch fails the testbench (sign-off check
+       faults)
+   * - G-4
+     - The linker's candidate and context group has 459 flops, not 474.
+     - minor
+     - Corrected.
+     - none needed
+   * - G-5
+     - The write data of the event buffer and the chain table are gated while their
+       SRAMs' clocks are free, so the hold ends at ``A_DIN`` (about 0.09 ns at the fast
+       corner) see the skew between the two branches, which the text did not say.
+     - minor
+     - Stated in the specification. The ends keep their gates and are repaired for
+       hold against the real tree.
+     - sign-off hold at the fast corner in both modes
+   * - G-6
+     - Three enables come partly from ports or another unit (ingress ``evt_valid``,
+       egress ``res_ready``, the extractor's ``upd_valid``), not from flops of the same
+       unit as written.
+     - minor
+     - Stated in the specification. Those clock-gating checks take the port budget.
+     - sign-off setup in mode func (port paths)
+   * - G-7
+     - Three gates on the linker's replay stages would split a shift register whose
+       ``x_d`` to ``x_p`` hold end is the tightest register-to-register end (0.109 ns),
+       so skew between the branches could break hold.
+     - minor
+     - One gate for the three stages, open while any stage or the SRAM read is valid.
+       The saving is the same with two gates fewer.
+     - sign-off hold at the fast corner in both modes

@@ -661,17 +661,115 @@ The block has one clock, ``clk``, at 8.5 ns (117.6 MHz) in mode ``func`` and 50 
 ``scan_en`` is held at 0. In mode ``shift`` it is timed as an input, so its buffer tree is
 timed there (DR-13).
 
-Each vote lane and each bank controller has its own clock gate, ``crete_sll_clock_gate``,
-a wrapper around ``sg13g2_slgcp_1`` (pins ``GATE``, ``SCE``, ``CLK`` and ``GCLK``). Its test
-enable ``SCE`` is driven by ``scan_en``, so every gated flop shifts. Its enable is the
-region's busy signal ORed with the region's reset, so the synchronous reset reaches every
-gated flop (DR-6). A lane is busy while it holds an event or has votes in flight or
-queued, and a bank controller while any stage holds an update, a clear or a scrub. Each
-bank's SRAM clock pins (``A_CLK``, ``B_CLK`` and both ``*_BIST_CLK``) sit behind the bank
-controller's gate together with its read-data register, so the macro and the register that
-captures its data share one branch of the tree. The gate is open throughout reset, so
-BIST runs on a free-running clock. The event buffer and the chain table take ``clk``
-without a gate, and an idle macro draws no access power because its ``MEN`` is low.
+Clock gates
+-----------
+
+Every clock gate is a ``crete_sll_clock_gate``, a wrapper around ``sg13g2_slgcp_1`` (pins
+``GATE``, ``SCE``, ``CLK`` and ``GCLK``). Its test enable ``SCE`` is driven by ``scan_en``,
+so every gated flop stays on a scan chain and shifts. A gate's enable must be high in every
+cycle in which any register of its group can change. Where a group has reset values, its
+enable also contains the region's reset, so the synchronous reset reaches every gated flop
+(DR-6). Registers of a group without reset values are written only by the loads in the
+table, so those enables carry no reset term.
+
+Each vote lane and each bank controller has one gate on all of its registers. A lane's
+enable is its busy signal (an event held, votes in flight or queued) ORed with its reset,
+and a bank controller's is busy (a request, zone start, clear, scrub walk or a stage that
+holds an update) ORed with its reset. Each bank's SRAM clock pins (``A_CLK``, ``B_CLK``
+and both ``*_BIST_CLK``) sit behind the bank controller's gate together with its read-data
+register, so the macro and the register that captures its data share one branch of the
+tree. The gate is open throughout reset, so BIST runs on a free-running clock.
+
+The registers that hold in most cycles of the workload have gates of their own in release
+1.1, for the reason given by the power table of release 1.0 in the run record Power of
+the workload (runs/power.rst), which also gives the result. The event buffer's and chain
+table's SRAMs take ``clk`` without a gate, and an idle macro draws no access power because
+its ``MEN`` is low.
+
+.. list-table:: Clock gates on registers that hold
+   :header-rows: 1
+   :widths: 16 12 32 40
+
+   * - Unit
+     - Gates
+     - Registers of each group
+     - Enable
+   * - peak extractor
+     - 32
+     - one entry's bin, count and valid bit (25 flops)
+     - reset or clear, a sort swap with either neighbour, an in-place update of this
+       entry, and for the last entry the placement of a new bin
+   * - peak extractor
+     - 16
+     - one bank queue slot's bin and count (24 flops)
+     - a merge into this slot, or an allocation while the tail points at it
+   * - peak extractor
+     - 4
+     - one bank's registered update, bin and count (24 flops)
+     - the bank's update accepted (``upd_valid`` and ``upd_ready``)
+   * - peak extractor
+     - 1
+     - candidate under test, bin and count (24 flops)
+     - a queue head taken
+   * - linker
+     - 1
+     - candidate bins and zone context (459 flops)
+     - the zone taken (state ``TAKE``)
+   * - linker
+     - 1
+     - replayed event fields at the offset, projection and member stages (218 flops)
+     - any of the three stages or the SRAM read valid
+   * - linker
+     - 1
+     - chain table word (64 flops)
+     - a word emitted
+   * - link engine
+     - 3
+     - candidate decode; projected distance; member count, amplitude sum and extents
+     - load, with reset for the present bit; the offset stage valid; load or a member
+       counted
+   * - event buffer
+     - 1
+     - SRAM write data (64 flops)
+     - a weak event stored
+   * - egress
+     - 2
+     - SRAM write data (64 flops); the three egress slots' data and last bits
+     - a linker word written; a word sent or a read word arriving
+   * - ingress
+     - 2
+     - the two-word input buffer; configuration and zone context registers
+     - a word pushed or popped; reset, a configuration word taken or a zone opened
+   * - CORDIC
+     - 2
+     - rotation stage; gain, rounding and output stage
+     - an event loaded or a rotation step; the hand-over from rotation or a multiply
+       step
+
+Registers that change in most cycles stay on the free clock: the extractor's disorder
+bits, sort phase and queue pointers, the valid bits of every pipeline, the state machines,
+counters and the registers that drive the SRAM address and control pins, and the vote
+sequencer, theta table and crossbar, whose registers follow the votes. The write data of
+the event buffer and the chain table are gated, while their SRAMs' clocks are free, so
+their hold ends at ``A_DIN`` are repaired against the skew between the two branches.
+
+Each gate is placed at the centre of the flops that it drives before the clock tree is
+built, so its subtree is short and its enable is timed to a clock that arrives only its
+own insertion delay earlier than at those flops. The enable of a gate is a clock-gating
+setup and hold check at ``GATE``, timed at the slow and fast corners in both modes like
+any other endpoint. Most enables come from flops of the same unit through logic that the
+unit already uses for the loads, and the longest of these is an extractor entry's, which
+passes the candidate compare and the sort compare. Three come partly from elsewhere and
+take that path's budget. The ingress buffer's enable contains ``evt_valid`` (3.4 ns input
+budget), the egress slots' enable contains ``res_ready`` (3.8 ns), and the extractor's
+registered update takes ``upd_valid`` from the bank controllers.
+
+Every instance has an assertion that its gated clock rises only while its enable or
+``scan_en`` is high, bound to the free clock's reset history as the unit's other
+assertions are. That assertion catches a wrong test enable but not an enable that misses
+a load, so each extractor entry also has an assertion that its enable is high whenever
+its next value differs from its present one. The other enables are the OR of the
+conditions under which their registers load, written beside them.
 
 
 Reset

@@ -149,6 +149,7 @@ module crete_sll (
 
   crete_sll_ingress ingress (
     .clk            (clk),
+    .scan_en        (scan_en),
     .rst            (region_rst[FRONT]),
     .port_block     (port_block),
     .evt_valid      (evt_valid),
@@ -183,6 +184,7 @@ module crete_sll (
 
   crete_sll_cordic cordic (
     .clk            (clk),
+    .scan_en        (scan_en),
     .rst            (region_rst[FRONT]),
     .in_valid       (ev_valid),
     .in_ready       (ev_ready),
@@ -260,6 +262,7 @@ module crete_sll (
 
   crete_sll_peak_extractor peak_extractor (
     .clk        (clk),
+    .scan_en    (scan_en),
     .rst        (region_rst[EXTRACTOR]),
     .upd_valid  (update_valid),
     .upd_ready  (update_ready),

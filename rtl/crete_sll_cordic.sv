@@ -2,6 +2,7 @@
 
 module crete_sll_cordic (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst,
   input  logic        in_valid,
   output logic        in_ready,
@@ -78,6 +79,10 @@ module crete_sll_cordic (
   logic signed [19:0] gain_operand;
   logic signed [35:0] product;
   logic signed [15:0] clamped;
+  logic               rotate_enable;
+  logic               rotate_clk;
+  logic               gain_enable;
+  logic               gain_clk;
 
   // Accept while idle or on the last step of the previous event
   assign last_step = busy_q & (step_q == 3'd7);
@@ -187,7 +192,16 @@ module crete_sll_cordic (
   end
 
   // Load the start vector or rotate
-  always_ff @(posedge clk) begin
+  assign rotate_enable = load | (busy_q & ~last_step);
+
+  crete_sll_clock_gate u_rotate_gate (
+    .clk        (clk),
+    .enable     (rotate_enable),
+    .test_enable(scan_en),
+    .gated_clk  (rotate_clk)
+  );
+
+  always_ff @(posedge rotate_clk) begin
     if (load) begin
       x_q <= start_x;
       y_q <= start_y;
@@ -198,7 +212,7 @@ module crete_sll_cordic (
       rotate_angle_q <= in_angle;
       rotate_amplitude_q <= in_amplitude;
       rotate_radius_bin_q <= in_radius_bin;
-    end else if (busy_q & ~last_step) begin
+    end else begin
       x_q <= x_next;
       y_q <= y_next;
       z_q <= z_next;
@@ -207,8 +221,19 @@ module crete_sll_cordic (
     end
   end
 
-  // Hand the final vector to the gain stage
-  always_ff @(posedge clk) begin
+  // Hand the final vector to the gain stage. The gain, rounding and output registers
+  // share one gate, open at the hand-over and in the two multiply steps. A finished
+  // result waits on the lanes with the gate closed.
+  assign gain_enable = finish | gain_start | (gain_phase_q != 2'd0);
+
+  crete_sll_clock_gate u_gain_gate (
+    .clk        (clk),
+    .enable     (gain_enable),
+    .test_enable(scan_en),
+    .gated_clk  (gain_clk)
+  );
+
+  always_ff @(posedge gain_clk) begin
     if (finish) begin
       gain_x_q <= x_next;
       gain_y_q <= y_next;
@@ -241,7 +266,7 @@ module crete_sll_cordic (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gain_clk) begin
     if (gain_start | (gain_phase_q == 2'd1)) begin
       rounded_q <= product[35:18];
     end
@@ -269,7 +294,7 @@ module crete_sll_cordic (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gain_clk) begin
     if (gain_phase_q == 2'd1) begin
       out_x <= clamped;
     end
@@ -284,5 +309,33 @@ module crete_sll_cordic (
 
   assign out_valid = out_valid_q;
   assign idle = ~busy_q & ~gain_busy_q & ~out_valid_q;
+
+`ifndef SYNTHESIS
+  // Hold the checks off until the region has been in reset for 4 edges, the minimum. A
+  // random start state breaks the invariants until then, and the reset pipeline's own
+  // start state can pulse the region's reset for up to 3 edges before the real one.
+  logic [2:0] reset_history;
+  logic       reset_seen;
+
+  initial begin
+    reset_history = 3'b000;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[1:0], rst};
+    if (rst && reset_history == 3'b111) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Check that each gated clock rises only with its enable or in scan
+  rotate_clock_when_enabled: assert property (@(posedge rotate_clk) disable iff (!reset_seen) rotate_enable || scan_en)
+    else $error("CORDIC rotation clock pulsed with its gate enable and scan_en low");
+
+  gain_clock_when_enabled: assert property (@(posedge gain_clk) disable iff (!reset_seen) gain_enable || scan_en)
+    else $error("CORDIC gain clock pulsed with its gate enable and scan_en low");
+
+`endif
 
 endmodule

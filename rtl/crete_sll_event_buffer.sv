@@ -62,6 +62,7 @@ module crete_sll_event_buffer (
   logic        port_last;
   logic [8:0]  port_addr;
   logic [63:0] port_data;
+  logic        data_clk;
   logic        macro_read;
   logic        macro_last;
 
@@ -185,10 +186,21 @@ module crete_sll_event_buffer (
   always_ff @(posedge clk) begin
     if (store) begin
       port_addr <= write_addr;
-      port_data <= {wk_x, wk_y, wk_angle, wk_radius_bin, wk_amp};
     end else begin
       port_addr <= linked_base + replay_index[8:0];
     end
+  end
+
+  // Clock the write data only with a store
+  crete_sll_clock_gate u_data_gate (
+    .clk        (clk),
+    .enable     (store),
+    .test_enable(scan_en),
+    .gated_clk  (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    port_data <= {wk_x, wk_y, wk_angle, wk_radius_bin, wk_amp};
   end
 
   crete_sll_sram_1p #(
@@ -247,6 +259,9 @@ module crete_sll_event_buffer (
   end
 
   // Buffer invariants
+  data_clock_when_enabled: assert property (@(posedge data_clk) disable iff (!reset_seen) store || scan_en)
+    else $error("event buffer data clock pulsed with its gate enable and scan_en low");
+
   space_never_exceeded: assert property (@(posedge clk) disable iff (rst || !reset_seen) used <= 10'd512)
     else $error("event buffer over-committed");
 

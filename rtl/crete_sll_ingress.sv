@@ -2,6 +2,7 @@
 
 module crete_sll_ingress (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst,
   input  logic        port_block,
   input  logic        evt_valid,
@@ -90,6 +91,10 @@ module crete_sll_ingress (
   logic        drained;
   logic        handed_over;
   logic [14:0] radius_scaled;
+  logic        buffer_enable;
+  logic        buffer_clk;
+  logic        setting_enable;
+  logic        setting_clk;
 
   // Accept a word while the buffer has room, never in reset or before the initial clear ends
   assign evt_ready = ready_q & ~port_block;
@@ -144,7 +149,16 @@ module crete_sll_ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign buffer_enable = push | pop;
+
+  crete_sll_clock_gate u_buffer_gate (
+    .clk        (clk),
+    .enable     (buffer_enable),
+    .test_enable(scan_en),
+    .gated_clk  (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
     if (pop & tail_valid_q) begin
       head_q <= tail_q;
     end else if (push & (pop | ~head_valid_q)) begin
@@ -156,7 +170,16 @@ module crete_sll_ingress (
   end
 
   // Take a configuration word
-  always_ff @(posedge clk) begin
+  assign setting_enable = rst | (head_config & pop) | open_zone;
+
+  crete_sll_clock_gate u_setting_gate (
+    .clk        (clk),
+    .enable     (setting_enable),
+    .test_enable(scan_en),
+    .gated_clk  (setting_clk)
+  );
+
+  always_ff @(posedge setting_clk) begin
     if (rst) begin
       min_count_q <= 12'd1;
       rho_shift_q <= 4'd6;
@@ -233,7 +256,7 @@ module crete_sll_ingress (
   end
 
   // Latch the zone context and advance the epoch at zone start
-  always_ff @(posedge clk) begin
+  always_ff @(posedge setting_clk) begin
     if (rst) begin
       ctx_min_count_q <= 12'd1;
       ctx_rho_shift_q <= 4'd6;
@@ -281,5 +304,33 @@ module crete_sll_ingress (
   assign ctx_rho_shift = ctx_rho_shift_q;
   assign ctx_min_count = ctx_min_count_q;
   assign strong_count = strong_count_q;
+
+`ifndef SYNTHESIS
+  // Hold the checks off until the region has been in reset for 4 edges, the minimum. A
+  // random start state breaks the invariants until then, and the reset pipeline's own
+  // start state can pulse the region's reset for up to 3 edges before the real one.
+  logic [2:0] reset_history;
+  logic       reset_seen;
+
+  initial begin
+    reset_history = 3'b000;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[1:0], rst};
+    if (rst && reset_history == 3'b111) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Check that each gated clock rises only with its enable or in scan
+  buffer_clock_when_enabled: assert property (@(posedge buffer_clk) disable iff (!reset_seen) buffer_enable || scan_en)
+    else $error("ingress buffer clock pulsed with its gate enable and scan_en low");
+
+  setting_clock_when_enabled: assert property (@(posedge setting_clk) disable iff (!reset_seen) setting_enable || scan_en)
+    else $error("ingress setting clock pulsed with its gate enable and scan_en low");
+
+`endif
 
 endmodule

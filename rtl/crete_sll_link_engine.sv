@@ -2,6 +2,7 @@
 
 module crete_sll_link_engine (
   input  logic               clk,
+  input  logic               scan_en,
   input  logic               rst,
   input  logic               load,
   input  logic               present,
@@ -49,17 +50,32 @@ module crete_sll_link_engine (
   logic [15:0]         span1;
   logic                cut;
 
+  logic                candidate_enable;
+  logic                candidate_clk;
+  logic                rho_clk;
+  logic                count_enable;
+  logic                count_clk;
+
   // Load the candidate for a pass
-  always_ff @(posedge clk) begin
+  assign candidate_enable = rst | load;
+
+  crete_sll_clock_gate u_candidate_gate (
+    .clk        (clk),
+    .enable     (candidate_enable),
+    .test_enable(scan_en),
+    .gated_clk  (candidate_clk)
+  );
+
+  always_ff @(posedge candidate_clk) begin
     if (rst) begin
       candidate_present <= 1'b0;
-    end else if (load) begin
+    end else begin
       candidate_present <= present;
     end
   end
 
   // Decode the bin and keep its coefficients
-  always_ff @(posedge clk) begin
+  always_ff @(posedge candidate_clk) begin
     if (load) begin
       candidate_arc <= &bin[11:8];
       candidate_axis_y <= (bin[11:6] < 6'd15) | (bin[11:6] > 6'd45);
@@ -72,10 +88,15 @@ module crete_sll_link_engine (
 
   // Project the event on the candidate's theta. With |d| < 2^16 and
   // |cos| + |sin| < 5800 the distance fits 30 bits.
-  always_ff @(posedge clk) begin
-    if (valid_d) begin
-      rho_p <= dx_d * candidate_cos + dy_d * candidate_sin;
-    end
+  crete_sll_clock_gate u_rho_gate (
+    .clk        (clk),
+    .enable     (valid_d),
+    .test_enable(scan_en),
+    .gated_clk  (rho_clk)
+  );
+
+  always_ff @(posedge rho_clk) begin
+    rho_p <= dx_d * candidate_cos + dy_d * candidate_sin;
   end
 
   // Floor the distance to its bin and clamp it, exactly as a vote lane does
@@ -115,7 +136,16 @@ module crete_sll_link_engine (
   end
 
   // Accumulate the members
-  always_ff @(posedge clk) begin
+  assign count_enable = load | (valid_m & member_m);
+
+  crete_sll_clock_gate u_count_gate (
+    .clk        (clk),
+    .enable     (count_enable),
+    .test_enable(scan_en),
+    .gated_clk  (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (load) begin
       members <= 10'd0;
       amp_sum <= 17'd0;
@@ -123,7 +153,7 @@ module crete_sll_link_engine (
       unsigned_max <= 16'h0000;
       signed_min <= 16'h7fff;
       signed_max <= 16'h8000;
-    end else if (valid_m && member_m) begin
+    end else begin
       members <= members + 10'd1;
       amp_sum <= amp_sum + {9'd0, amp_m};
       if (value < unsigned_min) begin
@@ -181,6 +211,15 @@ module crete_sll_link_engine (
   end
 
   // Engine invariants
+  candidate_clock_when_enabled: assert property (@(posedge candidate_clk) disable iff (!reset_seen) candidate_enable || scan_en)
+    else $error("engine candidate clock pulsed with its gate enable and scan_en low");
+
+  rho_clock_when_enabled: assert property (@(posedge rho_clk) disable iff (!reset_seen) valid_d || scan_en)
+    else $error("engine projection clock pulsed with its gate enable and scan_en low");
+
+  count_clock_when_enabled: assert property (@(posedge count_clk) disable iff (!reset_seen) count_enable || scan_en)
+    else $error("engine count clock pulsed with its gate enable and scan_en low");
+
   members_fit: assert property (@(posedge clk) disable iff (rst || !reset_seen) valid_m && member_m |-> members != 10'd1023)
     else $error("member count overflow");
 

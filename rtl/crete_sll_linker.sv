@@ -120,6 +120,12 @@ module crete_sll_linker #(
   logic [ENGINES-1:0][15:0] extent_start;
   logic [ENGINES-1:0][15:0] extent_end;
 
+  // Gated clocks
+  logic                     zone_clk;
+  logic                     replay_enable;
+  logic                     replay_clk;
+  logic                     word_clk;
+
   crete_sll_event_buffer u_event_buffer (
     .clk           (clk),
     .scan_en       (scan_en),
@@ -157,17 +163,22 @@ module crete_sll_linker #(
   assign list_ready = (state == HANDOFF);
 
   // Copy the bins and the zone context
-  always_ff @(posedge clk) begin
-    if (take) begin
-      candidate_bin <= list_bin;
-      zone_n <= list_n;
-      zone_tag <= zone_info_tag;
-      zone_origin_x <= zone_info_origin_x;
-      zone_origin_y <= zone_info_origin_y;
-      zone_rho_shift <= zone_info_rho_shift;
-      zone_strong_count <= zone_info_strong_count;
-      zone_saturated <= zone_info_saturated;
-    end
+  crete_sll_clock_gate u_zone_gate (
+    .clk        (clk),
+    .enable     (take),
+    .test_enable(scan_en),
+    .gated_clk  (zone_clk)
+  );
+
+  always_ff @(posedge zone_clk) begin
+    candidate_bin <= list_bin;
+    zone_n <= list_n;
+    zone_tag <= zone_info_tag;
+    zone_origin_x <= zone_info_origin_x;
+    zone_origin_y <= zone_info_origin_y;
+    zone_rho_shift <= zone_info_rho_shift;
+    zone_strong_count <= zone_info_strong_count;
+    zone_saturated <= zone_info_saturated;
   end
 
   // Select the candidate of a rank
@@ -202,8 +213,19 @@ module crete_sll_linker #(
     end
   end
 
-  // Offset the replayed events to the zone origin, and delay their fields
-  always_ff @(posedge clk) begin
+  // Offset the replayed events to the zone origin, and delay their fields. The stages
+  // shift while any of them holds a valid event, and a field is read only when its own
+  // stage is valid. One gate keeps the stage-to-stage hold ends on one branch.
+  assign replay_enable = ev_valid | valid_d | valid_p;
+
+  crete_sll_clock_gate u_replay_gate (
+    .clk        (clk),
+    .enable     (replay_enable),
+    .test_enable(scan_en),
+    .gated_clk  (replay_clk)
+  );
+
+  always_ff @(posedge replay_clk) begin
     dx_d <= {ev_data[63], ev_data[63:48]} - {zone_origin_x[15], zone_origin_x};
     dy_d <= {ev_data[47], ev_data[47:32]} - {zone_origin_y[15], zone_origin_y};
     x_d <= ev_data[63:48];
@@ -211,11 +233,17 @@ module crete_sll_linker #(
     angle_d <= ev_data[31:16];
     radius_bin_d <= ev_data[15:8];
     amp_d <= ev_data[7:0];
+  end
+
+  always_ff @(posedge replay_clk) begin
     x_p <= x_d;
     y_p <= y_d;
     angle_p <= angle_d;
     radius_bin_p <= radius_bin_d;
     amp_p <= amp_d;
+  end
+
+  always_ff @(posedge replay_clk) begin
     x_m <= x_p;
     y_m <= y_p;
     angle_m <= angle_p;
@@ -228,6 +256,7 @@ module crete_sll_linker #(
 
     crete_sll_link_engine u_engine (
       .clk         (clk),
+      .scan_en     (scan_en),
       .rst         (rst),
       .load        (load[e]),
       .present     (engine_rank < zone_n),
@@ -293,10 +322,15 @@ module crete_sll_linker #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (emit) begin
-      ct_word <= word;
-    end
+  crete_sll_clock_gate u_word_gate (
+    .clk        (clk),
+    .enable     (emit),
+    .test_enable(scan_en),
+    .gated_clk  (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    ct_word <= word;
   end
 
   // Step through the zone
@@ -398,6 +432,15 @@ module crete_sll_linker #(
   // Linker invariants
   rank_in_range: assert property (@(posedge clk) disable iff (rst || !reset_seen) state == CHAINS |-> engine_rank < zone_n)
     else $error("chain word for a missing candidate");
+
+  zone_clock_when_enabled: assert property (@(posedge zone_clk) disable iff (!reset_seen) take || scan_en)
+    else $error("linker zone clock pulsed with its gate enable and scan_en low");
+
+  replay_clock_when_enabled: assert property (@(posedge replay_clk) disable iff (!reset_seen) replay_enable || scan_en)
+    else $error("linker replay clock pulsed with its gate enable and scan_en low");
+
+  word_clock_when_enabled: assert property (@(posedge word_clk) disable iff (!reset_seen) emit || scan_en)
+    else $error("linker word clock pulsed with its gate enable and scan_en low");
 
   list_held_while_read: assert property (@(posedge clk) disable iff (rst || !reset_seen) state == CANDIDATES |-> list_valid)
     else $error("candidate list withdrawn before the hand-off");

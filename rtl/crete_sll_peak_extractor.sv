@@ -4,6 +4,7 @@ module crete_sll_peak_extractor #(
   parameter int QUEUE_DEPTH = 4
 ) (
   input  logic              clk,
+  input  logic              scan_en,
   input  logic              rst,
   input  logic [3:0]        upd_valid,
   output logic [3:0]        upd_ready,
@@ -44,6 +45,13 @@ module crete_sll_peak_extractor #(
   logic [31:0]       entry_disorder;
   logic [31:0][23:0] entry_key;
   logic [5:0]        fill;
+  logic [31:0][11:0] next_bin;
+  logic [31:0][11:0] next_count;
+  logic [31:0]       next_valid;
+  logic [31:0]       next_disorder;
+  logic [31:0]       entry_enable;
+  logic [31:0]       entry_clk;
+  logic              clear;
 
   // Input stage
   logic [3:0]        in_valid;
@@ -51,6 +59,7 @@ module crete_sll_peak_extractor #(
   logic [3:0][11:0]  in_count;
   logic [3:0][23:0]  in_key;
   logic [3:0]        push;
+  logic [3:0]        in_clk;
   logic [11:0]       threshold;
   logic [23:0]       floor_key;
 
@@ -80,6 +89,7 @@ module crete_sll_peak_extractor #(
   logic              place;
   logic              discard;
   logic              consumed;
+  logic              candidate_clk;
 
   // Sort
   logic [31:0]       pinned;
@@ -89,6 +99,7 @@ module crete_sll_peak_extractor #(
   logic [30:0]       pair_settle;
 
   assign active = (state == ACCUMULATE) | (state == DRAIN);
+  assign clear = (state == CLEAR);
 
   // Form rank keys: a larger key ranks higher, and a free entry (count 0, bin 4095) is 0
   always_comb begin
@@ -111,9 +122,18 @@ module crete_sll_peak_extractor #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    in_bin <= upd_bin;
-    in_count <= upd_count;
+  for (genvar b = 0; b < 4; b++) begin : g_input
+    crete_sll_clock_gate u_clock_gate (
+      .clk        (clk),
+      .enable     (arrive[b]),
+      .test_enable(scan_en),
+      .gated_clk  (in_clk[b])
+    );
+
+    always_ff @(posedge in_clk[b]) begin
+      in_bin[b] <= upd_bin[b];
+      in_count[b] <= upd_count[b];
+    end
   end
 
   // Hold the qualifying count, at least 1
@@ -140,6 +160,7 @@ module crete_sll_peak_extractor #(
       .DEPTH(QUEUE_DEPTH)
     ) u_queue (
       .clk       (clk),
+      .scan_en   (scan_en),
       .rst       (rst),
       .enable    (active),
       .arrive    (arrive[b]),
@@ -192,11 +213,16 @@ module crete_sll_peak_extractor #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      candidate_bin <= head_bin[grant];
-      candidate_count <= head_count[grant];
-    end
+  crete_sll_clock_gate u_candidate_gate (
+    .clk        (clk),
+    .enable     (take),
+    .test_enable(scan_en),
+    .gated_clk  (candidate_clk)
+  );
+
+  always_ff @(posedge candidate_clk) begin
+    candidate_bin <= head_bin[grant];
+    candidate_count <= head_count[grant];
   end
 
   // Check the candidate's membership
@@ -223,7 +249,7 @@ module crete_sll_peak_extractor #(
 
   // Keep the last exact weakest entry as the queue filter
   always_ff @(posedge clk) begin
-    if (rst || state == CLEAR) begin
+    if (rst || clear) begin
       floor_key <= '0;
     end else if (last_exact) begin
       floor_key <= entry_key[31];
@@ -245,62 +271,99 @@ module crete_sll_peak_extractor #(
 
   // Alternate the phase
   always_ff @(posedge clk) begin
-    if (rst || state == CLEAR) begin
+    if (rst || clear) begin
       odd_phase <= 1'b0;
     end else begin
       odd_phase <= ~odd_phase;
     end
   end
 
-  // Update the entries
+  // Form each entry's next value
+  always_comb begin
+    next_bin = entry_bin;
+    next_count = entry_count;
+    next_valid = entry_valid;
+    next_disorder = entry_disorder;
+
+    // Swap or settle the live pairs
+    for (int p = 0; p < 31; p++) begin
+      if (pair_swap[p]) begin
+        next_bin[p] = entry_bin[p+1];
+        next_count[p] = entry_count[p+1];
+        next_valid[p] = entry_valid[p+1];
+        next_disorder[p] = entry_disorder[p+1];
+        next_bin[p+1] = entry_bin[p];
+        next_count[p+1] = entry_count[p];
+        next_valid[p+1] = entry_valid[p];
+        next_disorder[p+1] = entry_disorder[p];
+      end else if (pair_settle[p]) begin
+        next_disorder[p+1] = 1'b0;
+      end
+    end
+
+    // Take a held bin's count without a compare. Its updates leave the bank queue in
+    // arrival order and the bank's counts only grow, so the count never falls.
+    for (int j = 0; j < 32; j++) begin
+      if (candidate_hit[j]) begin
+        next_count[j] = candidate_count;
+        next_disorder[j] = 1'b1;
+      end
+    end
+
+    // Replace the weakest entry
+    if (place) begin
+      next_bin[31] = candidate_bin;
+      next_count[31] = candidate_count;
+      next_valid[31] = 1'b1;
+      next_disorder[31] = 1'b1;
+    end
+
+    // Clear the first entry's bit, since it is in order with whatever follows it
+    next_disorder[0] = 1'b0;
+  end
+
+  // Clock an entry only when a swap, an update or a placement writes it. Its disorder
+  // bit settles in other cycles too, so the bits stay on the free clock.
+  for (genvar j = 0; j < 32; j++) begin : g_entry
+    if (j == 0) begin : g_first
+      assign entry_enable[j] = rst | clear | pair_swap[j] | candidate_hit[j];
+    end else if (j == 31) begin : g_last
+      assign entry_enable[j] = rst | clear | pair_swap[j-1] | candidate_hit[j] | place;
+    end else begin : g_middle
+      assign entry_enable[j] = rst | clear | pair_swap[j-1] | pair_swap[j] | candidate_hit[j];
+    end
+
+    crete_sll_clock_gate u_clock_gate (
+      .clk        (clk),
+      .enable     (entry_enable[j]),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk[j])
+    );
+
+    always_ff @(posedge entry_clk[j]) begin
+      if (rst || clear) begin
+        entry_bin[j] <= '1;
+        entry_count[j] <= '0;
+        entry_valid[j] <= 1'b0;
+      end else begin
+        entry_bin[j] <= next_bin[j];
+        entry_count[j] <= next_count[j];
+        entry_valid[j] <= next_valid[j];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst || state == CLEAR) begin
-      entry_bin <= '1;
-      entry_count <= '0;
-      entry_valid <= '0;
+    if (rst || clear) begin
       entry_disorder <= '0;
     end else begin
-      // Swap or settle the live pairs
-      for (int p = 0; p < 31; p++) begin
-        if (pair_swap[p]) begin
-          entry_bin[p] <= entry_bin[p+1];
-          entry_count[p] <= entry_count[p+1];
-          entry_valid[p] <= entry_valid[p+1];
-          entry_disorder[p] <= entry_disorder[p+1];
-          entry_bin[p+1] <= entry_bin[p];
-          entry_count[p+1] <= entry_count[p];
-          entry_valid[p+1] <= entry_valid[p];
-          entry_disorder[p+1] <= entry_disorder[p];
-        end else if (pair_settle[p]) begin
-          entry_disorder[p+1] <= 1'b0;
-        end
-      end
-
-      // Take a held bin's count without a compare. Its updates leave the bank queue in
-      // arrival order and the bank's counts only grow, so the count never falls.
-      for (int j = 0; j < 32; j++) begin
-        if (candidate_hit[j]) begin
-          entry_count[j] <= candidate_count;
-          entry_disorder[j] <= 1'b1;
-        end
-      end
-
-      // Replace the weakest entry
-      if (place) begin
-        entry_bin[31] <= candidate_bin;
-        entry_count[31] <= candidate_count;
-        entry_valid[31] <= 1'b1;
-        entry_disorder[31] <= 1'b1;
-      end
-
-      // Clear the first entry's bit, since it is in order with whatever follows it
-      entry_disorder[0] <= 1'b0;
+      entry_disorder <= next_disorder;
     end
   end
 
   // Count the entries filled
   always_ff @(posedge clk) begin
-    if (rst || state == CLEAR) begin
+    if (rst || clear) begin
       fill <= 6'd0;
     end else if (place && !entry_valid[31]) begin
       fill <= fill + 6'd1;
@@ -344,7 +407,7 @@ module crete_sll_peak_extractor #(
 
   // Report free only until the first update of the next zone
   always_ff @(posedge clk) begin
-    if (rst || state == CLEAR) begin
+    if (rst || clear) begin
       untouched <= 1'b1;
     end else if (|arrive) begin
       untouched <= 1'b0;
@@ -394,6 +457,25 @@ module crete_sll_peak_extractor #(
   for (genvar p = 0; p < 31; p++) begin : g_order_check
     ranked_pair: assert property (@(posedge clk) disable iff (rst || !reset_seen) list_valid |-> entry_key[p] >= entry_key[p+1])
       else $error("ranked list out of order");
+  end
+
+  // Check that each gated clock rises only with its enable or in scan
+  for (genvar b = 0; b < 4; b++) begin : g_input_check
+    gated_clock_when_enabled: assert property (@(posedge in_clk[b]) disable iff (!reset_seen) arrive[b] || scan_en)
+      else $error("extractor input clock pulsed with its gate enable and scan_en low");
+  end
+
+  candidate_clock_when_enabled: assert property (@(posedge candidate_clk) disable iff (!reset_seen) take || scan_en)
+    else $error("extractor candidate clock pulsed with its gate enable and scan_en low");
+
+  // Check that each entry's gate is open whenever its next value differs, which the
+  // gated-clock check alone can't show
+  for (genvar j = 0; j < 32; j++) begin : g_entry_check
+    gated_clock_when_enabled: assert property (@(posedge entry_clk[j]) disable iff (!reset_seen) entry_enable[j] || scan_en)
+      else $error("extractor entry clock pulsed with its gate enable and scan_en low");
+
+    enabled_when_written: assert property (@(posedge clk) disable iff (rst || !reset_seen) {next_bin[j], next_count[j], next_valid[j]} != {entry_bin[j], entry_count[j], entry_valid[j]} |-> entry_enable[j])
+      else $error("extractor entry written with its clock gate closed");
   end
 
   // Count the queue cases of DR-1 and R2-2. A queue fills, an update merges into the

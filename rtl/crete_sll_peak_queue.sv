@@ -4,6 +4,7 @@ module crete_sll_peak_queue #(
   parameter int DEPTH = 4
 ) (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst,
   input  logic        enable,
   input  logic        arrive,
@@ -33,6 +34,8 @@ module crete_sll_peak_queue #(
   logic                     allocate;
   logic [USED_WIDTH-1:0]    used_after_push;
   logic [USED_WIDTH:0]      free_after_push;
+  logic [DEPTH-1:0]         slot_enable;
+  logic [DEPTH-1:0]         slot_clk;
 
   // Find the entry that already holds the pushed bin
   always_comb begin
@@ -52,16 +55,21 @@ module crete_sll_peak_queue #(
   assign head_count = (merge & match[head]) ? push_count : slot_count[head];
   assign empty = (used == '0);
 
-  // Write the merged count or the new entry
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < DEPTH; k++) begin
-      if (merge && match[k]) begin
-        slot_count[k] <= push_count;
-      end
-    end
-    if (allocate) begin
-      slot_bin[tail] <= push_bin;
-      slot_count[tail] <= push_count;
+  // Write the merged count or the new entry. A merged slot already holds the pushed
+  // bin, so both cases write bin and count.
+  for (genvar k = 0; k < DEPTH; k++) begin : g_slot
+    assign slot_enable[k] = (merge & match[k]) | (allocate & (tail == POINTER_WIDTH'(k)));
+
+    crete_sll_clock_gate u_clock_gate (
+      .clk        (clk),
+      .enable     (slot_enable[k]),
+      .test_enable(scan_en),
+      .gated_clk  (slot_clk[k])
+    );
+
+    always_ff @(posedge slot_clk[k]) begin
+      slot_bin[k] <= push_bin;
+      slot_count[k] <= push_count;
     end
   end
 
@@ -123,6 +131,11 @@ module crete_sll_peak_queue #(
 
   merge_never_lowers: assert property (@(posedge clk) disable iff (rst || !reset_seen) merge |-> push_count >= slot_count[$clog2(match)])
     else $error("peak queue merge lowers a count");
+
+  for (genvar k = 0; k < DEPTH; k++) begin : g_slot_check
+    gated_clock_when_enabled: assert property (@(posedge slot_clk[k]) disable iff (!reset_seen) slot_enable[k] || scan_en)
+      else $error("peak queue slot clock pulsed with its gate enable and scan_en low");
+  end
 
   pop_from_head: assert property (@(posedge clk) disable iff (rst || !reset_seen) pop |-> head_valid)
     else $error("peak queue pop while empty");

@@ -51,6 +51,9 @@ module crete_sll_result_queue (
   logic [SLOTS-1:0][63:0]  shifted_data;
   logic [SLOTS-1:0]        shifted_last;
   logic [SLOTS-1:0]        append;
+  logic                    data_clk;
+  logic                    slot_enable;
+  logic                    slot_clk;
 
   // Take a linker word first, and read for the egress in the other cycles
   assign ct_ready = ~rst & (stored != 9'd256);
@@ -90,10 +93,21 @@ module crete_sll_result_queue (
   always_ff @(posedge clk) begin
     if (write) begin
       port_addr <= write_addr;
-      port_data <= ct_word;
     end else begin
       port_addr <= read_addr;
     end
+  end
+
+  // Clock the write data only with a write
+  crete_sll_clock_gate u_data_gate (
+    .clk        (clk),
+    .enable     (write),
+    .test_enable(scan_en),
+    .gated_clk  (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    port_data <= ct_word;
   end
 
   crete_sll_sram_1p #(
@@ -161,7 +175,17 @@ module crete_sll_result_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the slots' words only when one is sent or a read word arrives
+  assign slot_enable = send | data_read;
+
+  crete_sll_clock_gate u_slot_gate (
+    .clk        (clk),
+    .enable     (slot_enable),
+    .test_enable(scan_en),
+    .gated_clk  (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
     for (int k = 0; k < SLOTS; k++) begin
       if (append[k]) begin
         slot_data[k] <= rd_data;
@@ -197,6 +221,12 @@ module crete_sll_result_queue (
   end
 
   // Queue invariants
+  data_clock_when_enabled: assert property (@(posedge data_clk) disable iff (!reset_seen) write || scan_en)
+    else $error("chain table data clock pulsed with its gate enable and scan_en low");
+
+  slot_clock_when_enabled: assert property (@(posedge slot_clk) disable iff (!reset_seen) slot_enable || scan_en)
+    else $error("egress slot clock pulsed with its gate enable and scan_en low");
+
   no_lost_word: assert property (@(posedge clk) disable iff (rst || !reset_seen) data_read |-> occupied - 2'(send) < 2'(SLOTS))
     else $error("egress buffer overflow");
 

@@ -58,3 +58,14 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/bank_gate_test_enable.patch"
 fails = "bench"
+
+# An extractor entry's clock gate leaving out the in-place update
+[[fault]]
+patch = "tests/faults/entry_gate_misses_update.patch"
+fails = "bench"
+
+# The ingress buffer's clock gate passing every clock in functional mode, seen by
+# buffer_clock_when_enabled
+[[fault]]
+patch = "tests/faults/ingress_gate_test_enable.patch"
+fails = "bench"

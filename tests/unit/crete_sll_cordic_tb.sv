@@ -3,6 +3,8 @@
 module crete_sll_cordic_tb;
 
   logic        clk;
+
+  logic        scan_en;
   logic        rst;
   logic        in_valid;
   logic        in_ready;
@@ -43,6 +45,7 @@ module crete_sll_cordic_tb;
 
   initial begin
     clk = 1'b0;
+    scan_en = 1'b0;
     forever #5 clk = ~clk;
   end
 

@@ -24,6 +24,8 @@ module crete_sll_ingress_tb;
   } zone_t;
 
   logic        clk;
+
+  logic        scan_en;
   logic        rst_n;
   logic        port_block;
   logic [7:0]  region_rst;
@@ -107,6 +109,7 @@ module crete_sll_ingress_tb;
 
   initial begin
     clk = 1'b0;
+    scan_en = 1'b0;
     forever #5 clk = ~clk;
   end
 

@@ -5,6 +5,7 @@ module crete_sll_peak_extractor_tb;
   localparam int MAX_CYCLES = 4000000;
 
   logic              clk;
+  logic              scan_en;
   logic              rst;
   logic [3:0]        upd_valid;
   logic [3:0]        upd_ready;
@@ -38,6 +39,7 @@ module crete_sll_peak_extractor_tb;
 
   initial begin
     clk = 1'b0;
+    scan_en = 1'b0;
     forever #5 clk = ~clk;
   end
 

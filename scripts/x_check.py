@@ -61,7 +61,7 @@ module crete_sll_x_tb;
   initial begin
     low_misses = 0;
     ready_cycle = 0;
-    $display("reset: rst_n low for %0d edges (minimum 4 and the %0d-stage pipeline), then %0d cycles",
+    $display("reset: rst_n low for %0d edges, the minimum, ahead of a %0d-stage pipeline, then %0d cycles",
              RESET_EDGES, {pipeline}, {cycles});
 
     // Sample every output between edges; edge 1 is the first edge with rst_n low
@@ -135,7 +135,7 @@ def main():
     testbench = os.path.join(args.out, "crete_sll_x_tb.sv")
     with open(testbench, "w") as handle:
         handle.write(TESTBENCH.format(
-            reset_edges=args.reset_cycles + args.pipeline, pipeline=args.pipeline, cycles=args.cycles,
+            reset_edges=args.reset_cycles, pipeline=args.pipeline, cycles=args.cycles,
             ports=port_declarations(ports, {"clk": "1'b0", "rst_n": "1'b0", "res_ready": "1'b1"})))
 
     # Simulate the netlist with the kit's models

@@ -13,7 +13,7 @@ FLOW_COMMON = flow/settings.tcl flow/libraries.tcl flow/unloaded_buffers.tcl $(S
 run = $(1) > $(2) 2>&1 || { tail -30 $(2); echo "failed: see $(2)"; exit 1; }
 
 .PHONY: signoff doc-picture route-check all synth floorplan pdn place picture check-floorplan cts groute route fill eco eco-signoff final gds \
-    layout-picture power-sources power-breakdown signoff-layout signoff-physical clean-flow handoff
+    layout-picture power-sources power-breakdown clock-tree-report signoff-layout signoff-physical clean-flow handoff
 .DELETE_ON_ERROR:
 
 all: place picture check-floorplan
@@ -196,6 +196,16 @@ signoff: final power-sources
 # Power of the last sign-off run by kind and by unit
 power-breakdown: $(SIGNOFF_FULL_OUT)/power/instances.tsv scripts/power_breakdown.py scripts/cell_count.py
 	$(PYTHON) scripts/power_breakdown.py --instances $< --run $(RUN)
+
+# Clock tree by corner on the last sign-off's parasitics: cells, gates, insertion and skew
+CLOCK_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+clock-tree-report: $(FINAL)/$(TOP).v scripts/clock_tree_report.tcl
+	@for corner in $(CLOCK_CORNERS); do \
+	    CORNER=$$corner NETLIST=$(FINAL)/$(TOP).v SPEF=$(SIGNOFF_FULL_OUT)/parasitics/$$corner.spef SDC=$(SDC) \
+	        sta -no_splash -exit scripts/clock_tree_report.tcl > $(BUILD)/clock_tree_$$corner.log 2>&1 || \
+	        { tail -5 $(BUILD)/clock_tree_$$corner.log; exit 1; }; \
+	    grep -E "^(corner|  )" $(BUILD)/clock_tree_$$corner.log; \
+	done
 
 # Hand-off views for the chip, from copies of the final layout: GDS, abstract, netlist,
 # pin order, constraints by mode, and a timing view and parasitics for each corner

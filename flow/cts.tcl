@@ -17,6 +17,43 @@ set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patter
 estimate_from_rules $rules
 estimate_parasitics -placement
 
+# Move each clock gate to the centre of the clock pins that it drives, so that its
+# subtree starts among its registers. The placer leaves a gate near its enable logic,
+# up to 600 um from the registers of a spread group.
+set gates_moved 0
+set gate_distance 0.0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set sinks 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getInst] eq $inst} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            error "no location for the clock pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr sinks
+    }
+    set box [$inst getBBox]
+    set target_x [expr {round($sum_x / $sinks - ([$box xMax] - [$box xMin]) / 2.0)}]
+    set target_y [expr {round($sum_y / $sinks - ([$box yMax] - [$box yMin]) / 2.0)}]
+    lassign [$inst getLocation] old_x old_y
+    set gate_distance [expr {$gate_distance + abs($target_x - $old_x) + abs($target_y - $old_y)}]
+    $inst setLocation $target_x $target_y
+    incr gates_moved
+}
+puts [format "Clock gates: %d moved to their registers' centre, %.0f um on average" $gates_moved \
+    [expr {$gates_moved ? $gate_distance / $gates_moved / [$block getDbUnitsPerMicron] : 0}]]
+detailed_placement
+check_placement
+
 # Build one tree from clk. Leaves stay within the kit's fanout limit of 8, and the
 # skew bound keeps the builder from spending skew on timing. No buffer distance is
 # given: at 160 um it built 23 levels and 3.1 ns of latency, against 7 levels and

@@ -8,6 +8,8 @@ import sys
 
 SRAM_OUTPUT = re.compile(r"u_macro/[AB]_DOUT")
 SRAM_PIN = re.compile(r"u_macro/[AB]_")
+GATE_ENABLE = re.compile(r"\.u_cell/GATE$")
+CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 
 
 def is_port(name):
@@ -16,6 +18,8 @@ def is_port(name):
 
 def setup_group(end, start):
     """Return the group of a setup path by its ends."""
+    if GATE_ENABLE.search(end):
+        return "clock-gate enables"
     if SRAM_OUTPUT.search(start):
         return "SRAM read data"
     if is_port(start) or is_port(end):
@@ -34,6 +38,8 @@ def setup_group(end, start):
 
 def hold_group(end, start):
     """Return the group of a hold path by its ends."""
+    if GATE_ENABLE.search(end):
+        return "clock-gate enables"
     if SRAM_PIN.search(end):
         return "into the SRAMs"
     if is_port(start) or is_port(end):
@@ -86,9 +92,24 @@ def main():
     print(f"reading {slow} and {fast}")
     report("Setup, slow corner, mode func", read_slacks(slow, "setup"), setup_group,
            ["SRAM read data", "accumulate loop", "peak extractor", "linker", "port budgets", "BIST",
-            "other logic"])
+            "clock-gate enables", "other logic"])
     report("Hold, fast corner, mode func", read_slacks(fast, "hold"), hold_group,
-           ["into the SRAMs", "at the ports", "between registers"])
+           ["into the SRAMs", "at the ports", "clock-gate enables", "between registers"])
+
+    # Clock-gating checks at every corner, both modes
+    print(f"\nClock-gating checks at the gates' enables")
+    print(f"{'mode':6s} {'corner':16s} {'gates':>6s} {'setup ns':>9s} {'hold ns':>8s}  worst setup path")
+    for mode in ["func", "shift"]:
+        for corner in CORNERS:
+            table = os.path.join(args.timing, mode, corner, "sta.tsv")
+            setup = [row for row in read_slacks(table, "setup") if GATE_ENABLE.search(row[1])]
+            hold = [row for row in read_slacks(table, "hold") if GATE_ENABLE.search(row[1])]
+            if not setup or not hold:
+                sys.exit(f"{table}: no clock-gating checks")
+            worst_setup = min(setup)
+            worst_hold = min(hold)
+            print(f"{mode:6s} {corner:16s} {len(setup):6d} {worst_setup[0]:9.3f} {worst_hold[0]:8.3f}  "
+                  f"{worst_setup[2]} -> {worst_setup[1]}")
 
 
 if __name__ == "__main__":

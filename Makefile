@@ -149,6 +149,59 @@ $(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).odb flow/stream_gds.py flow/fill_gds.py
 	@$(call run,$(STREAM) flow/fill_gds.py -rd gds=$@ -rd merge="$(foreach layer,$(FILL_LAYERS),$(FINAL)/fill_$(layer).gds)",$(BUILD)/9_fill_merge.log)
 	@tail -1 $(BUILD)/9_fill_merge.log
 
+# Timing with the fill of the final GDS. The fill rectangles go into a copy of the final
+# layout as grounded VSS shapes, which bounds the capacitance of the floating fill, and
+# both layouts are extracted and timed at the slow and fast corners in both modes. The
+# report fails where any check misses with the fill. Each timing process takes one
+# thread, so run it as make -j 4 fill-timing.
+FILL_TIMING := $(BUILD)/fill_timing
+FILL_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+FILL_RUNS := $(foreach state,bare filled,$(foreach corner,$(FILL_CORNERS),$(foreach mode,func shift,\
+    $(FILL_TIMING)/$(state)_$(corner)_$(mode).slack)))
+FILL_TIMER := openroad -threads 1 -no_splash -exit
+fill_extract = FILL_STEP=extract FILL_DEF=$(FINAL)/$(TOP).def FILL_SHAPES=$(1) FILL_SPEF_PREFIX=$(FILL_TIMING)/$(2) \
+    $(FILL_TIMER) scripts/fill_timing.tcl
+fill_time = FILL_STEP=time FILL_DEF=$(FINAL)/$(TOP).def SDC_FILE=$(SDC) FILL_MODE=$(1) \
+    FILL_CORNER=$(patsubst bare_%,%,$(patsubst filled_%,%,$*)) FILL_SPEF=$< FILL_REPORT=$@ \
+    $(FILL_TIMER) scripts/fill_timing.tcl
+
+.PHONY: fill-timing
+fill-timing: $(FILL_TIMING)/fill_timing.rpt
+
+$(FILL_TIMING):
+	mkdir -p $@
+
+# Fill rectangles of the final GDS
+$(FILL_TIMING)/fill_shapes.txt $(FILL_TIMING)/fill_counts.txt &: $(FINAL)/$(TOP).gds scripts/fill_timing.py | $(FILL_TIMING)
+	@echo "fill shapes of $<"
+	@$(PYTHON) scripts/fill_timing.py shapes --gds $< --out $(FILL_TIMING)/fill_shapes.txt \
+	    --counts $(FILL_TIMING)/fill_counts.txt
+
+# Extraction of the final layout, without and with the fill
+$(foreach corner,$(FILL_CORNERS),$(FILL_TIMING)/bare_$(corner).spef) &: $(FINAL)/$(TOP).odb scripts/fill_timing.tcl | $(FILL_TIMING)
+	@echo "extraction without fill"
+	@$(call run,$(call fill_extract,,bare),$(FILL_TIMING)/bare_extract.log)
+	@grep -E "^fill on VSS|RCX-0045" $(FILL_TIMING)/bare_extract.log
+$(foreach corner,$(FILL_CORNERS),$(FILL_TIMING)/filled_$(corner).spef) &: $(FILL_TIMING)/fill_shapes.txt $(FINAL)/$(TOP).odb \
+    scripts/fill_timing.tcl
+	@echo "extraction with fill"
+	@$(call run,$(call fill_extract,$<,filled),$(FILL_TIMING)/filled_extract.log)
+	@grep -E "^fill on VSS|RCX-0045" $(FILL_TIMING)/filled_extract.log
+
+# One timing process for each layout, corner and mode
+$(FILL_TIMING)/%_func.slack: $(FILL_TIMING)/%.spef scripts/fill_timing.tcl $(SDC)
+	@echo "timing of $*, mode func"
+	@$(call run,$(call fill_time,func),$(basename $@).log)
+	@grep -E "^func " $(basename $@).log
+$(FILL_TIMING)/%_shift.slack: $(FILL_TIMING)/%.spef scripts/fill_timing.tcl $(SDC)
+	@echo "timing of $*, mode shift"
+	@$(call run,$(call fill_time,shift),$(basename $@).log)
+	@grep -E "^shift " $(basename $@).log
+
+# Figures without and with the fill
+$(FILL_TIMING)/fill_timing.rpt: $(FILL_RUNS) $(FILL_TIMING)/fill_counts.txt scripts/fill_timing.py
+	@$(PYTHON) scripts/fill_timing.py table --dir $(FILL_TIMING) --out $@
+
 final: gds route-check layout-picture
 
 # Picture of the routed layout
@@ -190,6 +243,7 @@ signoff: final power-sources
 	    --pin-order flow/pin_order.txt --chains-simulated
 	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(FINAL)/$(TOP).v
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FINAL)/$(TOP).v
+	$(MAKE) --no-print-directory -j 4 fill-timing
 	@echo "sign-off"
 	$(SIGNOFF) signoff/$(TOP).toml --out $(SIGNOFF_FULL_OUT) $(SIGNOFF_FLAGS)
 

@@ -13,9 +13,29 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 # hold repair later covers the shift paths. Sign-off holds it low in func.
 unset_case_analysis [get_ports scan_en]
 
+# Keep timing-driven placement off the tie nets. It buffered the tie of the flops'
+# RESET_B pins, a constant, with a tree of about 1,000 cells, where repair_design
+# gives every eight pins a tie cell of their own. The SRAM ties are grouped below.
+set tie_nets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend tie_nets [$iterm getNet]
+            }
+        }
+    }
+}
+foreach net $tie_nets {
+    $net setDoNotTouch 1
+}
+
 # Place the cells once, then stitch the scan chains by location
 set timing_option [expr {$place_timing_driven ? "-timing_driven" : ""}]
 global_placement {*}$timing_option -density $place_density -random_seed $place_seed
+foreach net $tie_nets {
+    $net setDoNotTouch 0
+}
 source [file dirname [info script]]/scan_stitch.tcl
 source [file dirname [info script]]/sram_ties.tcl
 

@@ -5,3 +5,8 @@ name = "crete_sll"
 # The kit's main DRC deck; its extra and density rules run in crete_sll_full_decks.toml
 [decks]
 extra_rules = false
+
+# Workload power at the typical corner, a fifth below release 1.0's 39.88 mW
+[[goal]]
+figure = "power_mw"
+max = 32.0

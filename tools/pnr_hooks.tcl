@@ -30,8 +30,8 @@ proc mend_wiring {} {
 }
 
 # Repair setup misses with changes to few cells
-proc repair_setup_misses {} {
-    repair_timing -setup -few_cells
+proc repair_setup_misses {margin} {
+    repair_timing -setup -setup_margin $margin -few_cells
 }
 
 # Repair hold misses alone, without padding ends that meet the margin

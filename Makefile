@@ -105,13 +105,30 @@ $(BUILD)/7_fill.odb: $(BUILD)/6_route.odb flow/fill.tcl flow/report.tcl $(FLOW_C
 	@$(call run,$(FLOW_ENV) $(PLACE_AND_ROUTE) flow/fill.tcl,$(BUILD)/7_fill.log)
 	@grep -E "^  (slow|fast)" $(BUILD)/7_fill.log
 
+# The routed layout streamed and filled before the ECO, and extracted with its fill as
+# in the fill timing, so that the ECO repairs what the fill costs
+ECO_FILL := $(BUILD)/eco_fill
+$(ECO_FILL):
+	mkdir -p $@
+$(ECO_FILL)/$(TOP).gds: $(BUILD)/7_fill.odb flow/stream_gds.py flow/fill_gds.py | $(ECO_FILL)
+	$(call stream_and_fill,$(BUILD)/7_fill.def,$@,$(ECO_FILL)/fill)
+$(ECO_FILL)/fill_shapes.txt: $(ECO_FILL)/$(TOP).gds scripts/fill_timing.py
+	@$(PYTHON) scripts/fill_timing.py shapes --gds $< --out $@ --counts $(ECO_FILL)/fill_counts.txt
+ECO_FILL_SPEFS := $(ECO_FILL)/filled_slow_1p08V_125C.spef $(ECO_FILL)/filled_fast_1p32V_m40C.spef
+$(ECO_FILL_SPEFS) &: $(ECO_FILL)/fill_shapes.txt scripts/fill_timing.tcl
+	@echo "extraction of the routed layout with its fill"
+	@$(call run,FILL_STEP=extract FILL_DEF=$(BUILD)/7_fill.def FILL_SHAPES=$< FILL_SPEF_PREFIX=$(ECO_FILL)/filled \
+	    $(FILL_TIMER) scripts/fill_timing.tcl,$(ECO_FILL)/extract.log)
+
 # ECO on the routed database: repairs what the extracted timing or the sign-off
 # parasitics still show, and otherwise passes the database on unchanged
 FINAL := $(BUILD)/final
 eco: $(FINAL)/$(TOP).odb
-$(FINAL)/$(TOP).odb: $(BUILD)/7_fill.odb $(BUILD)/6_route_check.nets flow/eco.tcl flow/report.tcl $(LAYOUT_HOOKS) $(FLOW_COMMON) | $(FINAL)
+$(FINAL)/$(TOP).odb: $(BUILD)/7_fill.odb $(BUILD)/6_route_check.nets $(ECO_FILL_SPEFS) flow/eco.tcl flow/report.tcl \
+    $(LAYOUT_HOOKS) $(FLOW_COMMON) | $(FINAL)
 	@echo "ECO"
-	@$(call run,$(FLOW_ENV) SIGNOFF_SPEF_DIR=$(SIGNOFF_OUT)/parasitics ECO_REROUTE=$(BUILD)/6_route_check.nets \
+	@$(call run,$(FLOW_ENV) ECO_FILL_SPEF_PREFIX=$(ECO_FILL)/filled SIGNOFF_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
+	    ECO_REROUTE=$(BUILD)/6_route_check.nets \
 	    $(PLACE_AND_ROUTE) flow/eco.tcl,$(BUILD)/8_eco.log)
 	@grep -E "^ECO|^  (slow|fast)" $(BUILD)/8_eco.log
 	cp $(SDC) $(FINAL)/$(TOP).sdc
@@ -136,18 +153,23 @@ $(FINAL)/route_check.rpt: $(FINAL)/$(TOP).odb scripts/check_routing.tcl
 FILL_LAYERS := Activ Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 gds: $(FINAL)/$(TOP).gds
 $(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).odb flow/stream_gds.py flow/fill_gds.py
-	@echo "GDS"
-	@$(call run,FLOW_DIR=$(BUILD) $(STREAM) flow/stream_gds.py,$(BUILD)/9_gds.log)
-	@tail -1 $(BUILD)/9_gds.log
-	@echo "fill, one layer a process"
-	@pids=""; for layer in $(FILL_LAYERS); do \
-	    $(STREAM) flow/fill_gds.py -rd gds=$@ -rd layer=$$layer -rd out=$(FINAL)/fill_$$layer.gds \
-	        > $(BUILD)/9_fill_$$layer.log 2>&1 & pids="$$pids $$!"; \
-	done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
-	grep -h -E "density" $(foreach layer,$(FILL_LAYERS),$(BUILD)/9_fill_$(layer).log); \
-	if [ $$failed -ne 0 ]; then echo "failed: see $(BUILD)/9_fill_*.log"; exit 1; fi
-	@$(call run,$(STREAM) flow/fill_gds.py -rd gds=$@ -rd merge="$(foreach layer,$(FILL_LAYERS),$(FINAL)/fill_$(layer).gds)",$(BUILD)/9_fill_merge.log)
-	@tail -1 $(BUILD)/9_fill_merge.log
+	$(call stream_and_fill,$(FINAL)/$(TOP).def,$@,$(BUILD)/9)
+
+# Stream a DEF to GDS and fill it, one layer a process: DEF, GDS, log prefix
+define stream_and_fill
+@echo "GDS of $(1)"
+@$(call run,FLOW_DIR=$(BUILD) STREAM_DEF=$(1) STREAM_GDS=$(2) $(STREAM) flow/stream_gds.py,$(3)_gds.log)
+@tail -1 $(3)_gds.log
+@echo "fill, one layer a process"
+@pids=""; for layer in $(FILL_LAYERS); do \
+    $(STREAM) flow/fill_gds.py -rd gds=$(2) -rd layer=$$layer -rd out=$(dir $(2))fill_$$layer.gds \
+        > $(3)_fill_$$layer.log 2>&1 & pids="$$pids $$!"; \
+done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+grep -h -E "density" $(foreach layer,$(FILL_LAYERS),$(3)_fill_$(layer).log); \
+if [ $$failed -ne 0 ]; then echo "failed: see $(3)_fill_*.log"; exit 1; fi
+@$(call run,$(STREAM) flow/fill_gds.py -rd gds=$(2) -rd merge="$(foreach layer,$(FILL_LAYERS),$(dir $(2))fill_$(layer).gds)",$(3)_fill_merge.log)
+@tail -1 $(3)_fill_merge.log
+endef
 
 # Timing with the fill of the final GDS. The fill rectangles go into a copy of the final
 # layout as grounded VSS shapes, which bounds the capacitance of the floating fill, and

@@ -41,6 +41,19 @@ proc signoff_spefs {} {
 }
 proc read_parasitics {} {
     global flow_dir rules
+
+    # The extraction with the fill, at each corner, where the flow made it
+    if {[info exists ::env(ECO_FILL_SPEF_PREFIX)]} {
+        set prefix $::env(ECO_FILL_SPEF_PREFIX)
+        foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+            if {![file exists ${prefix}_$name.spef]} {
+                error "no extraction with the fill: ${prefix}_$name.spef"
+            }
+            read_spef -corner $corner ${prefix}_$name.spef
+        }
+        return "extraction with the fill (${prefix}_*.spef)"
+    }
+
     set spefs [signoff_spefs]
     if {[dict size $spefs]} {
         dict for {corner spef} $spefs {
@@ -61,15 +74,19 @@ puts "ECO timing on $source"
 # Count what needs work: setup, hold with margin, and the electrical limits. A
 # larger margin may be given to try the round on a layout that meets timing.
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.05}]
-proc misses {hold_margin} {
-    set setup [expr {min(0.0, [worst_slack -max])}]
+
+# Keep a setup margin on the extraction with the fill, since the fill is drawn again
+# around the cells that this round moves
+set setup_margin [expr {[info exists ::env(ECO_FILL_SPEF_PREFIX)] ? 0.05 : 0.0}]
+proc misses {setup_margin hold_margin} {
+    set setup [expr {min(0.0, [worst_slack -max] - $setup_margin)}]
     set hold [expr {min(0.0, [worst_slack -min] - $hold_margin)}]
     set slew [sta::max_slew_violation_count]
     set cap [sta::max_capacitance_violation_count]
     set fanout [sta::max_fanout_violation_count]
     list $setup $hold [expr {$slew + $cap + $fanout}]
 }
-lassign [misses $hold_margin] setup_miss hold_miss limit_misses
+lassign [misses $setup_margin $hold_margin] setup_miss hold_miss limit_misses
 puts [format "ECO before: setup %.3f ns, hold %.3f ns under margin, %d limit violations" \
     $setup_miss $hold_miss $limit_misses]
 
@@ -87,7 +104,7 @@ if {$setup_miss < 0.0 || $hold_miss < 0.0 || $limit_misses > 0} {
         repair_design
     }
     if {$setup_miss < 0.0} {
-        repair_setup_misses
+        repair_setup_misses $setup_margin
     }
     if {$hold_miss < 0.0} {
         repair_hold_misses $hold_margin

@@ -8,8 +8,8 @@ import klayout.db as db
 flow_dir = os.environ["FLOW_DIR"]
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2")
 final_dir = os.path.join(flow_dir, "final")
-def_file = os.path.join(final_dir, "crete_sll.def")
-gds_file = os.path.join(final_dir, "crete_sll.gds")
+def_file = os.environ.get("STREAM_DEF", os.path.join(final_dir, "crete_sll.def"))
+gds_file = os.environ.get("STREAM_GDS", os.path.join(final_dir, "crete_sll.gds"))
 srams = ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"]
 
 # Take the reader settings from the kit's technology. The LEF files and the layer

@@ -67,11 +67,14 @@ its result.
      - An idle lane's clock gate closed as soon as its sequencer was reset, so its vote
        queues kept a random state and sent random bins after the clear.
      - serious
-     - Every clock gate enable is ORed with its region's reset.
+     - The enable of every clock gate whose registers have reset values is ORed with its
+       region's reset. The groups gated in release 1.1 without reset values are written
+       only by their own loads.
      - testbench runs test=reset and test=start (random start state, reset of 4 cycles,
-       every RTL assertion live), pass; four-state check after reset passes on the final
-       netlist; a gated-clock assertion in every bank controller and lane, with the
-       planted fault tests/faults/bank_gate_test_enable.patch failing every run (sign-off
+       every RTL assertion live), pass; four-state check with ``rst_n`` low for exactly
+       the minimum of 4 edges passes on the final netlist; a gated-clock assertion on
+       every clock gate, with the planted faults tests/faults/bank_gate_test_enable.patch
+       and tests/faults/ingress_gate_test_enable.patch failing the testbench (sign-off
        check faults); a lane gate enable without the reset term still passes every run
        (tb/README.rst, Known weaknesses)
    * - DR-7
@@ -190,9 +193,9 @@ Release 1.1 clock gates
 
 The clock gates that release 1.1 adds change the architecture after RTL freeze, for the
 reason given by the power table of release 1.0 (run record Power of the workload). The
-written change (specification, section Clocking) was reviewed before the RTL changed, by
-a reviewer who had no part in it and who had the requirements, the written change and
-the release 1.0 RTL. The reviewer measured each group's enable duty on the workload with
+written change (specification, section Clocking) was reviewed before the RTL changed,
+apart from its writing, with the requirements, the written change and the release 1.0
+RTL as the only inputs. The review measured each group's enable duty on the workload with
 probes bound to the release 1.0 RTL, ran the testbench with the newly held registers, and
 timed the longest enable on the release 1.0 netlist. Every enable was found to cover
 every write of its group. G-1 to G-7 are the findings.

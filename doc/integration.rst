@@ -7,9 +7,10 @@ SG13G2 with one clock, one synchronous reset and a single supply. You place it a
 from its abstract and time it from its Liberty views, or flat from its netlist and
 parasitics. Its behaviour at the ports is given in the Crete-SLL interface specification.
 
-The figures below come from the sign-off run of layout F7 (runs/signoff.csv), and from
-the supply runs made on the earlier layout F6, F6-ends and F6-400 (runs/ir_feed.rst). A
-figure is marked with the run that gave it.
+The figures below come from the sign-off run of layout F8 of release 1.1
+(runs/signoff.csv), from the sign-off run of layout F7 of release 1.0 where a figure did
+not change, and from the supply runs made on the earlier layout F6, F6-ends and F6-400
+(runs/ir_feed.rst). A figure is marked with the run that gave it.
 
 
 Hand-off views
@@ -142,7 +143,7 @@ The block's share is 0.5% (6 mV), so your grid may drop 2.5% (30 mV) up to the b
 straps. The share is derived in the Crete-SLL specification, section Power grid and IR
 drop.
 
-.. list-table:: Block's own drop at the workload's 40.0 mW (F6) and 39.9 mW (F7), typical corner
+.. list-table:: Block's own drop at the workload's 40.0 mW (F6), 39.9 mW (F7) and 24.7 mW (F8), typical corner
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -158,13 +159,18 @@ drop.
      - 0.071% (0.85 mV)
      - 0.078% (0.93 mV)
      - F7
+   * - both ends of every strap
+     - 0.048% (0.58 mV)
+     - 0.043% (0.51 mV)
+     - F8
    * - 400 um grid
      - 0.050% (0.61 mV)
      - 0.036% (0.44 mV)
      - F6-400
 
-The block draws 33.2 mA on each net in the workload (F7), and no feed point carried more
-than 0.61 mA with the ends feed (F6-ends). With that feed, your straps along the north
+The block draws 24.7 mW in the workload at the typical corner, 20.6 mA on each net (F8),
+against 39.9 mW and 33.2 mA in release 1.0 (F7), and no feed point carried more than
+0.61 mA with the ends feed at the higher current (F6-ends). With that feed, your straps along the north
 and south edges carry all of the block's current, and their drop counts in your share.
 TopMetal2 lines wider than 5 um that run side by side for over 50 um need 5 um between
 them (the kit's TM2.bR), which applies to those straps too.
@@ -177,7 +183,7 @@ The block has one clock, ``clk``, on the rising edge: 8.5 ns in mode ``func`` an
 in mode ``shift``. The constraints carry 0.25 ns of setup and 50 ps of hold uncertainty
 and 5% derates on cells and nets. The tree is the same in both modes.
 
-.. list-table:: Clock tree (F7)
+.. list-table:: Clock tree (F8)
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -186,23 +192,30 @@ and 5% derates on cells and nets. The tree is the same in both modes.
      - typ
      - fast
    * - Latency from ``clk`` to the mean register clock pin
-     - 1.216 ns
-     - 0.764 ns
-     - 0.510 ns
-   * - Earliest and latest register clock pin
-     - 1.172, 1.286 ns
-     - 0.729, 0.814 ns
-     - 0.475, 0.557 ns
-   * - Skew between any two registers
-     - 113 ps
-     - 85 ps
-     - 82 ps
-   * - Spread of the port registers around the mean
-     - 31 ps
-     - 28 ps
-     - 29 ps
+     - 1.412 ns
+     - 0.880 ns
+     - 0.578 ns
+   * - Earliest and latest clock pin, late arrival with the 5% derate
+     - 1.451, 1.567 ns
+     - 0.902, 0.997 ns
+     - 0.590, 0.669 ns
+   * - Skew between any two clock pins, late arrival with the 5% derate
+     - 116 ps
+     - 95 ps
+     - 80 ps
+   * - Largest distance of a port register from the mean
+     - 45 ps
+     - 43 ps
+     - 38 ps
 
-The largest slew at a register clock pin is 82 ps at the typical corner (F7). The timing
+The tree has 1,064 buffers and inverters and 72 clock gates (F8), against 1,012 and 6 in
+release 1.0, whose latency was 1.216, 0.764 and 0.510 ns (F7). The gates of release 1.1
+sit among the registers that they clock, and the latency grew by about 0.2 ns, the
+delay of a gate at the slow corner.
+The latency row is sign-off's mean register arrival, from which every port budget counts.
+The other rows come from ``make clock-tree-report`` on sign-off's parasitics.
+
+The largest slew at a register clock pin is 84 ps at the typical corner (F8). The timing
 views carry the latency as their clock tree path. Balance your tree so that your
 registers that exchange data with the block are clocked at the arrival on ``clk`` plus
 this latency, because every port budget counts from the block's mean register clock
@@ -215,7 +228,7 @@ Reset
 ``rst_n`` is synchronous and active low, with an input budget of 4.25 ns. Hold it low at
 4 consecutive rising edges of ``clk`` at least. The block then clears its accumulator
 banks, and ``evt_ready`` rose 523 cycles after ``rst_n`` went high in the four-state
-simulation of the final netlist (F7). Wait on ``evt_ready`` rather than count cycles. The
+simulation of the final netlist, with ``rst_n`` low for exactly 4 edges (F8). Wait on ``evt_ready`` rather than count cycles. The
 transfers before and after a reset are given in the Crete-SLL interface specification,
 section Reset.
 
@@ -229,7 +242,7 @@ budget has a minimum outside delay of 0 ns. The slack is the block's own margin 
 the budget, at the slow corner for setup and at the fast corner for hold, where hold is
 the same in both modes.
 
-.. list-table:: Port budgets and slack (F7)
+.. list-table:: Port budgets and slack (F8)
    :header-rows: 1
    :widths: 30 14 12 14 14 16
 
@@ -242,63 +255,63 @@ the same in both modes.
    * - ``evt_valid``, ``evt_data`` (in)
      - 3.4 ns
      - 20 ns
-     - 2.04 ns
-     - 26.94 ns
-     - 0.108 ns
+     - 1.87 ns
+     - 26.77 ns
+     - 0.113 ns
    * - ``evt_ready`` (out)
      - 3.4 ns
      - 20 ns
-     - 2.43 ns
-     - 27.33 ns
-     - 0.317 ns
+     - 2.86 ns
+     - 27.76 ns
+     - 0.285 ns
    * - ``res_ready`` (in)
      - 3.8 ns
      - 20 ns
-     - 1.50 ns
-     - 26.80 ns
-     - 0.234 ns
+     - 1.63 ns
+     - 26.93 ns
+     - 0.188 ns
    * - ``res_valid``, ``res_data``, ``res_last`` (out)
      - 3.8 ns
      - 20 ns
-     - 2.71 ns
-     - 28.01 ns
-     - 0.186 ns
+     - 2.53 ns
+     - 27.83 ns
+     - 0.176 ns
    * - ``rst_n`` (in)
      - 4.25 ns
      - 20 ns
-     - 2.85 ns
-     - 28.60 ns
-     - 0.237 ns
+     - 3.09 ns
+     - 28.84 ns
+     - 0.144 ns
    * - ``scan_en`` (in)
      - held at 0
      - 20 ns
      -
-     - 25.79 ns
-     - 0.194 ns
+     - 25.95 ns
+     - 0.210 ns
    * - ``scan_in`` (in)
      - 3.4 ns
      - 20 ns
-     - 3.32 ns
-     - 28.22 ns
-     - 0.131 ns
+     - 3.65 ns
+     - 28.55 ns
+     - 0.133 ns
    * - ``scan_out`` (out)
      - 3.4 ns
      - 20 ns
-     - 3.32 ns
-     - 28.22 ns
-     - 0.228 ns
+     - 3.48 ns
+     - 28.38 ns
+     - 0.215 ns
    * - ``bist_*`` inputs
      - 3.4 ns
      - 20 ns
-     - 3.28 ns
-     - 28.18 ns
-     - 0.138 ns
+     - 3.45 ns
+     - 28.35 ns
+     - 0.118 ns
    * - ``bist_dout`` (out)
      - 3.4 ns
      - 20 ns
-     - 3.58 ns
-     - 28.48 ns
-     - 0.166 ns
+     - 3.86 ns
+     - 28.76 ns
+     - 0.213 ns
 
 The test ports in mode ``func`` and every port in mode ``shift`` are held to 40% of the
 period. The block was closed with inputs driven by ``sg13g2_buf_2`` (``clk`` by
@@ -312,7 +325,7 @@ Scan
 The block has 8 scan chains, chain i running from ``scan_in[i]`` to ``scan_out[i]``, with
 5,604 flops in all.
 
-.. list-table:: Scan chains (F7)
+.. list-table:: Scan chains (F8)
    :header-rows: 1
    :widths: 40 60
 
@@ -334,7 +347,7 @@ Every flop shifts on the rising edge of ``clk``, and the clock gates open while
 forced low, so shifting never touches an SRAM, and your test must treat the SRAMs as
 black boxes. Keep ``scan_en`` low in functional use, and reset the block after a scan
 session. The scan shift simulation of the final netlist passed on all eight chains with
-no mismatch and no unknown bit (F7). The Crete-SLL interface specification, section Scan,
+no mismatch and no unknown bit (F8). The Crete-SLL interface specification, section Scan,
 gives the rest.
 
 
@@ -395,9 +408,10 @@ Hold into the SRAMs
 ===================
 
 The block's thinnest margin is hold into the SRAM data and address pins at the fast
-corner, timed with the SRAMs' fast_1p32V_m55C views. Sign-off found 68 ps at ``B_DIN[17]``
-of bank1, where the flow's own timer, on its own extraction, read 82 ps as the worst fast
-hold of the block (F7). The path lies inside the block, so the chip's timing can't move
+corner, timed with the SRAMs' fast_1p32V_m55C views. Sign-off found 50 ps at ``A_ADDR[6]``
+of the event buffer (F8), and 68 ps at ``B_DIN[17]`` of bank1 in release 1.0 (F7).
+Timed with the GDS fill, the block's worst fast hold is 95 ps (runs/fill_timing.rst,
+run FT2). The path lies inside the block, so the chip's timing can't move
 it. If you time the block flat with margins of your own, such as crosstalk or larger
 derates, check these pins first.
 The hold budget is derived in the Crete-SLL specification, section Hold into the SRAMs.
@@ -407,6 +421,6 @@ Not included
 ============
 
 * Density fill on TopMetal2. The block's GDS carries its own fill on Activ and on Metal1
-  to TopMetal1 (F7), so the chip's fill must cover the block's area on TopMetal2 only.
+  to TopMetal1 (F8), so the chip's fill must cover the block's area on TopMetal2 only.
 * A seal ring, which the chip adds.
 * Timing views of mode ``shift``. The shift constraints are delivered for flat timing.

@@ -491,16 +491,19 @@ Size
 ====
 
 The plan's figure of about 32,000 placed cells was an estimate made before any
-synthesis. With L and E at their smallest legal values the design is larger, and the
-plan is now about 41,000 placed cells: 35,000 synthesized cells and about 6,000 that
-the layout adds. The table gives each unit's estimate from the Units table, its
+synthesis. With L and E at their smallest legal values the design is larger. Release 1.0
+placed 41,270 cells, 34,986 of them synthesized (run F7, runs/release_1_0.rst), and the
+plan was corrected to about 41,000. Release 1.1 places 38,615 cells, 32,510 of them
+synthesized. The clock gates of release 1.1 take the hold multiplexers out of the gated
+registers' inputs, and the placement no longer buffers the tie of the flops' reset pins
+(runs/repair_cells.rst). The table gives each unit's estimate from the Units table, its
 synthesized cells and flops, and the cells that it keeps in the final layout with their
-share of all placed cells. Figures are from run F7 (runs/release_1_0.rst), counted by
+share of all placed cells. Figures are from run F8 (runs/release_1_1.rst), counted by
 scripts/cell_count.py from the synthesized netlist and the final DEF. A unit's placed
 count is lower than its synthesized count, since repair takes out synthesis's buffers
 and rebuilds some gates, whose new cells count under repair.
 
-.. list-table:: Size by unit, run F7
+.. list-table:: Size by unit, run F8
    :header-rows: 1
 
    * - Unit
@@ -511,64 +514,64 @@ and rebuilds some gates, whose new cells count under repair.
      - Share
    * - ingress
      - 1,500
-     - 1,134
+     - 1,152
      - 279
-     - 1,030
-     - 2.5%
+     - 1,024
+     - 2.7%
    * - CORDIC
      - 3,000
-     - 2,886
+     - 2,782
      - 257
-     - 2,660
-     - 6.4%
+     - 2,528
+     - 6.5%
    * - vote lanes (2), theta table, crossbar, sequencer
      - 6,200
-     - 6,284
+     - 6,279
      - 480
-     - 5,873
-     - 14.2%
+     - 5,774
+     - 15.0%
    * - bank controllers (4, with their clock gates and SRAM wrappers)
      - 3,600
-     - 5,454
+     - 5,437
      - 1,568
-     - 4,966
-     - 12.0%
+     - 4,928
+     - 12.8%
    * - peak extractor
      - 7,000
-     - 9,600
+     - 8,829
      - 1,438
-     - 9,120
-     - 22.1%
+     - 8,299
+     - 21.5%
    * - linker (engine, event buffer)
      - 5,000
-     - 7,692
+     - 6,248
      - 1,166
-     - 7,213
-     - 17.5%
+     - 5,889
+     - 15.3%
    * - egress
      - 2,000
-     - 1,336
+     - 1,187
      - 364
-     - 1,175
-     - 2.8%
+     - 1,050
+     - 2.7%
    * - BIST bus, reset pipeline, top level
      - 1,500
-     - 600
+     - 596
      - 52
-     - 486
+     - 460
      - 1.2%
    * - all units
      - 29,800
-     - 34,986
+     - 32,510
      - 5,604
-     - 32,523
-     - 78.8%
+     - 29,952
+     - 77.6%
 
-The peak extractor came out 1.4 times its estimate because the estimate counted its 32
+The peak extractor came out 1.3 times its estimate because the estimate counted its 32
 entries and four queues but not the network that keeps the list ranked, 31 comparators
 of 24-bit keys with the swap multiplexers of every entry, and the match of a bin against
-all 32 entries. The linker came out 1.5 times its estimate, with E already at 1, because
-the link engine alone is 3,239 cells (two products of 16-bit offsets with 14-bit
+all 32 entries. The linker came out 1.2 times its estimate, with E already at 1, because
+the link engine alone is 3,144 cells (two products of 16-bit offsets with 14-bit
 coefficients for rho, the distance test and the extent), and the linker keeps its own
 copy of the 32-entry candidate list so that the extractor can rank the next zone. The
 bank controllers came out 1.5 times theirs for the merged-word forwarding of R2-1.
@@ -577,40 +580,43 @@ The layout adds the cells of the next table to the synthesized netlist. Scan add
 cell, since each flop is swapped for its scan twin, and the chains are stitched with the
 flops' own pins.
 
-.. list-table:: Cells that the layout adds, run F7
+.. list-table:: Cells that the layout adds, run F8
    :header-rows: 1
 
    * - Kind
      - Cells
      - Reason
    * - setup and slew repair
-     - 6,624, against 2,463 synthesized buffers and gates taken out
+     - 5,656, against 2,558 synthesized buffers and gates taken out
      - the kit's fanout limit of 8, the slew held to 40% of the limit (section Timing
-       budgets), and setup repair at the SRAM read paths
+       budgets), the ``scan_en`` tree, and setup repair at the SRAM read paths
    * - clock tree
-     - 1,012
-     - buffers and inverters from ``clk`` to 5,604 flops, six SRAMs and six clock gates
+     - 1,064
+     - buffers and inverters from ``clk`` to 5,604 flops, six SRAMs and 72 clock gates
    * - hold delay cells
-     - 766
-     - most on the SRAM data and address inputs, which need hold at the fast corner
+     - 898
+     - most on the SRAM data and address inputs, which need hold at the fast corner, and
+       on ends between gated and free branches
    * - port buffers
      - 193
      - one on every port that switches, and the eight scan-out buffers
    * - ties
-     - 152
-     - constant SRAM inputs (byte masks, BIST data, unused enables), one tie cell for up
-       to eight neighbouring pins
+     - 852
+     - the flops' reset pins, eight to a tie cell, and the constant SRAM inputs, up to
+       eight neighbouring pins of one value to a tie cell
    * - all added
-     - 6,284 net
+     - 6,105 net
      -
 
-Repair first gave each of the 922 constant SRAM pins a tie cell of its own. The
-placement stage now ties them in groups of up to eight pins of one value within 40 um
-(flow/sram_ties.tcl), which took 772 cells out. No other kind was found to hold cells
-without need: the hold cells sit on ends that miss hold without them, and the repair
-buffers are what the fanout and slew limits ask for: a trial placement in which the
-placer left the netlist alone ended within one cell of the same total, since repair
-then added the buffers itself.
+Release 1.0's placement buffered the single tie of the 5,604 flops' reset pins with about
+1,000 cells during timing-driven global placement. The placement stage now keeps the tie
+nets out of that step, and repair gives every eight pins a tie cell (700 cells), which
+took 333 cells out on the release 1.0 RTL and raised its setup slack from +0.561 to
++0.754 ns (runs/repair_cells.rst). The SRAMs' 922 constant pins are tied in groups of up
+to eight pins of one value within 40 um (flow/sram_ties.tcl). No other kind was found to
+hold cells without need: the hold cells sit on ends that miss hold without them, and
+setup repair limited to the failing ends gave back only about 100 cells for 0.4 to
+0.7 ns of slack (runs/repair_cells.rst, runs C2 and C3).
 
 
 Memories

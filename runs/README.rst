@@ -178,8 +178,61 @@ capacity (all had free real tracks); area is standard-cell area without fill.
      - 1 (TM2.c, TopMetal2 left to the chip)
      - 683,488
      - full_decks.rst
+   * - C1
+     - release 1.0 RTL, tie nets kept out of timing-driven placement
+     - sign-off, 11 layout and function checks
+     - +0.754
+     - 0
+     - +0.091
+     - 5
+     - 0
+     - 680,036
+     - repair_cells.rst
+   * - G1
+     - clock gates on the registers that hold (first RTL)
+     - sign-off, power, slack, clocks, electrical
+     - +0.758
+     - 0
+     - +0.092
+     - 29
+     - 0
+     - 669,757
+     - power.rst
+   * - G2
+     - G1 with the review's fixes G-2 and G-7
+     - sign-off, power, slack, clocks, electrical
+     - +0.758
+     - 0
+     - +0.069
+     - 27
+     - 0
+     - 671,443
+     - power.rst
+   * - G3
+     - G2 with each clock gate moved to its registers
+     - sign-off, power, slack, clocks, electrical
+     - +0.708
+     - 0
+     - +0.089
+     - 26
+     - 0
+     - 668,767
+     - power.rst
+   * - F8
+     - G3 with C1's placement and the ECO on the extraction with fill
+     - whole sign-off: SIGNOFF PASS
+     - +0.706
+     - 0
+     - +0.050
+     - 4
+     - 0
+     - 662,370
+     - release_1_1.rst
 
 The runs F6-100, F6-200, F6-400 and F6-ends of the chip's supply feed are in
 ir_feed.rst, and the routing check's run on a database with a marker in
-routing_check.rst. Other records: lane_count.rst (the lane count), cordic_trial.rst (CORDIC trial synthesis).
-signoff.csv holds the main figures of F7, which the sign-off's record check compares.
+routing_check.rst. The runs C0 to C3 of the repair cells are in repair_cells.rst, the
+fill's timing bound on F7 and F8 (FT1, FT2) in fill_timing.rst, and the power of each run
+by kind and unit in power.rst. Other records: lane_count.rst (the lane count),
+cordic_trial.rst (CORDIC trial synthesis). signoff.csv holds the main figures of F8,
+which the sign-off's record check compares.

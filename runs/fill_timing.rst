@@ -4,8 +4,9 @@ Timing with the metal fill
 The GDS carries Activ and metal fill on the kit's filler datatype (22), which
 flow/fill_gds.py adds after the final DEF is streamed. Sign-off extracts its parasitics
 from the DEF, which holds no fill, so its timing does not see the fill. The target
-``fill-timing`` bounds the fill's effect on any final layout, and run FT1 applied it to
-layout F7 of release 1.0 (commit 590d720).
+``fill-timing`` bounds the fill's effect on any final layout. Run FT1 applied it to
+layout F7 of release 1.0 (commit 590d720), and run FT2 to layout F8 of release 1.1, where
+``make signoff`` runs it and fails on any check that misses with the fill.
 
 Method
 ------
@@ -161,6 +162,60 @@ fast corner. In func at the fast corner 855 of the 12,157 endpoints lose hold sl
 15.6 ps at most (the scan input of ``linker.u_event_buffer.port_data[58]``), and the
 lowest of them ends at +0.113 ns.
 
+Release 1.1
+-----------
+
+The first layout of the gated RTL met setup at sign-off by +0.430 ns, and missed it by
+0.153 ns with the fill, again on the BIST read-back (``bist_bus.slice_q[2]`` to
+``bist_bus.dout_q[2]``, a loss of 0.58 ns). The ECO had timed on the flow's own
+extraction without the fill and found nothing to repair. The flow now streams and fills the routed layout before the ECO and extracts it
+with the fill by the same script, and the ECO repairs setup on that extraction with a
+margin of 0.05 ns, because the fill is drawn again around the cells that it changes. On
+F8 it resized one cell on the read-back, and run FT2 on the final layout gave:
+
+.. list-table:: Slack of layout F8 without and with the grounded fill, ns (run FT2)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Setup WNS with fill
+     - Hold WNS
+     - Hold WNS with fill
+   * - func
+     - slow
+     - +0.706
+     - +0.402 (-0.304)
+     - +0.236
+     - +0.286 (+0.050)
+   * - func
+     - fast
+     - +3.308
+     - +3.285 (-0.023)
+     - +0.050
+     - +0.095 (+0.045)
+   * - shift
+     - slow
+     - +25.951
+     - +25.604 (-0.347)
+     - +0.236
+     - +0.286 (+0.050)
+   * - shift
+     - fast
+     - +28.331
+     - +28.215 (-0.115)
+     - +0.050
+     - +0.095 (+0.045)
+
+TNS is 0 in every run, and no slew or capacitance limit is violated. The fill raised the
+net capacitance by 10.3% (396.90 to 437.86 pF at the slow corner). The worst setup path
+with the fill is the BIST read-back at +0.402 ns, and the largest loss at one endpoint is
+0.658 ns, at the event buffer's ``A_BIST_DIN[0]``. In func at the fast corner the largest
+hold loss at one endpoint is 21.7 ps, and the lowest hold slack with fill of an endpoint
+that loses is +0.095 ns. Without the fill the figures equal those of the F8 sign-off
+(setup +0.706 ns, hold +0.050 ns), so release 1.1 keeps at least the fill's effect in
+slack at every corner and mode.
+
 What the bound includes and leaves out
 --------------------------------------
 
@@ -178,7 +233,8 @@ It leaves out the following:
   slower capture clock costs hold. The grounded run loads every net fully, so its hold
   figures bound floating fill where the fill's share of the grounded capacitance is
   similar on the launch and capture sides of a path. If every endpoint lost as much as
-  the worst one, hold at the fast corner would still be +0.053 ns (0.068 less 0.016).
+  the worst one, hold at the fast corner would still be +0.053 ns on F7 (0.068 less
+  0.016) and +0.028 ns on F8 (0.050 less 0.022).
 * The accuracy of the extraction rules for isolated fill squares of 1 to 6 um. The rules
   are fitted to wire patterns and do not solve the field.
 * The typical corner, the fill inside the SRAMs and cells, and any TopMetal2 fill that

@@ -55,7 +55,7 @@ def read_slacks(path, kind):
     with open(path) as handle:
         for line in handle:
             fields = line.rstrip("\n").split("\t")
-            if fields[0] == "slack" and fields[2] == kind:
+            if fields[0] == "slack" and fields[2] in (kind, "output " + kind):
                 rows.append((float(fields[4]), fields[5], fields[6]))
     if not rows:
         sys.exit(f"{path}: no {kind} slack rows")

@@ -228,6 +228,16 @@ capacity (all had free real tracks); area is standard-cell area without fill.
      - 0
      - 662,370
      - release_1_1.rst
+   * - D3
+     - F8 layout, full decks
+     - drc with the kit's extra and density rules: TM2.c alone fails
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - 1 (TM2.c, TopMetal2 left to the chip)
+     - 662,370
+     - full_decks.rst
 
 The runs F6-100, F6-200, F6-400 and F6-ends of the chip's supply feed are in
 ir_feed.rst, and the routing check's run on a database with a marker in

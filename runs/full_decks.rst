@@ -107,9 +107,10 @@ over the die:
      - 49.31%
      - 38.98%
 
-The timing does not see the fill: extraction reads the DEF, and the fill lies only in the
-GDS. The fill keeps 0.45 um from every wire, and the slow corner keeps its setup slack
-for that coupling (the record of F7 gives the slack).
+Sign-off's extraction reads the DEF, so its timing does not see the fill, which lies only
+in the GDS. The fill keeps 0.45 um from every wire. Its effect on timing is bounded by an
+extraction with the fill grounded (runs/fill_timing.rst), which the flow's ECO also uses
+since release 1.1.
 
 Run D2, on the F7 layout
 ------------------------
@@ -144,3 +145,20 @@ One marker stands, and it cannot be fixed in the block:
 The margins are thin on Activ (1.4 points) and Metal1 (0.9 points), where the fill can
 use only the die margin, the SRAM halos and the gaps between the rows' cells. A layout
 with more cells or more Metal1 routing should be checked again with the full decks.
+
+Run D3, on the F8 layout
+------------------------
+
+The same run on layout F8 of release 1.1, from a copy of the development tree at its
+sign-off, gave the same result: the main rules, the extra rules and every density rule
+but TM2.c passed.
+
+::
+
+    FAIL  drc          3 of 4 items passed, 1218 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.'
+                 at (1034.88, 689.85) in crete_sll
+
+The deck's density table for F8 gave Activ 36.38%, GatPoly 21.42%, Metal1 35.96%, Metal2
+37.92%, Metal3 39.49%, Metal4 47.43%, Metal5 49.72%, TopMetal1 38.98% and TopMetal2
+0.00%. The Activ and Metal1 margins stay thin (1.4 and 1.0 points).

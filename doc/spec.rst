@@ -686,8 +686,8 @@ and both ``*_BIST_CLK``) sit behind the bank controller's gate together with its
 register, so the macro and the register that captures its data share one branch of the
 tree. The gate is open throughout reset, so BIST runs on a free-running clock.
 
-The registers that hold in most cycles of the workload have gates of their own in release
-1.1, for the reason given by the power table of release 1.0 in the run record Power of
+The registers that hold in most cycles of the workload have 66 gates of their own in
+release 1.1, 72 gates in all, for the reason given by the power table of release 1.0 in the run record Power of
 the workload (runs/power.rst), which also gives the result. The event buffer's and chain
 table's SRAMs take ``clk`` without a gate, and an idle macro draws no access power because
 its ``MEN`` is low.
@@ -724,7 +724,7 @@ its ``MEN`` is low.
    * - linker
      - 1
      - replayed event fields at the offset, projection and member stages (218 flops)
-     - any of the three stages or the SRAM read valid
+     - the SRAM read valid, or the offset or projection stage valid
    * - linker
      - 1
      - chain table word (64 flops)

@@ -261,3 +261,99 @@ every write of its group. G-1 to G-7 are the findings.
      - One gate for the three stages, open while any stage or the SRAM read is valid.
        The saving is the same with two gates fewer.
      - sign-off hold at the fast corner in both modes
+
+Release 1.2 ignored-word flag
+-----------------------------
+
+Release 1.2 reports ignored stream words in bit 3 of the summary word, as an ECO on the
+routed layout of release 1.1. The change alters the rule that every output follows from
+the zone's own events, so the written change (interface specification, sections Zones,
+Summary word and Where requests meet, and the specification's section Zones) was reviewed
+before the patch was written, apart from its writing, with the requirements, the written
+change and the release 1.1 RTL as the inputs. The review worked ignored words through
+every state of the zone controller, at a zone end, right after reset, with the result
+stream stalled and with two zones in flight, in a cycle trace and in a stress bench of
+about 100,000 words and 6,800 summaries under random resets and back-pressure. It found
+no fault in the flag's path. S-1 to S-10 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - Item
+     - Finding
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - S-1
+     - The specification said that every output follows from its own zone, so the model
+       works one zone at a time. In case zone_rules, events sent before any zone set
+       bit 3 of zone 0D00, which a model of one zone cannot give.
+     - moderate
+     - The specification's opening names bit 3 as the exception, and the model carries
+       one flag from zone to zone and clears it at reset.
+     - model tests (patched copy); testbench, corner run, case zone_rules
+   * - S-2
+     - The change had no model or test part, and the bench's decoder printed only bits
+       2 to 0, so a wrong bit 3 printed equal flags on both sides.
+     - serious
+     - eco/model.patch and eco/bench.patch add the flag to the model, regenerate the
+       cases and print bit 3, applied to a copy so that release 1.1's bench stays.
+     - patched testbench, 12 runs, pass; release 1.1 RTL fails the corner, reset and
+       random runs on bit 3 alone
+   * - S-3
+     - The interface said that ``evt_ready`` is low from the acceptance of a zone end,
+       yet the block takes one more word behind it, and a zone start right after a zone
+       end is taken while the zone drains.
+     - moderate
+     - The handshake list and the row on zone starts say that one word is taken behind
+       a zone end and that such a zone start is never ignored.
+     - testbench, corner run, case after_end
+   * - S-4
+     - "1 if a word was ignored before the zone end" is wrong for an outside event, zone
+       start 1, zone end, zone start 2, zone end: zone 2 reads 0.
+     - minor
+     - The bound is the last zone end that closed a zone or the later reset, in the
+       table, under it and in section Zones.
+     - testbench, corner run, cases zone_rules and ignored
+   * - S-5
+     - "Discarded and counted nowhere" was left without the new exception.
+     - minor
+     - Reworded.
+     - none needed
+   * - S-6
+     - The specification said that a zone end stays at the buffer's head from its
+       acceptance, which is false while an event waits at the head.
+     - minor
+     - From the cycle in which it reaches the head.
+     - none needed
+   * - S-7
+     - The chain table paragraph's new sentence left "It stalls" pointing at the summary
+       word and named the source of only some summary fields.
+     - minor
+     - Rewritten, with the source of every field.
+     - none needed
+   * - S-8
+     - The linker's copy of the flag is reloaded at every take, before any summary, so
+       its reset value never shows at the ports and a mutant without it survives.
+     - minor
+     - The reset stays, because every new register has a reset value. A survivor on it
+       is listed with the testbench's known survivors.
+     - sign-off mutants on the patched RTL
+   * - S-9
+     - The existing runs caught a linker reading the live flag, or a flag without
+       reset, only by chance, and the random cases set bit 3 in 64 of 67 zones.
+     - moderate
+     - Directed cases: each ignored kind alone and together, zones with N = 0 and bit 3
+       both ways, an ignored word taken in the cycle after a zone end while the zone
+       drains, resets with the flag set between zones and in mid-zone followed by a
+       word in the first cycle, and the workload with injected faults under random
+       back-pressure. A stall that fills the chain table while the flags of two zones
+       differ is reached only by the random run's back-pressure, not by a directed case.
+     - testbench, corner, reset and random runs; planted faults
+       flag_kept_after_zone_end and flag_set_by_config fail the bench
+   * - S-10
+     - The change had no entry in this record.
+     - minor
+     - This section.
+     - none needed

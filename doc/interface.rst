@@ -83,10 +83,11 @@ cycle count. It is low in the following cases.
 
 * During reset, and after it until the accumulator clear has ended (see `Reset`_).
 * While the CORDIC input or a queue behind it is full.
-* From the acceptance of a zone end until the zone has drained and its candidates have
-  passed to the linker.
-* While a zone start waits for the previous zone's candidates to pass to the linker, or
-  for the scrub (Crete-SLL specification, section Scrub).
+* Once a zone end and the word after it have been accepted, until the zone has drained
+  and its candidates have passed to the linker. The block takes that one word behind the
+  zone end.
+* While a zone start and the word after it wait for the previous zone's candidates to
+  pass to the linker, or for the scrub (Crete-SLL specification, section Scrub).
 * While a weak event of a new zone waits for space in the event buffer.
 
 
@@ -162,9 +163,20 @@ words arrive before a zone start, the last one applies. Every event accepted whi
 zone is open belongs to it, and a zone end closes it. The block then sends the zone's
 results.
 
-An event accepted while no zone is open is discarded and counted nowhere. A zone start
+An event accepted while no zone is open is discarded and enters no count of any zone,
+though it sets bit 3 as the next paragraph gives. A zone start
 while a zone is open is ignored and does not change the tag, and a zone end while no zone
 is open is ignored. A zone with no events still returns its summary word.
+
+Such words point to a sequencing fault at the source, and bit 3 of the summary word
+reports them. Take the stream words in the order in which they were accepted. Bit 3 of a
+zone's summary word is 1 when at least one event was discarded, or one zone start or zone
+end ignored, among the words accepted after the previous zone end that closed a zone (or
+after the end of reset) and up to this zone's zone end. Words accepted after a zone end
+therefore count toward the next zone, even when the block takes them while that zone
+still drains. A configuration word never sets the bit. A reset clears it, so the first
+zone after a reset reports only what was ignored after that reset. Releases 1.0 and 1.1
+return 0 in bit 3.
 
 
 Result words
@@ -225,13 +237,15 @@ bits are 0.
    45:30  strong events of the zone, saturating at 65535
    29:20  weak events stored, 0 to 512
    19:4   weak events dropped, saturating at 65535
-   3      0
+   3      1 if a word was ignored since the last zone end or reset (see `Zones`_)
    2      1 if N < 32
    1      1 if any weak event was dropped
    0      1 if any bin received 4095 votes or more
    =====  ==============================================
 
-The fields follow from the zone's events alone. Bins, counts and the rank order (count
+Bit 3 follows from the stream words accepted after the previous zone end that closed a
+zone, or after the later reset, up to this zone's zone end, as section `Zones`_ gives it.
+The other fields follow from the zone's events alone. Bins, counts and the rank order (count
 descending, then bin ascending) are defined in the Crete-SLL specification, sections
 Theta table, rho and bins, Voting and Peak extractor. Members, amp_sum, the axis, the cut
 and the extent are defined in section Linker. For a line, start and end are signed X or Y
@@ -318,9 +332,29 @@ on it.
    * - A configuration word inside a zone
      - It applies from the next zone start.
    * - An event outside a zone
-     - It is discarded and counted nowhere.
+     - It is discarded and enters no count, and it sets bit 3 of the next zone's summary
+       word.
    * - A zone start inside a zone, or a zone end outside one
-     - The word is ignored.
+     - The word is ignored. A zone start inside a zone sets bit 3 of that zone's summary
+       word, and a zone end outside a zone sets it for the next zone.
+   * - An ignored word accepted in the cycle after a zone end, or while the block still
+       drains or ranks the zone that the zone end closed
+     - It follows the zone end in stream order, so it sets bit 3 of the next zone, never
+       of the zone that the zone end closed.
+   * - An ignored word and the next zone start
+     - A word accepted before the zone start sets bit 3 of the zone that the start opens.
+       A zone start accepted after a zone end opens the next zone and is never ignored,
+       whether the block still drains or ranks the previous zone or waits for the scrub.
+   * - A zone end that closes a zone while its results wait behind ``res_ready`` or an
+       earlier zone in the linker
+     - The zone keeps the bit 3 that it had at its zone end. Later ignored words set the
+       next zone's bit, whatever the result stream does.
+   * - A reset with words ignored since the last zone end, between zones or inside a zone
+     - The reset clears the record. The zone that was open is lost as section `Reset`_
+       says, and the first zone after the reset reports only words ignored after it,
+       from its first transfer on.
+   * - A configuration word between zones or inside a zone
+     - It never sets bit 3.
    * - The BIST bus while ``rst_n`` is high
      - It has no effect, because ``BIST_EN`` is held low outside reset. BIST never meets
        traffic.

@@ -12,9 +12,11 @@ candidate list, one chain record for each candidate and a zone summary.
 
 The block is one flat level, ``crete_sll``, with one clock (``clk``, 8.5 ns) and a
 synchronous active-low reset (``rst_n``). It is built on IHP SG13G2 with six SRAM macros,
-about 32,000 placed cells and full scan. Every output follows from the events and
-configuration of its own zone, so the reference model works one zone at a time and is
-bit-exact on every field, including CORDIC rounding, bin flooring and saturation. The
+about 32,000 placed cells and full scan. Every output except bit 3 of the summary word
+follows from the events and configuration of its own zone. Bit 3 (release 1.2) reports
+words ignored since the previous zone end, so the reference model carries one flag from
+zone to zone and clears it only at reset. The model is bit-exact on every field,
+including CORDIC rounding, bin flooring and saturation. The
 ports, word formats, handshakes and the outcome of every collision seen at the ports are
 given in the Crete-SLL interface specification. Findings of the plan reviews are cited by
 number (DR-1 to DR-17 from the Crete-SLL architecture review, R2-1 to R2-4 from the second
@@ -131,6 +133,17 @@ The zone controller in the ingress has four states.
 
 A zone start waits while the extractor is not free, while a bank's initial clear has not
 finished, and while any bank's scrub holds zone starts (see `Scrub`_).
+
+The controller also keeps one flag of ignored words, cleared by reset. It is set when an
+event or a zone end leaves the input buffer in state no zone, or a zone start leaves it in
+state open. A zone end stays at the head of the buffer from the cycle in which it reaches
+the head until the zone has been handed to the linker, so no later word leaves the buffer
+in the meantime.
+The flag is cleared when that zone end leaves, which is the cycle in which the controller
+returns to no zone. The linker copies the flag with the zone's tag and strong-event count
+when it takes the zone, which always happens in state ranking, and reports it in bit 3 of
+the zone's summary word (release 1.2). Two registers carry it, the flag in the ingress
+and its copy in the linker, both on the free-running clock with a reset value.
 
 
 Coordinates
@@ -433,8 +446,11 @@ Chain table
 
 The chain table is a 256 x 64 single-port SRAM used as a circular buffer of result words
 waiting for the result stream. For each zone the linker writes the N candidate words, then
-the 2N chain words in rank order, then the summary word. It stalls while the table is
-full. A linker write takes the port first, and the egress read waits for the next cycle.
+the 2N chain words in rank order, then the summary word. The linker stalls while the
+table is full. The summary word takes the zone's tag, strong-event count, saturation
+flag (bit 0) and ignored-word flag (bit 3) from the copy made when the zone was taken
+(see `Zones`_). Its stored and dropped counts and bit 1 come from the event buffer, and
+bit 2 from the zone's candidate count. A linker write takes the port first, and the egress read waits for the next cycle.
 A zone needs at most 3 x 32 + 1 = 97 words, so the table holds two full zones. The
 egress sends the words in the order they were written, which is the result order given
 in the Crete-SLL interface specification, section Result words.

@@ -268,6 +268,113 @@ signoff: final power-sources
 	$(MAKE) --no-print-directory -j 4 fill-timing
 	@echo "sign-off"
 	$(SIGNOFF) signoff/$(TOP).toml --out $(SIGNOFF_FULL_OUT) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory signoff-eco
+
+# Functional ECO of release 1.2 on the routed release 1.1 layout. The patches in eco/
+# change a copy of the RTL, the model, the testbench and the cases under build/eco/src,
+# and the frozen synthesis script synthesizes the patched RTL. The ECO stages then edit
+# the release database and save a database after each step.
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
+ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+ECO_SYNTH := $(ECO)/synth/$(TOP).v
+ECO_FLOW := $(ECO)/flow
+ECO_FINAL := $(ECO_FLOW)/final
+ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,\
+        $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+ECO_ENV = FLOW_DIR=$(ECO_FLOW) SDC_FILE=$(SDC) NETLIST=$(ECO_SYNTH) ECO_DIR=$(ECO_FLOW)
+ECO_SOURCES := $(RTL_FILES) $(wildcard model/*.py tb/*.sv tests/*.py tests/cases/*.hex)
+
+.PHONY: eco-source eco-synth eco-layout eco-final eco-fill-timing signoff-eco
+
+# Patched copy of the sources
+eco-source: $(ECO_SRC)/applied
+$(ECO_SRC)/applied: $(ECO_PATCHES) $(ECO_SOURCES)
+	@echo "patched sources in $(ECO_SRC)"
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r rtl model tb tests $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	    patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch || { echo "failed: $$patch"; exit 1; }; \
+	done
+	@$(PYTHON) scripts/eco_design.py --design design.json --source $(ECO_SRC) --out $(ECO_SRC)/design.json
+	@touch $@
+
+# Patched RTL through the frozen synthesis script
+eco-synth: $(ECO_SYNTH)
+$(ECO_SYNTH): $(ECO_SRC)/applied $(SDC) tools/synth.tcl
+	@mkdir -p $(dir $@)
+	@echo "synthesis of the patched RTL into $@"
+	@$(call run,TOP=$(TOP) SYNTH_DIR=$(dir $@) RTL_FILES="$(ECO_RTL)" SDC_FILE=$(SDC) $(SYNTHESIS),$(dir $@)synth.log)
+	@grep -E "^(cells|registers|area|worst slack) " $(dir $@)synth.log
+
+# Cells to add and connections to change, from the release netlist and the patched one
+$(ECO)/changes.txt: $(FINAL)/$(TOP).odb $(ECO_SYNTH) scripts/eco_changes.py
+	@echo "ECO changes from $(ECO_SYNTH)"
+	@$(call run,$(PYTHON) scripts/eco_changes.py --database $(FINAL)/$(TOP).v --patched $(ECO_SYNTH) \
+	    $(addprefix --liberty ,$(ECO_LIBERTY)) --out $@ --report $(ECO)/changes.rpt,$(ECO)/changes.log)
+	@sed -n '3,6p;/^new registers/p;/^copied gates/p;/^nets matched/p' $(ECO)/changes.rpt
+
+# One step a database: netlist edit, placement, scan stitching, routing, timing, views
+$(ECO_FLOW):
+	mkdir -p $@
+$(ECO_FLOW)/eco_1_netlist.odb: $(FINAL)/$(TOP).odb $(ECO)/changes.txt flow/eco_function.tcl $(FLOW_COMMON) | $(ECO_FLOW)
+	@echo "ECO step netlist"
+	@$(call run,$(ECO_ENV) ECO_STEP=netlist ECO_START=$(FINAL)/$(TOP).odb ECO_CHANGES=$(ECO)/changes.txt \
+	    $(PLACE_AND_ROUTE) flow/eco_function.tcl,$(ECO_FLOW)/eco_1_netlist.log)
+	@grep -E "^(ECO|  removed)" $(ECO_FLOW)/eco_1_netlist.log
+$(ECO_FLOW)/eco_2_place.odb: $(ECO_FLOW)/eco_1_netlist.odb
+$(ECO_FLOW)/eco_3_scan.odb: $(ECO_FLOW)/eco_2_place.odb
+$(ECO_FLOW)/eco_4_route.odb: $(ECO_FLOW)/eco_3_scan.odb
+$(ECO_FLOW)/eco_5_timing.odb: $(ECO_FLOW)/eco_4_route.odb
+$(ECO_FLOW)/eco_2_place.odb $(ECO_FLOW)/eco_3_scan.odb $(ECO_FLOW)/eco_4_route.odb $(ECO_FLOW)/eco_5_timing.odb: \
+    flow/eco_function.tcl $(FLOW_COMMON)
+	@echo "ECO step $(word 3,$(subst _, ,$(basename $(notdir $@))))"
+	@$(call run,$(ECO_ENV) ECO_STEP=$(word 3,$(subst _, ,$(basename $(notdir $@)))) \
+	    $(PLACE_AND_ROUTE) flow/eco_function.tcl,$(basename $@).log)
+	@grep -E "^(ECO|  )" $(basename $@).log
+
+# Final views of the ECO, with the constraints beside them
+eco-layout: $(ECO_FINAL)/$(TOP).odb
+$(ECO_FINAL)/$(TOP).odb: $(ECO_FLOW)/eco_5_timing.odb
+	@echo "ECO final views"
+	@$(call run,$(ECO_ENV) ECO_STEP=final $(PLACE_AND_ROUTE) flow/eco_function.tcl,$(ECO_FLOW)/eco_6_final.log)
+	@grep -E "^  (slow|fast)" $(ECO_FLOW)/eco_6_final.log
+	cp $(SDC) $(ECO_FINAL)/$(TOP).sdc
+
+# GDS, routing check and picture of the ECO's layout
+$(ECO_FINAL)/$(TOP).gds: $(ECO_FINAL)/$(TOP).odb flow/stream_gds.py flow/fill_gds.py
+	$(call stream_and_fill,$(ECO_FINAL)/$(TOP).def,$@,$(ECO_FLOW)/9)
+$(ECO_FINAL)/route_check.rpt: $(ECO_FINAL)/$(TOP).odb scripts/check_routing.tcl
+	@echo "routing check of the ECO layout"
+	@$(call run,$(call route_check,$(ECO_FINAL)/$(TOP).def,$(ECO_FINAL)/route_check,ROUTE_FAIL=1),$(ECO_FLOW)/9_route_check.log)
+	@grep -E "^Routing markers" $(ECO_FLOW)/9_route_check.log
+$(ECO_FINAL)/layout.png: $(ECO_FINAL)/$(TOP).odb flow/layout_picture.tcl
+	@echo "layout picture of the ECO"
+	@$(call run,$(ECO_ENV) PICTURE_DEF=$(ECO_FINAL)/$(TOP).def PICTURE=$@ PICTURE_WIDTH=1000 \
+	    $(VIEWER) flow/layout_picture.tcl,$(ECO_FLOW)/layout_picture.log)
+eco-final: $(ECO_FINAL)/$(TOP).gds $(ECO_FINAL)/route_check.rpt $(ECO_FINAL)/layout.png
+
+# Fill timing of the ECO's layout, by the same rules on its own folders. The final
+# views are made first, and the sub-make takes them as they are.
+eco-fill-timing: $(ECO_FINAL)/$(TOP).gds
+	@rm -rf $(ECO)/fill_timing
+	@$(MAKE) --no-print-directory -j 4 fill-timing FINAL=$(ECO_FINAL) FILL_TIMING=$(ECO)/fill_timing \
+	    -o $(ECO_FINAL)/$(TOP).odb -o $(ECO_FINAL)/$(TOP).gds
+
+# Sign-off of the ECO: the project's own checks, then the command
+ECO_SIGNOFF_OUT := build/signoff/crete_sll_summary_eco
+signoff-eco: eco-final $(ECO_SRC)/applied
+	@echo "own checks on the ECO layout"
+	$(PYTHON) scripts/check_floorplan.py --def $(ECO_FINAL)/$(TOP).def --settings flow/settings.tcl \
+	    --pin-order flow/pin_order.txt --chains-simulated
+	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(ECO_FINAL)/$(TOP).v STITCH_REPORT=$(ECO_FLOW)/eco_3_scan.log \
+	    VERIFY_DIR=$(ECO)/verify
+	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(ECO_FINAL)/$(TOP).v VERIFY_DIR=$(ECO)/verify
+	$(MAKE) --no-print-directory eco-fill-timing
+	@echo "sign-off of the ECO"
+	$(SIGNOFF) signoff/crete_sll_summary_eco.toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # Power of the last sign-off run by kind and by unit
 power-breakdown: $(SIGNOFF_FULL_OUT)/power/instances.tsv scripts/power_breakdown.py scripts/cell_count.py

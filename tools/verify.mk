@@ -24,7 +24,7 @@ SIGNOFF_EARLY_OUT ?= build/signoff_early
 # Run a step into its log, and show the log's end if it fails
 verify_run = $(1) > $(2) 2>&1 || { tail -30 $(2); echo "failed: see $(2)"; exit 1; }
 
-.PHONY: eqcheck scan-check xcheck early check-place ci ci-model ci-signoff ci-place ci-eqcheck ci-early ci-check-floorplan
+.PHONY: eqcheck scan-check xcheck early check-place ci ci-model ci-signoff ci-eco ci-place ci-eqcheck ci-early ci-check-floorplan
 
 $(VERIFY_DIR):
 	mkdir -p $@
@@ -42,8 +42,9 @@ eqcheck: $(EQUIVALENCE_NETLIST) tools/equivalence.sh scripts/remove_ports.py
 
 # Scan shift through every stitched chain
 SCAN_NETLIST ?= $(PLACED_NETLIST)
+STITCH_REPORT ?= $(BUILD)/3_place.log
 scan-check: $(SCAN_NETLIST) scripts/scan_check.py scripts/netlist_sim.py
-	@$(PYTHON) scripts/scan_check.py --netlist $(SCAN_NETLIST) --stitch-report $(BUILD)/3_place.log \
+	@$(PYTHON) scripts/scan_check.py --netlist $(SCAN_NETLIST) --stitch-report $(STITCH_REPORT) \
 	    $(NETLIST_MODELS) --out $(VERIFY_DIR)/scan_check
 
 # Four-state simulation from unknown state through reset
@@ -72,7 +73,7 @@ check-place: $(BUILD)/3_place.odb scripts/check_place.tcl | $(VERIFY_DIR)
 	echo "PASS  every constraint names existing objects (checked in $$(echo $$logs | wc -w) logs)"
 
 # Continuous integration: each step in turn, stopping at the first failure
-CI_STEPS := model signoff place eqcheck early check-floorplan
+CI_STEPS := model signoff eco place eqcheck early check-floorplan
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -98,6 +99,13 @@ ci-model:
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(SIGNOFF_CI_OUT) -j $(VERIFY_THREADS)
+
+# The release 1.2 ECO's patched sources: model tests, then sign-off's source checks
+ECO_SIGNOFF_CONFIG := signoff/crete_sll_summary_eco.toml
+CI_ECO_CHECKS ?= lock,design,bench,mutants
+ci-eco: eco-source
+	$(PYTHON) -m pytest -q $(ECO_SRC)/tests
+	signoff run $(ECO_SIGNOFF_CONFIG) --only $(CI_ECO_CHECKS) --out $(SIGNOFF_CI_OUT)_eco -j $(VERIFY_THREADS)
 
 ci-place:
 	@$(MAKE) --no-print-directory place

@@ -13,7 +13,7 @@ FLOW_COMMON = flow/settings.tcl flow/libraries.tcl flow/unloaded_buffers.tcl $(S
 run = $(1) > $(2) 2>&1 || { tail -30 $(2); echo "failed: see $(2)"; exit 1; }
 
 .PHONY: signoff doc-picture route-check all synth floorplan pdn place picture check-floorplan cts groute route fill eco eco-signoff final gds \
-    layout-picture power-sources power-breakdown clock-tree-report signoff-layout signoff-physical clean-flow handoff
+    layout-picture power-sources power-breakdown clock-tree-report signoff-layout signoff-physical clean-flow handoff handoff-views
 .DELETE_ON_ERROR:
 
 all: place picture check-floorplan
@@ -287,7 +287,7 @@ ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell
 ECO_ENV = FLOW_DIR=$(ECO_FLOW) SDC_FILE=$(SDC) NETLIST=$(ECO_SYNTH) ECO_DIR=$(ECO_FLOW)
 ECO_SOURCES := $(RTL_FILES) $(wildcard model/*.py tb/*.sv tests/*.py tests/cases/*.hex)
 
-.PHONY: eco-source eco-synth eco-layout eco-final eco-fill-timing signoff-eco
+.PHONY: eco-source eco-synth eco-layout eco-final eco-picture eco-fill-timing signoff-eco
 
 # Patched copy of the sources
 eco-source: $(ECO_SRC)/applied
@@ -356,6 +356,13 @@ $(ECO_FINAL)/layout.png: $(ECO_FINAL)/$(TOP).odb flow/layout_picture.tcl
 	    $(VIEWER) flow/layout_picture.tcl,$(ECO_FLOW)/layout_picture.log)
 eco-final: $(ECO_FINAL)/$(TOP).gds $(ECO_FINAL)/route_check.rpt $(ECO_FINAL)/layout.png
 
+# Pictures of the ECO for the README and the run record, committed: the new cells with
+# their nets, the cells by unit and the routed layout
+eco-picture: $(ECO_FINAL)/$(TOP).odb flow/eco_picture.py flow/unit_picture.py flow/layout_picture.tcl
+	$(PYTHON) flow/eco_picture.py --def $(ECO_FINAL)/$(TOP).def --cells $(ECO_FLOW)/new_cells.txt \
+	    --out runs/$(RUN)_eco.png --title "Release 1.2 ECO, run $(RUN)"
+	@$(MAKE) --no-print-directory doc-picture FINAL=$(ECO_FINAL) RUN=$(RUN) -o $(ECO_FINAL)/$(TOP).odb
+
 # Fill timing of the ECO's layout, by the same rules on its own folders. The final
 # views are made first, and the sub-make takes them as they are.
 eco-fill-timing: $(ECO_FINAL)/$(TOP).gds
@@ -403,7 +410,18 @@ HANDOFF_CHECKS := $(HANDOFF)/check_abstract.log $(HANDOFF_SDC_CHECKS) \
 ABSTRACT_READER := openroad -threads $(THREADS) -no_splash -exit
 TIMING_READER := sta -no_splash -exit
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
+# Hand-off of release 1.2: the views of the ECO's layout, on its sign-off parasitics, and
+# the views of release 1.1 beside them. The abstract and pin order must not change, and
+# the differences of the netlist and the timing views are listed.
+HANDOFF_BASE := build/handoff_1_1
+handoff: eco-final
+	@rm -rf $(HANDOFF) $(HANDOFF_BASE)
+	@$(MAKE) --no-print-directory handoff-views FINAL=$(ECO_FINAL) SIGNOFF_FULL_OUT=$(ECO_SIGNOFF_OUT) \
+	    -o $(ECO_FINAL)/$(TOP).odb -o $(ECO_FINAL)/$(TOP).gds
+	@$(MAKE) --no-print-directory handoff-views HANDOFF=$(HANDOFF_BASE)
+	@$(PYTHON) scripts/handoff_compare.py --base $(HANDOFF_BASE) --new $(HANDOFF) --top $(TOP)
+
+handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
 	@echo "hand-off views in $(HANDOFF)"
 	@cd $(HANDOFF) && ls -l $(notdir $(HANDOFF_VIEWS)) | awk '{ printf "  %-36s %11d bytes\n", $$9, $$5 }'
 	@grep -h -E "^(Parasitics: (sign|own)|Corner )" $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/handoff_$(corner).log)

@@ -56,6 +56,16 @@ proc centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
+set max_fanout 8
+proc sink_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return [expr {$count + [llength [$net getBTerms]]}]
+}
 proc is_filler {inst} {
     string match sg13g2_fill_* [[$inst getMaster] getName]
 }
@@ -372,7 +382,8 @@ switch $step {
         puts $handle [join $removed_fill "\n"]
         close $handle
 
-        # Clock each new register from the tree leaf of its nearest like register
+        # Clock each new register from the tree leaf of its nearest like register whose
+        # leaf drives fewer than the fanout limit of 8
         set handle [open $eco_dir/clock_choices.txt]
         foreach line [split [string trim [read $handle]] "\n"] {
             set inst [find_inst [lindex $line 0]]
@@ -380,11 +391,15 @@ switch $step {
             set best ""
             foreach name [lrange $line 1 end] {
                 set other [find_inst $name]
+                if {[sink_count [[find_iterm $other CLK] getNet]] >= $max_fanout} continue
                 lassign [centre $other] ox oy
                 set distance [expr {abs($ox - $x) + abs($oy - $y)}]
                 if {$best eq "" || $distance < [lindex $best 0]} {
                     set best [list $distance $other]
                 }
+            }
+            if {$best eq ""} {
+                error "ECO: no leaf with room for [$inst getName]"
             }
             set neighbour [lindex $best 1]
             set clock [[find_iterm $neighbour CLK] getNet]
@@ -431,10 +446,26 @@ switch $step {
             lassign $best added driver next link
             set q_net [[find_iterm $inst Q] getNet]
             [find_iterm $inst SCD] connect $link
-            [find_iterm $inst SCE] connect [[find_iterm $next SCE] getNet]
             [find_iterm $next SCD] disconnect
             [find_iterm $next SCD] connect $q_net
-            note_touched [list $link $q_net [[find_iterm $next SCE] getNet]]
+
+            # Take scan_en from the nearest flop whose branch has room under the fanout limit
+            set enable ""
+            foreach other [$block getInsts] {
+                if {$other eq $inst || [[$other getMaster] findMTerm SCE] eq "NULL"} continue
+                set net [[find_iterm $other SCE] getNet]
+                if {$net eq "NULL" || [sink_count $net] >= $max_fanout} continue
+                lassign [centre $other] ox oy
+                set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+                if {$enable eq "" || $distance < [lindex $enable 0]} {
+                    set enable [list $distance $net]
+                }
+            }
+            if {$enable eq ""} {
+                error "ECO: no scan_en branch with room for [$inst getName]"
+            }
+            [find_iterm $inst SCE] connect [lindex $enable 1]
+            note_touched [list $link $q_net [lindex $enable 1]]
             puts [format "ECO: %s stitched between %s and %s, %.1f um more chain wire" \
                 [$inst getName] [$driver getName] [$next getName] [expr {$added / 1000.0}]]
         }
@@ -539,35 +570,124 @@ switch $step {
 
         # Time the paths through the new cells: setup at the slow corner and hold at the
         # fast one, with the hold margin of the routed ECO
-        set hold_margin 0.05
-        set worst_setup ""
-        set worst_hold ""
-        foreach inst [new_insts] {
-            if {[string match sg13g2_tie* [[$inst getMaster] getName]]} continue
-            set pins [get_pins -of_objects [get_cells [$inst getName]]]
-            foreach {kind corner} {max slow min fast} {
-                set path [lindex [find_timing_paths -through $pins -path_delay $kind -corner $corner] 0]
-                if {$path eq ""} {
-                    error "ECO: no timed path through [$inst getName]"
-                }
-                set slack [get_property $path slack]
-                puts [format "  %-36s %s %-4s slack %7.3f ns to %s" [$inst getName] $corner                     [expr {$kind eq "max" ? "setup" : "hold"}] $slack [get_full_name [get_property $path endpoint]]]
-                if {$kind eq "max" && ($worst_setup eq "" || $slack < $worst_setup)} {
-                    set worst_setup $slack
-                }
-                if {$kind eq "min" && ($worst_hold eq "" || $slack < $worst_hold)} {
-                    set worst_hold $slack
+        set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.05}]
+        proc new_path_slack {} {
+            set worst_setup ""
+            set worst_hold ""
+            foreach inst [new_insts] {
+                if {[string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+                set pins [get_pins -of_objects [get_cells [$inst getName]]]
+                foreach {kind corner} {max slow min fast} {
+                    set path [lindex [find_timing_paths -through $pins -path_delay $kind -corner $corner] 0]
+                    if {$path eq ""} {
+                        error "ECO: no timed path through [$inst getName]"
+                    }
+                    set slack [get_property $path slack]
+                    puts [format "  %-36s %s %-4s slack %7.3f ns to %s" [$inst getName] $corner \
+                        [expr {$kind eq "max" ? "setup" : "hold"}] $slack [get_full_name [get_property $path endpoint]]]
+                    if {$kind eq "max" && ($worst_setup eq "" || $slack < $worst_setup)} {
+                        set worst_setup $slack
+                    }
+                    if {$kind eq "min" && ($worst_hold eq "" || $slack < $worst_hold)} {
+                        set worst_hold $slack
+                    }
                 }
             }
+            puts [format "ECO: paths through the new cells: setup %.3f ns, hold %.3f ns" $worst_setup $worst_hold]
+            return [list $worst_setup $worst_hold]
         }
-        puts [format "ECO: paths through the new cells: setup %.3f ns, hold %.3f ns" $worst_setup $worst_hold]
+        lassign [new_path_slack] worst_setup worst_hold
 
-        # The change must create no miss. Repair would go to the paths that it creates,
-        # so a miss here stops the flow rather than touching the rest of the layout.
+        # Repair only what the change creates: pad each new path's hold end that misses with
+        # a delay cell, and give each new cell on a setup miss the next drive strength.
+        # Every start cell that kept its master is locked while the repaired cells are
+        # legalized.
         if {$worst_setup < 0.0 || $worst_hold < $hold_margin} {
-            error "ECO: the change creates timing misses (setup $worst_setup, hold $worst_hold against $hold_margin)"
+            set before [dict create]
+            foreach inst [$block getInsts] {
+                dict set before [$inst getName] [[$inst getMaster] getName]
+            }
+            remove_fillers
+            global_route -start_incremental
+            set padded 0
+            foreach inst [new_insts] {
+                if {[string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+                set pins [get_pins -of_objects [get_cells [$inst getName]]]
+                set path [lindex [find_timing_paths -through $pins -path_delay min -corner fast] 0]
+                if {[get_property $path slack] < $hold_margin} {
+                    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list [get_property $path endpoint]] \
+                        -buffer_name eco_hold_$padded -net_name eco_hold_net_$padded
+                    incr padded
+                }
+                set path [lindex [find_timing_paths -through $pins -path_delay max -corner slow] 0]
+                if {[get_property $path slack] < 0.0} {
+                    set master [[$inst getMaster] getName]
+                    if {[regexp {^(.*)_(\d)$} $master - stem strength]} {
+                        set stronger [[ord::get_db] findMaster ${stem}_[expr {$strength * 2}]]
+                        if {$stronger ne "NULL"} {
+                            $inst swapMaster $stronger
+                        }
+                    }
+                }
+            }
+            set changed {}
+            set locked {}
+            foreach inst [$block getInsts] {
+                set name [$inst getName]
+                if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+                    if {[$inst getPlacementStatus] eq "PLACED"} {
+                        $inst setPlacementStatus LOCKED
+                        lappend locked $inst
+                    }
+                } else {
+                    lappend changed $inst
+                }
+            }
+            detailed_placement
+            foreach inst $locked {
+                $inst setPlacementStatus PLACED
+            }
+            puts "ECO: repair changed [llength $changed] cells"
+
+            # Route the nets of the repaired cells again, then fill and join the supplies
+            set touched [dict create]
+            foreach inst $changed {
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && ![$net isSpecial]} {
+                        dict set touched [$net getName] $net
+                    }
+                }
+            }
+            dict for {name net} $touched {
+                set wire [$net getWire]
+                if {$wire ne "NULL"} {
+                    odb::dbWire_destroy $wire
+                }
+            }
+            note_touched [dict values $touched]
+            global_route -end_incremental
+            detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+                -output_drc $eco_dir/eco_5_repair_drc.rpt -verbose 1
+            puts "ECO: [dict size $touched] repaired nets routed again, router violations [count_violations $eco_dir/eco_5_repair_drc.rpt]"
+            puts "ECO: wiring faults [mend_wiring]"
+            filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+            global_connect
+            check_placement
+
+            # Time the repaired layout, and stop if the change still misses
+            extract_parasitics -ext_model_file $rules
+            write_spef $eco_dir/eco_5_timing.spef
+            foreach corner {slow fast} {
+                read_spef -corner $corner $eco_dir/eco_5_timing.spef
+            }
+            lassign [new_path_slack] worst_setup worst_hold
+            if {$worst_setup < 0.0 || $worst_hold < $hold_margin} {
+                error "ECO: the change still misses after repair (setup $worst_setup, hold $worst_hold against $hold_margin)"
+            }
+        } else {
+            puts "ECO: no repair needed"
         }
-        puts "ECO: no repair needed"
         save_step eco_5_timing
     }
 

@@ -239,6 +239,7 @@ def main(argv):
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--prefix", default="eco_", help="name prefix of copied gates and new nets")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--max-fanout", type=int, default=8, help="the library's fanout limit")
     parser.add_argument("--out", required=True, help="change list for the ECO stage")
     parser.add_argument("--report", required=True)
     args = parser.parse_args(argv)
@@ -291,14 +292,14 @@ def main(argv):
     reused = []
 
     def database_net(candidates):
-        roots = []
+        """The net that drives the value with room for one more load, its root first"""
+        ranked = []
         for net in candidates:
             cell, pin = database.drivers[net]
-            if cell is None:
-                roots.append((0, net))
-            elif not TRANSPARENT.match(database.cells[cell][0]):
-                roots.append((1, net))
-        return sorted(roots)[0][1] if roots else sorted(candidates)[0]
+            buffered = cell is not None and bool(TRANSPARENT.match(database.cells[cell][0]))
+            full = len(database.loads.get(net, [])) >= args.max_fanout
+            ranked.append((full, buffered, net))
+        return sorted(ranked)[0][2]
 
     def resolve(net):
         stack = [net]
@@ -355,10 +356,22 @@ def main(argv):
     for name, pin, net in changed:
         resolve(net)
 
-    # Name the copies and the new nets
+    # Name each copy in the unit of its patched gate, or of the first load of a gate at
+    # the top level, so that counts and pictures by unit place it
+    def unit_of(cell):
+        if "." in cell:
+            return cell.split(".")[0]
+        for pin, net in patched.cells[cell][1].items():
+            if net is not None and patched.direction(patched.cells[cell][0], pin) == "output":
+                for load, _ in patched.loads.get(net, []):
+                    if load is not None and "." in load:
+                        return load.split(".")[0]
+        return None
+
     names = {}
     for index, cell in enumerate(added):
-        names[cell] = f"{args.prefix}{index}"
+        unit = unit_of(cell)
+        names[cell] = f"{unit}.{args.prefix}{index}" if unit else f"{args.prefix}{index}"
     for name in new_cells:
         names[name] = name
 

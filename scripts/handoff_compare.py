@@ -1,0 +1,124 @@
+#!/usr/bin/env python3
+"""Hand-off views of two releases compared"""
+
+import argparse
+import collections
+import re
+import sys
+from pathlib import Path
+
+CORNERS = ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C")
+
+
+def strip_header(text):
+    """Drop comment lines, which carry the writer's version and date"""
+    return [line for line in text.splitlines() if not line.lstrip().startswith(("#", "/*", "*", "//"))]
+
+
+def netlist_cells(path):
+    cells = {}
+    for match in re.finditer(r"^\s*(sg13g2_\w+|RM_\w+)\s+(\S+)\s*\(", Path(path).read_text(), re.M):
+        cells[match.group(2).lstrip("\\")] = match.group(1)
+    return cells
+
+
+def liberty_arcs(path):
+    """Each output or input pin's timing tables, keyed by pin, related pin and type, and
+    each pin's capacitance"""
+    text = Path(path).read_text()
+    pins = {}
+    arcs = {}
+    for pin_match in re.finditer(r"\bpin\s*\(\s*\"?([^\")]+)\"?\s*\)\s*\{", text):
+        pin = pin_match.group(1)
+        depth = 1
+        index = pin_match.end()
+        while depth and index < len(text):
+            depth += {"{": 1, "}": -1}.get(text[index], 0)
+            index += 1
+        body = text[pin_match.end():index]
+        direction = re.search(r"direction\s*:\s*\"?(\w+)", body)
+        capacitance = re.search(r"\bcapacitance\s*:\s*([-\d.eE+]+)", body)
+        pins[pin] = (direction.group(1) if direction else "", float(capacitance.group(1)) if capacitance else None)
+        for timing in re.finditer(r"timing\s*\(\s*\)\s*\{", body):
+            depth = 1
+            end = timing.end()
+            while depth and end < len(body):
+                depth += {"{": 1, "}": -1}.get(body[end], 0)
+                end += 1
+            group = body[timing.end():end]
+            related = re.search(r"related_pin\s*:\s*\"?([^\";]+)", group)
+            kind = re.search(r"timing_type\s*:\s*\"?(\w+)", group)
+            values = [float(v) for table in re.findall(r"values\s*\(([^;]*)\)", group)
+                      for v in re.findall(r"[-\d.]+(?:[eE][-+]?\d+)?", table)]
+            key = (pin, related.group(1).strip() if related else "", kind.group(1) if kind else "combinational")
+            arcs[key] = values
+    return pins, arcs
+
+
+def main(argv):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--base", required=True, help="hand-off folder of the earlier release")
+    parser.add_argument("--new", required=True, help="hand-off folder of this release")
+    parser.add_argument("--top", default="crete_sll")
+    args = parser.parse_args(argv)
+    base = Path(args.base)
+    new = Path(args.new)
+    failed = False
+
+    # Abstract and pin order must be equal
+    for name in (f"{args.top}.lef", f"{args.top}_pin_order.txt"):
+        for folder in (base, new):
+            if not (folder / name).exists():
+                sys.exit(f"FAIL  {folder / name} is missing")
+        equal = strip_header((base / name).read_text()) == strip_header((new / name).read_text())
+        print(f"{'PASS' if equal else 'FAIL'}  {name}: {'equal' if equal else 'differs'} ({args.base} and {args.new})")
+        failed |= not equal
+
+    # Netlist: cells added, removed and changed in master
+    base_cells = netlist_cells(base / f"{args.top}.v")
+    new_cells = netlist_cells(new / f"{args.top}.v")
+    added = sorted(set(new_cells) - set(base_cells))
+    removed = sorted(set(base_cells) - set(new_cells))
+    resized = sorted(n for n in set(new_cells) & set(base_cells) if new_cells[n] != base_cells[n])
+    print(f"netlist: {len(base_cells)} -> {len(new_cells)} cells, {len(added)} added, {len(removed)} removed, "
+          f"{len(resized)} of another master")
+    for name in added:
+        print(f"  + {new_cells[name]:20s} {name}")
+    for name in removed:
+        print(f"  - {base_cells[name]:20s} {name}")
+    for name in resized:
+        print(f"  ~ {base_cells[name]} -> {new_cells[name]} {name}")
+
+    # Timing views: pins must be equal; arcs and their largest change are listed
+    for corner in CORNERS:
+        name = f"{args.top}_{corner}.lib"
+        base_pins, base_arcs = liberty_arcs(base / name)
+        new_pins, new_arcs = liberty_arcs(new / name)
+        if not base_arcs or not new_arcs:
+            sys.exit(f"FAIL  no timing arcs read from {name}")
+        same_pins = {p: d for p, (d, c) in base_pins.items()} == {p: d for p, (d, c) in new_pins.items()}
+        failed |= not same_pins
+        changed = []
+        for key in sorted(set(base_arcs) | set(new_arcs)):
+            old_values = base_arcs.get(key)
+            new_values = new_arcs.get(key)
+            if old_values is None or new_values is None or len(old_values) != len(new_values):
+                changed.append((float("inf"), key))
+            elif old_values != new_values:
+                changed.append((max(abs(a - b) for a, b in zip(old_values, new_values)), key))
+        capacitance = [(abs((new_pins[p][1] or 0) - (base_pins[p][1] or 0)), p) for p in new_pins if p in base_pins]
+        largest = max(changed)[0] if changed else 0.0
+        print(f"{'PASS' if same_pins else 'FAIL'}  {name}: pins {'equal' if same_pins else 'differ'}, "
+              f"{len(changed)} of {len(new_arcs)} arcs changed, largest change {largest:.4f} ns, "
+              f"largest pin capacitance change {max(capacitance)[0]:.5f} pF")
+        for change, key in sorted(changed, reverse=True)[:5]:
+            print(f"    {key[0]} from {key[1] or '-'} ({key[2]}): {change:.4f} ns")
+    if failed:
+        print("FAIL  hand-off views of the two releases differ where they must not")
+        return 1
+    print("PASS  abstract, pin order and timing-view pins equal to the earlier release")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))

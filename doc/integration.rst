@@ -10,7 +10,10 @@ parasitics. Its behaviour at the ports is given in the Crete-SLL interface speci
 The figures below come from the sign-off run of layout F8 of release 1.1
 (runs/signoff.csv), from the sign-off run of layout F7 of release 1.0 where a figure did
 not change, and from the supply runs made on the earlier layout F6, F6-ends and F6-400
-(runs/ir_feed.rst). A figure is marked with the run that gave it.
+(runs/ir_feed.rst). A figure is marked with the run that gave it. Release 1.2 (layout
+E3, an ECO on F8) moves none of the slack, power or drop figures by more than 1 ps or
+0.02 mW. Its scan chains are in section `Scan`_, and its other changes in section
+`Changes in release 1.2`_.
 
 
 Hand-off views
@@ -323,22 +326,30 @@ Scan
 ====
 
 The block has 8 scan chains, chain i running from ``scan_in[i]`` to ``scan_out[i]``, with
-5,604 flops in all.
+5,606 flops in all in release 1.2 (5,604 in releases 1.0 and 1.1). The ECO of release 1.2
+put its two registers into chains 3 and 6, so a test program for release 1.1 must take
+the lengths below.
 
-.. list-table:: Scan chains (F8)
+.. list-table:: Scan chains (E3, release 1.2)
    :header-rows: 1
    :widths: 40 60
 
    * - Item
      - Value
-   * - Chains 0 to 3
+   * - Chains 0 to 2
      - 701 flops each
-   * - Chains 4 to 7
+   * - Chain 3
+     - 702 flops (701 in release 1.1)
+   * - Chains 4 and 5
      - 700 flops each
+   * - Chain 6
+     - 701 flops (700 in release 1.1)
+   * - Chain 7
+     - 700 flops
    * - Shift enable
      - ``scan_en``, active high
    * - Shift clock
-     - ``clk`` at up to 20 MHz (50 ns), so a load takes 701 cycles, 35.05 us
+     - ``clk`` at up to 20 MHz (50 ns), so a load takes 702 cycles, 35.10 us
    * - Capture
      - ``clk`` with ``scan_en`` low, timed as mode ``func``
 
@@ -347,7 +358,7 @@ Every flop shifts on the rising edge of ``clk``, and the clock gates open while
 forced low, so shifting never touches an SRAM, and your test must treat the SRAMs as
 black boxes. Keep ``scan_en`` low in functional use, and reset the block after a scan
 session. The scan shift simulation of the final netlist passed on all eight chains with
-no mismatch and no unknown bit (F8). The Crete-SLL interface specification, section Scan,
+no mismatch and no unknown bit (F8, and E3 with the lengths above). The Crete-SLL interface specification, section Scan,
 gives the rest.
 
 
@@ -416,6 +427,27 @@ it. If you time the block flat with margins of your own, such as crosstalk or la
 derates, check these pins first.
 The hold budget is derived in the Crete-SLL specification, section Hold into the SRAMs.
 
+
+Changes in release 1.2
+======================
+
+Release 1.2 sets bit 3 of the summary word when a zone's stream words included an event
+outside a zone, a zone start inside a zone or a zone end outside one, counted from the
+previous zone end that closed a zone or from the end of reset (Crete-SLL interface
+specification, sections Zones and Summary word). Releases 1.0 and 1.1 return 0 in this
+bit, so software written for them that ignores bit 3 runs unchanged. Software that reads
+it can report a sequencing fault of the event source for the zone whose summary carries
+it. The bit says that at least one word was ignored, not how many or which.
+
+The block's ports, pins, abstract, outline, placement and clock tree are those of release
+1.1, and the hand-off's LEF and pin order equal release 1.1's (``make handoff`` compares
+them). The netlist gains 2 registers, 13 gates and 2 ties and loses 2 gates, the scan
+chains 3 and 6 are one flop longer (702 and 701 flops, the others 701, 701, 701, 700,
+700 and 700), and the timing views keep their pins and arcs, whose values move by at most 8.4 ps
+(``evt_data[62]`` setup at the slow corner, since that input now also feeds the flag
+logic; the clock tree path by 3.3 ps). The clock of
+the new ingress register arrives 74 ps after the mean in mode shift at the slow corner,
+which raises the block's port skew in that mode from 54 to 74 ps.
 
 Not included
 ============

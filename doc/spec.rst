@@ -512,7 +512,8 @@ placed 41,270 cells, 34,986 of them synthesized (run F7, runs/release_1_0.rst), 
 plan was corrected to about 41,000. Release 1.1 places 38,615 cells, 32,510 of them
 synthesized. The clock gates of release 1.1 take the hold multiplexers out of the gated
 registers' inputs, and the placement no longer buffers the tie of the flops' reset pins
-(runs/repair_cells.rst). The table gives each unit's estimate from the Units table, its
+(runs/repair_cells.rst). The ECO of release 1.2 adds 17 cells to that layout and removes
+2, so it places 38,630 (runs/release_1_2.rst). The table gives each unit's estimate from the Units table, its
 synthesized cells and flops, and the cells that it keeps in the final layout with their
 share of all placed cells. Figures are from run F8 (runs/release_1_1.rst), counted by
 scripts/cell_count.py from the synthesized netlist and the final DEF. A unit's placed

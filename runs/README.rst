@@ -238,11 +238,42 @@ capacity (all had free real tracks); area is standard-cell area without fill.
      - 1 (TM2.c, TopMetal2 left to the chip)
      - 662,370
      - full_decks.rst
+   * - E1
+     - release 1.2 ECO on F8: 2 registers, 13 gates, 2 ties added, 2 gates removed
+     - whole sign-off: failed electrical (two nets at 9 pins, fanout limit 8)
+     - +0.706
+     - 0
+     - +0.050
+     - 0 (incremental)
+     - 0
+     - 662,608
+     - release_1_2.rst
+   * - E2
+     - E1 with clock leaf, scan_en branch and reused nets chosen by room under the limit
+     - whole sign-off: SIGNOFF PASS, record written
+     - +0.705
+     - 0
+     - +0.050
+     - 0 (incremental)
+     - 0
+     - 662,608
+     - release_1_2.rst
+   * - E3
+     - E2 with the copied gates named in their unit
+     - whole sign-off: SIGNOFF PASS
+     - +0.705
+     - 0
+     - +0.050
+     - 0 (incremental)
+     - 0
+     - 662,608
+     - release_1_2.rst
 
 The runs F6-100, F6-200, F6-400 and F6-ends of the chip's supply feed are in
 ir_feed.rst, and the routing check's run on a database with a marker in
 routing_check.rst. The runs C0 to C3 of the repair cells are in repair_cells.rst, the
 fill's timing bound on F7 and F8 (FT1, FT2) in fill_timing.rst, and the power of each run
 by kind and unit in power.rst. Other records: lane_count.rst (the lane count),
-cordic_trial.rst (CORDIC trial synthesis). signoff.csv holds the main figures of F8,
-which the sign-off's record check compares.
+cordic_trial.rst (CORDIC trial synthesis). signoff.csv holds the main figures of F8
+(crete_sll) and of the release 1.2 ECO (crete_sll_summary_eco), which the sign-off's
+record check compares. E3_eco.png shows the cells that the ECO added.

@@ -321,3 +321,27 @@ pins and drew nothing, while the gated layout's repair sits on switching nets. T
 tie cells draw no power, and the 898 hold cells 0.059 mW. The figures
 of G1 to G3 and F8 come from sign-off's activity without cell delays, so glitch power is
 not counted in any of them.
+
+Release 1.2 (E3)
+----------------
+
+The ECO of release 1.2 adds 2 registers on the free-running clock, 13 gates and 2 ties to
+F8 (runs/release_1_2.rst). Sign-off's power of the same workload window, grouped by
+scripts/power_breakdown.py (``make power-breakdown RUN=E3
+SIGNOFF_FULL_OUT=build/signoff/crete_sll_summary_eco``):
+
+::
+
+    power of run E3: 24.715 mW over 38636 instances
+
+    kind               cells       mW  share  uW/cell
+    flops               5606   11.734  47.5%     2.09
+    clock tree          1064    4.752  19.2%     4.47
+    clock gates           72    0.165   0.7%     2.30
+    SRAMs                  6    4.693  19.0%   782.16
+    logic              24287    2.424   9.8%     0.10
+    repair cells        7601    0.947   3.8%     0.12
+
+The total rises by 0.018 mW from F8's 24.697 mW: 0.009 mW in the two new flops, whose
+clocks are not gated, and 0.010 mW in the clock tree leaves that drive them. The flag
+logic itself switches only on ignored words, which the workload does not send.

@@ -16,3 +16,20 @@ crete_sll,setup_slack_ns,0.70586
 crete_sll,synth_cells,32510
 crete_sll,timed_endpoints,30122
 crete_sll,wire_length_um,2.39822e+06
+crete_sll_summary_eco,bench_cycles,45246
+crete_sll_summary_eco,bench_cycles_per_event,24.64
+crete_sll_summary_eco,bench_strong_cycles_per_event,40.08
+crete_sll_summary_eco,bench_workload_end_ns,359087
+crete_sll_summary_eco,bench_workload_start_ns,4500.8
+crete_sll_summary_eco,cell_area_um2,662608
+crete_sll_summary_eco,core_area_um2,2.78135e+06
+crete_sll_summary_eco,die_area_um2,2.85565e+06
+crete_sll_summary_eco,excepted_endpoints,0
+crete_sll_summary_eco,exceptions,1
+crete_sll_summary_eco,hold_slack_ns,0.049713
+crete_sll_summary_eco,period_ns,8.5
+crete_sll_summary_eco,power_mw,24.7152
+crete_sll_summary_eco,setup_slack_ns,0.705266
+crete_sll_summary_eco,synth_cells,32563
+crete_sll_summary_eco,timed_endpoints,30132
+crete_sll_summary_eco,wire_length_um,2.40151e+06

@@ -443,9 +443,9 @@ The block's ports, pins, abstract, outline, placement and clock tree are those o
 1.1, and the hand-off's LEF and pin order equal release 1.1's (``make handoff`` compares
 them). The netlist gains 2 registers, 13 gates and 2 ties and loses 2 gates, the scan
 chains 3 and 6 are one flop longer (702 and 701 flops, the others 701, 701, 701, 700,
-700 and 700), and the timing views keep their pins and arcs, whose values move by at most 8.4 ps
+700 and 700), and the timing views keep their pins and arcs, whose values move by at most 12.7 ps
 (``evt_data[62]`` setup at the slow corner, since that input now also feeds the flag
-logic; the clock tree path by 3.3 ps). The clock of
+logic; the clock tree path by 8.7 ps). The clock of
 the new ingress register arrives 74 ps after the mean in mode shift at the slow corner,
 which raises the block's port skew in that mode from 54 to 74 ps.
 

@@ -253,3 +253,20 @@ the logs, each process's endpoint slacks and its worst paths. With four processe
 time the target took 100 to 110 s in four runs, with at most 2.4 GB in use at once. One
 process at a time (``make fill-timing``) took 299 s and at most 1.0 GB. The extraction
 with fill takes about 45 s and each timing process about 27 s.
+
+Release 1.2 (E3)
+----------------
+
+``make signoff`` runs the same timing on the ECO's layout (``make eco-fill-timing``,
+folder ``build/eco/fill_timing``). With the 17 new cells and their fill the figures stay
+within 0.5 ps of FT2's:
+
+::
+
+      mode  corner           check        WNS      with   change
+      func  slow_1p08V_125C  setup     0.7053    0.4021  -0.3031
+      func  slow_1p08V_125C  hold      0.2359    0.2855  +0.0496
+      func  fast_1p32V_m40C  setup     3.3080    3.2844  -0.0236
+      func  fast_1p32V_m40C  hold      0.0497    0.0947  +0.0449
+      shift slow_1p08V_125C  setup    25.9502   25.6037  -0.3464
+      shift fast_1p32V_m40C  hold      0.0497    0.0947  +0.0449

@@ -4,7 +4,7 @@ Release 1.2
 Release 1.2 of Crete-SLL reports ignored stream words in bit 3 of the summary word
 (Crete-SLL interface specification, sections Zones and Summary word). It is a functional
 ECO on the routed and filled database of release 1.1 (layout F8, commit cc468f5), and its
-layout is E3. The frozen RTL, model, testbench, cases, flow scripts and constraints of
+layout is E3 (commit b8d414f). The frozen RTL, model, testbench, cases, flow scripts and constraints of
 release 1.1 are unchanged, so ``make`` still rebuilds F8, and the base configuration
 ``signoff/crete_sll.toml`` still passes with its record. The ECO has its own configuration,
 ``signoff/crete_sll_summary_eco.toml``.
@@ -230,27 +230,131 @@ clock arrives 74 ps after the mean, within the 1.5 ns allowed.
 Hand-off
 --------
 
-``make handoff`` wrote release 1.2's views from the E3 database on its sign-off
-parasitics and release 1.1's from F8 beside them, and every view check passed on both.
-scripts/handoff_compare.py found the LEF and the pin order equal, and the timing views
-with the same 187 pins and 291 arcs:
+``make handoff`` of the clean checkout (below) wrote release 1.2's views from the E3
+database on its sign-off parasitics and release 1.1's from F8 beside them, and every view
+check passed on both. scripts/handoff_compare.py found the LEF and the pin order equal,
+and the timing views with the same 187 pins and 291 arcs (the lines below are from the
+following commit's version of the script, which counts the tables that the view writer
+sampled at other points apart; the release commit's printed those as an infinite change):
 
 ::
 
     PASS  crete_sll.lef: equal (build/handoff_1_1 and build/handoff)
     PASS  crete_sll_pin_order.txt: equal (build/handoff_1_1 and build/handoff)
     netlist: 38621 -> 38636 cells, 17 added, 2 removed, 0 of another master
-    PASS  crete_sll_slow_1p08V_125C.lib: pins equal, 291 of 291 arcs changed, largest change 0.0084 ns, largest pin capacitance change 0.00010 pF
-        evt_data[62] from clk (setup_rising): 0.0084 ns
-        clk from - (max_clock_tree_path): 0.0033 ns
-    PASS  crete_sll_typ_1p20V_25C.lib: pins equal, 291 of 291 arcs changed, largest change 0.0054 ns, ...
-    PASS  crete_sll_fast_1p32V_m40C.lib: pins equal, 290 of 291 arcs changed, largest change 0.0035 ns, ...
+    PASS  crete_sll_slow_1p08V_125C.lib: pins equal, 0 arcs in one view only, 291 of 291 arcs changed by at most 0.0127 ns, 0 with tables of another size, ...
+        evt_data[62] from clk (setup_rising): 0.0127 ns
+        clk from - (max_clock_tree_path): 0.0087 ns
+    PASS  crete_sll_typ_1p20V_25C.lib: pins equal, 0 arcs in one view only, 291 of 291 arcs changed by at most 0.0073 ns, ...
+    PASS  crete_sll_fast_1p32V_m40C.lib: pins equal, 0 arcs in one view only, 255 of 291 arcs changed by at most 0.0042 ns, 35 with tables of another size, ...
+    PASS  abstract, pin order, timing-view pins and arcs equal to the earlier release
 
 The netlist gains the 17 cells of the ECO and loses its 2 removed gates. In the Liberty
 views every arc moves by a few picoseconds, because the two new clock sinks load two tree
 leaves and shift the clock arrival; the largest change is the setup of ``evt_data[62]``
-(+8.4 ps at the slow corner), an input bit of the word type that now also feeds the flag
-logic.
+(+12.7 ps at the slow corner), an input bit of the word type that now also feeds the flag
+logic. At the fast corner 35 output arcs were written with tables of other breakpoints.
+
+Release from a clean checkout
+-----------------------------
+
+Release 1.2 is commit b8d414f (b8d414f7a7f71c004de882802ad7ed368181a548), layout E3. A clean clone of that commit, with an
+empty home folder and an empty build folder, ran these steps in order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``.ci/run``
+     - passed, 7 of 7 steps (model tests, sign-off's source checks of both
+       configurations with mutants, flow through placement, equivalence, early check,
+       floorplan check), 8 min 53 s
+   * - ``make signoff``
+     - SIGNOFF PASS at both configurations, records compared: crete_sll 31 checks (F8
+       rebuilt from the frozen sources), crete_sll_summary_eco 32 checks (E3, whose DEF
+       equals the development tree's byte for byte); floorplan, scan shift (chains 701,
+       701, 701, 702, 700, 700, 701, 700), four-state at 4 reset edges and fill timing
+       passed on both; 45 min 26 s
+   * - ``make handoff``
+     - all views of both releases built, every view check PASS, comparison PASS, 35 s
+   * - ``signoff run signoff/crete_sll_summary_eco.toml --release`` (own output folder)
+     - SIGNOFF PASS, 32 checks, nothing open; 11 min 31 s
+
+The ``--release`` run's check lines:
+
+::
+
+    PASS  lock         2 of 2    PASS  design       14 of 14   PASS  size         2 of 2
+    PASS  structure    7 of 7    PASS  bench        15 of 15   PASS  placement    3 of 3
+    PASS  antenna      1 of 1    PASS  grid         7 of 7     PASS  crossings    4 of 4
+    PASS  equiv        6 of 6    PASS  parasitics   3 of 3     PASS  electrical   19 of 19
+    PASS  corners      12 of 12  PASS  slack        30 of 30   PASS  coverage     3 of 3
+    PASS  frozen       7 of 7    PASS  exceptions   3 of 3     PASS  constrained  19 of 19
+    PASS  clocks       10 of 10  PASS  sdc          20 of 20   PASS  gatesim      24 of 24
+    PASS  macros       15 of 15  PASS  power        3 of 3     PASS  routing      6 of 6
+    PASS  ir           2 of 2    PASS  rtl          7 of 7     PASS  mutants      2 of 2
+    PASS  lvs          12 of 12  PASS  drc          3 of 3     PASS  goals        8 of 8
+    PASS  faults       6 of 6    PASS  record       19 of 19
+    N/A   rebuilt, levels
+    SIGNOFF PASS crete_sll_summary_eco: 32 passed; not applicable: rebuilt, levels
+
+As in release 1.1, the rtl check notes that 65 of its 18,711 compare points (the CORDIC's
+rounding register) rest on 20,000 random cycles rather than a full proof, while equiv
+proves the ECO's netlist equal to the patched synthesized netlist. The kit's extra rules
+were left out, as at every release over 10,000 cells, and density was not checked.
+
+Slack by mode and corner
+------------------------
+
+From the sign-off runs of F8 and E3, and the fill timing of each (with the fill: the GDS
+fill as grounded shapes in the extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup F8
+     - Setup E3
+     - Hold F8
+     - Hold E3
+   * - func
+     - slow
+     - +0.706 (+0.402 with fill)
+     - +0.705 (+0.402 with fill)
+     - +0.236
+     - +0.236
+   * - func
+     - typical
+     - +2.707
+     - +2.706
+     - +0.154
+     - +0.154
+   * - func
+     - fast
+     - +3.308
+     - +3.308
+     - +0.050 (+0.095 with fill)
+     - +0.050 (+0.095 with fill)
+   * - shift
+     - slow
+     - +25.950 (+25.604 with fill)
+     - +25.950 (+25.604 with fill)
+     - +0.236
+     - +0.236
+   * - shift
+     - typical
+     - +27.492
+     - +27.492
+     - +0.154
+     - +0.154
+   * - shift
+     - fast
+     - +28.331
+     - +28.330
+     - +0.050 (+0.095 with fill)
+     - +0.050 (+0.095 with fill)
 
 Not checked
 -----------

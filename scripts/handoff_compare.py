@@ -89,7 +89,8 @@ def main(argv):
     for name in resized:
         print(f"  ~ {base_cells[name]} -> {new_cells[name]} {name}")
 
-    # Timing views: pins must be equal; arcs and their largest change are listed
+    # Timing views: pins and arcs must be equal; the arcs' largest change is listed, and
+    # tables that the view writer sampled at other points are counted apart
     for corner in CORNERS:
         name = f"{args.top}_{corner}.lib"
         base_pins, base_arcs = liberty_arcs(base / name)
@@ -99,24 +100,30 @@ def main(argv):
         same_pins = {p: d for p, (d, c) in base_pins.items()} == {p: d for p, (d, c) in new_pins.items()}
         failed |= not same_pins
         changed = []
+        resampled = []
+        missing = []
         for key in sorted(set(base_arcs) | set(new_arcs)):
             old_values = base_arcs.get(key)
             new_values = new_arcs.get(key)
-            if old_values is None or new_values is None or len(old_values) != len(new_values):
-                changed.append((float("inf"), key))
+            if old_values is None or new_values is None:
+                missing.append(key)
+            elif len(old_values) != len(new_values):
+                resampled.append(key)
             elif old_values != new_values:
                 changed.append((max(abs(a - b) for a, b in zip(old_values, new_values)), key))
+        failed |= bool(missing)
         capacitance = [(abs((new_pins[p][1] or 0) - (base_pins[p][1] or 0)), p) for p in new_pins if p in base_pins]
         largest = max(changed)[0] if changed else 0.0
-        print(f"{'PASS' if same_pins else 'FAIL'}  {name}: pins {'equal' if same_pins else 'differ'}, "
-              f"{len(changed)} of {len(new_arcs)} arcs changed, largest change {largest:.4f} ns, "
-              f"largest pin capacitance change {max(capacitance)[0]:.5f} pF")
+        verdict = "PASS" if same_pins and not missing else "FAIL"
+        print(f"{verdict}  {name}: pins {'equal' if same_pins else 'differ'}, {len(missing)} arcs in one view only, "
+              f"{len(changed)} of {len(new_arcs)} arcs changed by at most {largest:.4f} ns, {len(resampled)} "
+              f"with tables of another size, largest pin capacitance change {max(capacitance)[0]:.5f} pF")
         for change, key in sorted(changed, reverse=True)[:5]:
             print(f"    {key[0]} from {key[1] or '-'} ({key[2]}): {change:.4f} ns")
     if failed:
         print("FAIL  hand-off views of the two releases differ where they must not")
         return 1
-    print("PASS  abstract, pin order and timing-view pins equal to the earlier release")
+    print("PASS  abstract, pin order, timing-view pins and arcs equal to the earlier release")
     return 0
 
 

@@ -347,11 +347,12 @@ no fault in the flag's path. S-1 to S-10 are its findings.
      - Directed cases: each ignored kind alone and together, zones with N = 0 and bit 3
        both ways, an ignored word taken in the cycle after a zone end while the zone
        drains, resets with the flag set between zones and in mid-zone followed by a
-       word in the first cycle, and the workload with injected faults under random
-       back-pressure. A stall that fills the chain table while the flags of two zones
-       differ is reached only by the random run's back-pressure, not by a directed case.
-     - testbench, corner, reset and random runs; planted faults
-       flag_kept_after_zone_end and flag_set_by_config fail the bench
+       word in the first cycle, the workload with injected faults under random
+       back-pressure, and zones whose bit 3 alternates while held results fill the
+       chain table and stall the linker (flag_stall, added after release 1.2).
+     - testbench, corner, reset, random and drops runs; planted faults
+       flag_kept_after_zone_end, flag_set_by_config and summary_reads_live_flag fail the
+       bench
    * - S-10
      - The change had no entry in this record.
      - minor

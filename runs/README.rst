@@ -268,6 +268,16 @@ capacity (all had free real tracks); area is standard-cell area without fill.
      - 0
      - 662,608
      - release_1_2.rst
+   * - E4
+     - E3's layout, with the testbench case flag_stall and a seventh planted fault
+     - whole sign-off: SIGNOFF PASS
+     - +0.705
+     - 0
+     - +0.050
+     - 0 (incremental)
+     - 0
+     - 662,608
+     - release_1_2.rst
 
 The runs F6-100, F6-200, F6-400 and F6-ends of the chip's supply feed are in
 ir_feed.rst, and the routing check's run on a database with a marker in

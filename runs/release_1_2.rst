@@ -356,6 +356,20 @@ fill as grounded shapes in the extraction):
      - +0.050 (+0.095 with fill)
      - +0.050 (+0.095 with fill)
 
+After the release
+-----------------
+
+Review finding S-9 asked for a directed case in which the chain table fills while two
+zones with different bit 3 are in flight. The testbench patch gained the case flag_stall
+in the drops run: twelve zones of 97 result words whose bit 3 alternates, flagged by an
+event before the zone start or a second zone start inside the zone, sent while
+``res_ready`` is held low in long stretches, and the run fails unless the input stalls
+behind the held results. A summary that reads the ingress's live flag instead of the
+linker's copy fails it (and the corner, reset and random runs), and that mistake is now
+the configuration's seventh planted fault (eco/faults/summary_reads_live_flag.patch). The
+release 1.1 RTL fails the drops run on bit 3 alone. Run E4 signed off the main branch
+again with the new bench, on a layout that equals E3's.
+
 Not checked
 -----------
 

@@ -125,3 +125,9 @@ fails = "bench"
 patch = "eco/faults/flag_set_by_config.patch"
 build = "make eco-source"
 fails = "bench"
+
+# The summary word reading the ingress's live flag instead of the linker's copy
+[[fault]]
+patch = "eco/faults/summary_reads_live_flag.patch"
+build = "make eco-source"
+fails = "bench"

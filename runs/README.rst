@@ -268,6 +268,16 @@ capacity (all had free real tracks); area is standard-cell area without fill.
      - 0
      - 662,608
      - release_1_2.rst
+   * - D4
+     - E3 layout, full decks
+     - drc with the kit's extra and density rules: TM2.c alone fails
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - 1 (TM2.c, TopMetal2 left to the chip)
+     - 662,608
+     - full_decks.rst
    * - E4
      - E3's layout, with the testbench case flag_stall and a seventh planted fault
      - whole sign-off: SIGNOFF PASS

@@ -162,3 +162,22 @@ but TM2.c passed.
 The deck's density table for F8 gave Activ 36.38%, GatPoly 21.42%, Metal1 35.96%, Metal2
 37.92%, Metal3 39.49%, Metal4 47.43%, Metal5 49.72%, TopMetal1 38.98% and TopMetal2
 0.00%. The Activ and Metal1 margins stay thin (1.4 and 1.0 points).
+
+Run D4, on the E3 layout of release 1.2
+---------------------------------------
+
+``signoff run signoff/crete_sll_summary_eco_full_decks.toml --only drc`` ran the same
+decks on layout E3 of release 1.2, from the clean checkout of commit b8d414f after its
+sign-off (21 min 50 s at 4 threads). The 17 cells of the ECO and the fill taken out for
+them changed nothing: the main rules, the extra rules and every density rule but TM2.c
+passed.
+
+::
+
+    FAIL  drc          3 of 4 items passed, 1310 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.'
+                 at (1034.88, 689.85) in crete_sll
+
+The deck's density table for E3 gave Activ 36.38%, GatPoly 21.42%, Metal1 35.96%, Metal2
+37.92%, Metal3 39.49%, Metal4 47.42%, Metal5 49.69%, TopMetal1 38.98% and TopMetal2
+0.00%.

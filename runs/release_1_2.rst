@@ -374,7 +374,8 @@ Not checked
 -----------
 
 The random comparison of ``scripts/eco_changes.py`` proposes the difference; completeness
-rests on sign-off's equivalence proof. The ECO's layout was not run through the kit's
-extra and density rules (run D3 covers F8, and the ECO adds 17 cells). The unchecked
+rests on sign-off's equivalence proof. The kit's extra and density rules ran on E3 as run
+D4 (runs/full_decks.rst): only TM2.c fails, as on F8, since TopMetal2 is left to the
+chip. The unchecked
 items of release 1.1 stand: the SRAMs' insides, dynamic IR drop, glitch power and the
 fill's coupling between signal nets.

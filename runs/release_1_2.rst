@@ -95,9 +95,9 @@ the driver. The whole ECO, synthesis and GDS included, takes about 5 minutes.
    timing of ``make signoff``.
 
 Free sites near the change: within 50 um of each new cell's place, the rows held 2,024 to
-2,761 sites (0.48 um each) of fill or empty space, about a fifth of the area, so every cell
-landed within 4.2 um of its aim except the ingress flag register (23.0 um, between the
-ingress and the linker).
+2,761 sites (0.48 um each) of fill or empty space, about half of the rows' length in that
+window, so every gate landed within 4.2 um of its aim, the linker's register at 8.6 um
+and the ingress flag register at 23.0 um (between the ingress and the linker).
 
 A metal-only version of this ECO would have needed spare cells placed in release 1.1
 beside the ingress zone controller and the linker's summary logic: two scan flip-flops

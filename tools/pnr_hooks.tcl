@@ -38,3 +38,15 @@ proc repair_setup_misses {margin} {
 proc repair_hold_misses {margin} {
     repair_timing -hold -hold_margin $margin -hold_missed_only
 }
+
+# Names of the nets that the wiring check still faults, from its full listing
+proc wiring_fault_nets {} {
+    tee -variable listing -quiet {check_wiring -verbose}
+    set nets {}
+    foreach line [split $listing "\n"] {
+        if {[llength $line] >= 2 && [[ord::get_db_block] findNet [lindex $line 1]] ne "NULL"} {
+            lappend nets [lindex $line 1]
+        }
+    }
+    return [lsort -unique $nets]
+}

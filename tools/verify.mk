@@ -24,7 +24,7 @@ SIGNOFF_EARLY_OUT ?= build/signoff_early
 # Run a step into its log, and show the log's end if it fails
 verify_run = $(1) > $(2) 2>&1 || { tail -30 $(2); echo "failed: see $(2)"; exit 1; }
 
-.PHONY: eqcheck scan-check xcheck early check-place ci ci-model ci-signoff ci-eco ci-place ci-eqcheck ci-early ci-check-floorplan
+.PHONY: eqcheck scan-check xcheck early check-place ci ci-model ci-signoff ci-eco ci-spare ci-place ci-eqcheck ci-early ci-check-floorplan
 
 $(VERIFY_DIR):
 	mkdir -p $@
@@ -73,7 +73,7 @@ check-place: $(BUILD)/3_place.odb scripts/check_place.tcl | $(VERIFY_DIR)
 	echo "PASS  every constraint names existing objects (checked in $$(echo $$logs | wc -w) logs)"
 
 # Continuous integration: each step in turn, stopping at the first failure
-CI_STEPS := model signoff eco place eqcheck early check-floorplan
+CI_STEPS := model signoff eco spare place eqcheck early check-floorplan
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -106,6 +106,11 @@ CI_ECO_CHECKS ?= lock,design,bench,mutants
 ci-eco: eco-source
 	$(PYTHON) -m pytest -q $(ECO_SRC)/tests
 	signoff run $(ECO_SIGNOFF_CONFIG) --only $(CI_ECO_CHECKS) --out $(SIGNOFF_CI_OUT)_eco -j $(VERIFY_THREADS)
+
+# The release 1.3 configuration: its lock and design description, the rest as release 1.2's
+SPARE_SIGNOFF_CONFIG := signoff/crete_sll_spare_cells.toml
+ci-spare: eco-source
+	signoff run $(SPARE_SIGNOFF_CONFIG) --only lock,design --out $(SIGNOFF_CI_OUT)_spare -j $(VERIFY_THREADS)
 
 ci-place:
 	@$(MAKE) --no-print-directory place

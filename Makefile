@@ -269,6 +269,7 @@ signoff: final power-sources
 	@echo "sign-off"
 	$(SIGNOFF) signoff/$(TOP).toml --out $(SIGNOFF_FULL_OUT) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory signoff-eco
+	$(MAKE) --no-print-directory signoff-spare
 
 # Functional ECO of release 1.2 on the routed release 1.1 layout. The patches in eco/
 # change a copy of the RTL, the model, the testbench and the cases under build/eco/src,
@@ -383,6 +384,109 @@ signoff-eco: eco-final $(ECO_SRC)/applied
 	@echo "sign-off of the ECO"
 	$(SIGNOFF) signoff/crete_sll_summary_eco.toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
+# Spare cells of release 1.3 on the routed release 1.2 layout. The stage places gate
+# clusters and flop groups on fill sites, ties their inputs, clocks and stitches the
+# flops, routes the new nets, repairs the hold that the new clock loads cost, and saves
+# a database after each step.
+SPARE := build/spare
+SPARE_FLOW := $(SPARE)/flow
+SPARE_FINAL := $(SPARE_FLOW)/final
+SPARE_ENV = FLOW_DIR=$(SPARE_FLOW) SDC_FILE=$(SDC) NETLIST=$(ECO_SYNTH) SPARE_DIR=$(SPARE_FLOW)
+SPARE_STEPS := place connect route timing
+
+# Bounds of the specification, section Spare cells: every function cell within 200 um of
+# a spare of each gate kind and within 450 um of a spare flop
+SPARE_GATE_BOUND := 200
+SPARE_FLOP_BOUND := 450
+CELL_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
+.PHONY: spare-layout spare-final spare-spread spare-spread-fault spare-fill-timing spare-picture signoff-spare
+
+$(SPARE_FLOW):
+	mkdir -p $@
+$(SPARE_FLOW)/spare_1_place.odb: $(ECO_FINAL)/$(TOP).odb flow/spare_cells.tcl $(FLOW_COMMON) | $(SPARE_FLOW)
+	@echo "spare step place"
+	@$(call run,$(SPARE_ENV) SPARE_STEP=place SPARE_START=$(ECO_FINAL)/$(TOP).odb \
+	    $(PLACE_AND_ROUTE) flow/spare_cells.tcl,$(SPARE_FLOW)/spare_1_place.log)
+	@grep -E "^Spares: [0-9]+ (gate|flop)" $(SPARE_FLOW)/spare_1_place.log
+$(SPARE_FLOW)/spare_2_connect.odb: $(SPARE_FLOW)/spare_1_place.odb
+$(SPARE_FLOW)/spare_3_route.odb: $(SPARE_FLOW)/spare_2_connect.odb $(LAYOUT_HOOKS)
+$(SPARE_FLOW)/spare_4_timing.odb: $(SPARE_FLOW)/spare_3_route.odb
+$(SPARE_FLOW)/spare_2_connect.odb $(SPARE_FLOW)/spare_3_route.odb $(SPARE_FLOW)/spare_4_timing.odb: \
+    flow/spare_cells.tcl $(FLOW_COMMON)
+	@echo "spare step $(word 3,$(subst _, ,$(basename $(notdir $@))))"
+	@$(call run,$(SPARE_ENV) SPARE_STEP=$(word 3,$(subst _, ,$(basename $(notdir $@)))) \
+	    $(PLACE_AND_ROUTE) flow/spare_cells.tcl,$(basename $@).log)
+	@grep -E "^(Spares|  (chain|slow|fast))" $(basename $@).log
+
+# Final views of the layout with spares, with the constraints beside them
+spare-layout: $(SPARE_FINAL)/$(TOP).odb
+$(SPARE_FINAL)/$(TOP).odb: $(SPARE_FLOW)/spare_4_timing.odb
+	@echo "spare final views"
+	@$(call run,$(SPARE_ENV) SPARE_STEP=final $(PLACE_AND_ROUTE) flow/spare_cells.tcl,$(SPARE_FLOW)/spare_5_final.log)
+	cp $(SDC) $(SPARE_FINAL)/$(TOP).sdc
+
+# GDS, routing check and picture of the layout with spares
+$(SPARE_FINAL)/$(TOP).gds: $(SPARE_FINAL)/$(TOP).odb flow/stream_gds.py flow/fill_gds.py
+	$(call stream_and_fill,$(SPARE_FINAL)/$(TOP).def,$@,$(SPARE_FLOW)/9)
+$(SPARE_FINAL)/route_check.rpt: $(SPARE_FINAL)/$(TOP).odb scripts/check_routing.tcl
+	@echo "routing check of the layout with spares"
+	@$(call run,$(call route_check,$(SPARE_FINAL)/$(TOP).def,$(SPARE_FINAL)/route_check,ROUTE_FAIL=1),$(SPARE_FLOW)/9_route_check.log)
+	@grep -E "^Routing markers" $(SPARE_FLOW)/9_route_check.log
+$(SPARE_FINAL)/layout.png: $(SPARE_FINAL)/$(TOP).odb flow/layout_picture.tcl
+	@echo "layout picture with spares"
+	@$(call run,$(SPARE_ENV) PICTURE_DEF=$(SPARE_FINAL)/$(TOP).def PICTURE=$@ PICTURE_WIDTH=1000 \
+	    $(VIEWER) flow/layout_picture.tcl,$(SPARE_FLOW)/layout_picture.log)
+spare-final: $(SPARE_FINAL)/$(TOP).gds $(SPARE_FINAL)/route_check.rpt $(SPARE_FINAL)/layout.png
+
+# Distance from every function cell to the nearest spare of each kind, against the bounds
+spare-spread: $(SPARE_FINAL)/$(TOP).odb scripts/spare_cells.py
+	$(PYTHON) scripts/spare_cells.py --def $(SPARE_FINAL)/$(TOP).def --lef $(CELL_LEF) \
+	    spread --gate-bound $(SPARE_GATE_BOUND) --flop-bound $(SPARE_FLOP_BOUND)
+
+# The spread check on a copy of the layout without the first gate cluster that the stage
+# added to meet the bound, which it must fail
+SPARE_FAULT_DEF := $(SPARE)/fault/without_cover_cluster.def
+spare-spread-fault: $(SPARE_FINAL)/$(TOP).odb scripts/spare_cells.py
+	@mkdir -p $(dir $(SPARE_FAULT_DEF))
+	@cluster=$$(awk '$$2 == "cover" && $$1 !~ /^spare_g/ { print $$1; exit }' $(SPARE_FLOW)/clusters.txt); \
+	[ -n "$$cluster" ] || { echo "FAIL  no gate cluster was added to cover"; exit 1; }; \
+	grep -v -E "^ *- $${cluster}_" $(SPARE_FINAL)/$(TOP).def > $(SPARE_FAULT_DEF); \
+	echo "spread check without cluster $$cluster, which must fail"; \
+	if $(PYTHON) scripts/spare_cells.py --def $(SPARE_FAULT_DEF) --lef $(CELL_LEF) \
+	    spread --gate-bound $(SPARE_GATE_BOUND) --flop-bound $(SPARE_FLOP_BOUND); then \
+	    echo "FAIL  the spread check passed a layout without cluster $$cluster"; exit 1; \
+	else \
+	    echo "PASS  the spread check fails without cluster $$cluster"; \
+	fi
+
+# Fill timing of the layout with spares, by the same rules on its own folders
+spare-fill-timing: $(SPARE_FINAL)/$(TOP).gds
+	@rm -rf $(SPARE)/fill_timing
+	@$(MAKE) --no-print-directory -j 4 fill-timing FINAL=$(SPARE_FINAL) FILL_TIMING=$(SPARE)/fill_timing \
+	    -o $(SPARE_FINAL)/$(TOP).odb -o $(SPARE_FINAL)/$(TOP).gds
+
+# Picture of the layout with the spare clusters marked, committed with the run record
+spare-picture: $(SPARE_FINAL)/$(TOP).odb flow/spare_picture.py
+	$(PYTHON) flow/spare_picture.py --def $(SPARE_FINAL)/$(TOP).def --lef $(CELL_LEF) --clusters $(SPARE_FLOW)/clusters.txt \
+	    --out runs/$(RUN)_spares.png --title "Release 1.3 spare cells, run $(RUN)"
+	@$(MAKE) --no-print-directory doc-picture FINAL=$(SPARE_FINAL) RUN=$(RUN) -o $(SPARE_FINAL)/$(TOP).odb
+
+# Sign-off of the layout with spares: the project's own checks, then the command
+SPARE_SIGNOFF_OUT := build/signoff/crete_sll_spare_cells
+signoff-spare: spare-final $(ECO_SRC)/applied
+	@echo "own checks on the layout with spares"
+	$(PYTHON) scripts/check_floorplan.py --def $(SPARE_FINAL)/$(TOP).def --settings flow/settings.tcl \
+	    --pin-order flow/pin_order.txt --chains-simulated
+	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(SPARE_FINAL)/$(TOP).v \
+	    STITCH_REPORT=$(SPARE_FLOW)/spare_2_connect.log VERIFY_DIR=$(SPARE)/verify
+	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(SPARE_FINAL)/$(TOP).v VERIFY_DIR=$(SPARE)/verify
+	$(MAKE) --no-print-directory spare-spread
+	$(MAKE) --no-print-directory spare-spread-fault
+	$(MAKE) --no-print-directory spare-fill-timing
+	@echo "sign-off of the layout with spares"
+	$(SIGNOFF) signoff/crete_sll_spare_cells.toml --out $(SPARE_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
 # Power of the last sign-off run by kind and by unit
 power-breakdown: $(SIGNOFF_FULL_OUT)/power/instances.tsv scripts/power_breakdown.py scripts/cell_count.py
 	$(PYTHON) scripts/power_breakdown.py --instances $< --run $(RUN)
@@ -410,16 +514,20 @@ HANDOFF_CHECKS := $(HANDOFF)/check_abstract.log $(HANDOFF_SDC_CHECKS) \
 ABSTRACT_READER := openroad -threads $(THREADS) -no_splash -exit
 TIMING_READER := sta -no_splash -exit
 
-# Hand-off of release 1.2: the views of the ECO's layout, on its sign-off parasitics, and
-# the views of release 1.1 beside them. The abstract and pin order must not change, and
-# the differences of the netlist and the timing views are listed.
-HANDOFF_BASE := build/handoff_1_1
-handoff: eco-final
+# Hand-off of release 1.3: the views of the layout with spares, on its sign-off
+# parasitics, with the list of spares, and the views of release 1.2 beside them. The
+# abstract and pin order must not change, and the differences of the netlist and the
+# timing views are listed.
+HANDOFF_BASE := build/handoff_1_2
+handoff: spare-final
 	@rm -rf $(HANDOFF) $(HANDOFF_BASE)
-	@$(MAKE) --no-print-directory handoff-views FINAL=$(ECO_FINAL) SIGNOFF_FULL_OUT=$(ECO_SIGNOFF_OUT) \
-	    -o $(ECO_FINAL)/$(TOP).odb -o $(ECO_FINAL)/$(TOP).gds
-	@$(MAKE) --no-print-directory handoff-views HANDOFF=$(HANDOFF_BASE)
+	@$(MAKE) --no-print-directory handoff-views FINAL=$(SPARE_FINAL) SIGNOFF_FULL_OUT=$(SPARE_SIGNOFF_OUT) \
+	    -o $(SPARE_FINAL)/$(TOP).odb -o $(SPARE_FINAL)/$(TOP).gds
+	@$(MAKE) --no-print-directory handoff-views HANDOFF=$(HANDOFF_BASE) FINAL=$(ECO_FINAL) \
+	    SIGNOFF_FULL_OUT=$(ECO_SIGNOFF_OUT) -o $(ECO_FINAL)/$(TOP).odb -o $(ECO_FINAL)/$(TOP).gds
 	@$(PYTHON) scripts/handoff_compare.py --base $(HANDOFF_BASE) --new $(HANDOFF) --top $(TOP)
+	@$(PYTHON) scripts/spare_cells.py --def $(SPARE_FINAL)/$(TOP).def --lef $(CELL_LEF) \
+	    list --out $(HANDOFF)/$(TOP)_spares.tsv
 
 handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
 	@echo "hand-off views in $(HANDOFF)"

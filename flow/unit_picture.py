@@ -30,6 +30,7 @@ GROUPS = [
     ("top", "reset pipe, top level", "#c8b070"),
     ("clock", "clock tree", "#505050"),
     ("repair", "repair and port buffers", "#b4b4b4"),
+    ("spare", "spare cells", "#000000"),
 ]
 
 # Table rows: key, text, drawn group
@@ -57,6 +58,7 @@ ROWS = [
     ("port", "port buffers", "repair"),
     ("tie", "ties", "repair"),
     ("diode", "antenna diodes", "repair"),
+    ("spare", "spare cells, their ties and clock buffers", "spare"),
 ]
 ROW_GROUP = {key: group for key, _, group in ROWS}
 
@@ -154,6 +156,8 @@ def classify(name, master):
         if unit == "linker" and rest.startswith("u_event_buffer."):
             return "event_buffer"
         return UNIT_ROWS.get(unit)
+    if name.startswith("spare_"):
+        return "spare"
     if name.startswith("clkbuf_") or name.startswith("clkload"):
         return "clock"
     if "tie" in master:

@@ -358,3 +358,110 @@ no fault in the flag's path. S-1 to S-10 are its findings.
      - minor
      - This section.
      - none needed
+
+Release 1.3 places spare cells on the routed release 1.2 layout. The written plan (the
+specification, section Spare cells, as first drafted) was reviewed apart from its
+writing, with the requirements, the plan and the release 1.2 layout record as the inputs.
+The review worked the release 1.2 change remade from spares, a one-gate fix in each unit,
+a new register in a bank controller and in the linker, and a spare flop's clock, scan
+and reset under each choice, on the E3 DEF, its sign-off timing tables and the kit's
+Liberty. SP-1 to SP-11 are its findings, and the plan was changed before the stage was
+built on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - Item
+     - Finding
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - SP-1
+     - The plan clocked one spare flop in each cluster from a free-running leaf with
+       room. E3 has 100 free-running leaves with 11 free loads in all, every one in the
+       centre column, against about 95 flops, and the nearest lies 426 to 922 um from the
+       linker, ingress, bank 0, bank 2, CORDIC, result queue and reset clusters.
+     - serious
+     - Spare flops come in groups of two on a clock buffer of their own, which hangs on
+       one of the 16 branches of the free-running tree (each has room for one load), or,
+       where a cell is over the flop bound from every group, through two buffers on a
+       free-running net that drives clock gates one level higher. A register of a gated
+       unit made from a spare takes the multiplexer as its hold path.
+     - run S2: connect step lists each group's clock net and its loads (8 at most);
+       sign-off electrical, clocks and slack
+   * - SP-2
+     - The bound assumed the leg out to the spare is driven at 10.6 ps/fF at most, but
+       control cones hold weaker drivers (``sg13g2_nor4_1``, 18.6 ps/fF). An OAI21
+       spare at 150 um after one misses the worst control path by 0.31 ns.
+     - moderate
+     - The bound is derived with 18.6 ps/fF out and 10.6 ps/fF back on the extracted
+       0.150 fF/um, at the 95% control slack: 224 um, bound 200 um. A fix on the 5% of
+       tighter control paths takes a nearer spare or the buffer on the leg out.
+     - run S2: spread check, every cell within 192.7 um of each gate kind, median
+       about 95 um
+   * - SP-3
+     - The 4-bit class leaves out registers that a fix can touch (release 1.2 changed
+       ``linker.ct_word[3]``), and 161 endpoints have less slack than 150 um costs; the
+       linker engine's +0.705 ns allows 85 um.
+     - moderate
+     - The bound is stated for control logic, and a fix elsewhere needs its own timing
+       run. The run record gives each unit's worst control and worst overall slack with
+       the distance each allows.
+     - run record Release 1.3, table of allowed distance by unit
+   * - SP-4
+     - Every tie drove exactly 8 inputs, so a change that needs a new constant would
+       break the fanout limit.
+     - moderate
+     - The flops left the gate clusters, and every cluster and group keeps at least one
+       free load on a tie of each value (7 and 15 of 8 and 16 at most in a unit cluster).
+     - run S2: connect step; sign-off electrical
+   * - SP-5
+     - "Fills nothing" cannot hold, since new wires cross the metal fill, and the flow's
+       hold and antenna repairs add delay cells and diodes, which are base layers.
+     - moderate
+     - A metal-only change makes the metal fill again on the metal layers only, keeps
+       the cells, fill cells and Activ fill, repairs with spares or layer changes only,
+       stops on a miss that needs a cell, and freezes the base layers.
+     - not run: no metal-only change exists yet; its configuration keeps base_layers
+   * - SP-6
+     - Remade from spares, release 1.2's ingress part needs 7 NOR2 and 6 inverters, and
+       only 6 and 5 lay within 150 um of the ingress change.
+     - minor
+     - Unit clusters carry a second NAND2, NOR2 and inverter, the specification names
+       substitutes (AOI21 as a NOR2, OAI21 as a NAND2) and the lattice's origin.
+     - run S2: within 200 um of the ingress change 6 NOR2 and 5 AOI21, 5 inverters and
+       5 XOR2; of the linker change every kind it needs (run record)
+   * - SP-7
+     - Lattice points on macros move up to 160 um, so the lattice alone does not meet
+       the bound, and the plan stated no count.
+     - minor
+     - The specification says the cover step meets the bound and states the counts.
+     - run S2: 1 gate cluster and 8 flop groups added to cover; spread check
+   * - SP-8
+     - Stitching the spare flops into the chains makes them 706 to 719 flops long
+       against "balanced within one flop", and no check on the routed layout sees it.
+     - minor
+     - The spare flops stay off the chains (specification, Flop groups), so the chains
+       keep release 1.2's lengths; a change that uses a spare flop stitches it.
+     - run S2: scan shift simulation of every chain, 700 to 702 flops
+   * - SP-9
+     - The median of x and of y apart can lie far from every register: the reset
+       pipeline's point was 166 um from both of its registers.
+     - minor
+     - A unit cluster stands at the control register nearest to the median, and a unit
+       is the first level of the hierarchy.
+     - run S2: place step lists each unit cluster's register place
+   * - SP-10
+     - 175 of the 5,606 flops are ``sg13g2_sdfrbpq_2``, so the flop is not the cell of
+       every register.
+     - minor
+     - Reworded, with the buffer named for a net that needs more drive.
+     - none needed
+   * - SP-11
+     - The plan gave release 1.3 no sign-off configuration or build order, and an early
+       draft of the stage disagreed with it.
+     - minor
+     - signoff/crete_sll_spare_cells.toml, ``make signoff-spare`` after the release 1.2
+       ECO, and the stage rebuilt from the revised plan.
+     - make signoff, sign-off of crete_sll_spare_cells

@@ -47,6 +47,9 @@ corner per session, and checks every view before it prints a summary.
      - the constraints in mode ``shift``
    * - ``crete_sll_pin_order.txt``
      - the pin order, one pin a line with its edge, west to east
+   * - ``crete_sll_spares.tsv``
+     - the spare cells (section `Spare cells`_): instance, kind, cell, place in um and
+       the unit whose cells surround it
 
 The timing views are written in mode ``func`` from constraints without the port driving
 cells, because the timer would count a driver into every arc and the chip drives the
@@ -326,11 +329,11 @@ Scan
 ====
 
 The block has 8 scan chains, chain i running from ``scan_in[i]`` to ``scan_out[i]``, with
-5,606 flops in all in release 1.2 (5,604 in releases 1.0 and 1.1). The ECO of release 1.2
-put its two registers into chains 3 and 6, so a test program for release 1.1 must take
-the lengths below.
+5,606 flops in all in releases 1.2 and 1.3 (5,604 in releases 1.0 and 1.1). The ECO of
+release 1.2 put its two registers into chains 3 and 6, so a test program for release 1.1
+must take the lengths below. The 48 spare flops of release 1.3 are on no chain.
 
-.. list-table:: Scan chains (E3, release 1.2)
+.. list-table:: Scan chains (E3 and S2, releases 1.2 and 1.3)
    :header-rows: 1
    :widths: 40 60
 
@@ -346,6 +349,9 @@ the lengths below.
      - 701 flops (700 in release 1.1)
    * - Chain 7
      - 700 flops
+   * - Spare flops (release 1.3)
+     - 48, on no chain, with scan input and scan enable tied low; a change that uses one
+       stitches it into a chain (section `Spare cells`_)
    * - Shift enable
      - ``scan_en``, active high
    * - Shift clock
@@ -448,6 +454,103 @@ chains 3 and 6 are one flop longer (702 and 701 flops, the others 701, 701, 701,
 logic; the clock tree path by 8.7 ps). The clock of
 the new ingress register arrives 74 ps after the mean in mode shift at the slow corner,
 which raises the block's port skew in that mode from 54 to 74 ps.
+
+Spare cells
+===========
+
+Release 1.3 (layout S2) adds 868 spare cells to the release 1.2 layout, so that a later
+change of function can be made in the metal and via masks alone. Spares serve no
+function. ``build/handoff/crete_sll_spares.tsv`` lists each with its place and unit, and
+the Crete-SLL specification, section Spare cells, derives the set. Every placed cell of
+the function has a spare of each gate kind within 200 um and a spare flop within 450 um,
+measured along x plus y.
+
+.. list-table:: Spare cells (S2)
+   :header-rows: 1
+   :widths: 30 22 12 36
+
+   * - Kind
+     - Cell
+     - Count
+     - Inputs
+   * - 2-input NAND
+     - ``sg13g2_nand2_1``
+     - 76
+     - tied high
+   * - 2-input NOR
+     - ``sg13g2_nor2_1``
+     - 76
+     - tied low
+   * - inverter
+     - ``sg13g2_inv_1``
+     - 76
+     - tied low
+   * - AOI21
+     - ``sg13g2_a21oi_1``
+     - 64
+     - A1, A2 high, B1 low
+   * - OAI21
+     - ``sg13g2_o21ai_1``
+     - 64
+     - A1, A2 low, B1 high
+   * - 2-input multiplexer
+     - ``sg13g2_mux2_1``
+     - 64
+     - tied low
+   * - exclusive OR
+     - ``sg13g2_xor2_1``
+     - 64
+     - tied low
+   * - buffer
+     - ``sg13g2_buf_4``
+     - 64
+     - tied low
+   * - scan flip-flop
+     - ``sg13g2_sdfrbpq_1``
+     - 48
+     - D, ``SCD``, ``SCE`` low, ``RESET_B`` high, ``CLK`` on the free-running clock
+   * - tie cells
+     - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 88, 152
+     - at most 8 loads each, with room for one more of each value in every cluster
+   * - clock buffers of the flop groups
+     - ``sg13g2_buf_4``
+     - 32
+     - on the free-running clock tree
+
+The gates stand in 64 clusters (``spare_N_*``): 12 beside the control logic of each unit,
+51 on a staggered lattice of 170 um rows and 340 um points, and 1 added where a cell was
+still farther than 200 um from a kind. The flops stand in 24 groups of two
+(``spare_gN_*``), each on a clock buffer of its own that hangs on a branch of the
+free-running clock tree, or through two buffers on a net that drives clock gates. Spare
+flops run on the free-running clock now, so their clock load and power are in the
+figures of this release, and a change that uses one does not touch the clock tree. They
+are on no scan chain.
+
+To use spares in a change of metal only:
+
+1. Take spares within the bounds of the logic that you change, and take each used input
+   off its tie. Inputs that you do not use stay tied, and a tie left with no load stays
+   in place. An AOI21 with A2 tied high serves as a NOR2, an OAI21 with A2 tied low as a
+   NAND2, and an XOR2 with B tied high as an inverter.
+2. For a new register, wire the spare flop's D input, and stitch it into the nearest scan
+   chain link: its ``SCD`` takes the link's net, the next flop's ``SCD`` takes its ``Q``,
+   and its ``SCE`` moves to the nearest ``scan_en`` branch with room. That chain then
+   grows by one flop. A register of a gated unit takes the multiplexer as its hold path
+   where it must follow the unit's enable.
+3. Route only the nets that you touch. Make the metal fill again on Metal1 to TopMetal1,
+   and keep the cells, the fill cells and the Activ fill as they are.
+4. Repair timing with spares only, such as a spare buffer on a slow net or as a hold
+   delay. A miss that needs a new cell cannot be made in metal.
+5. Sign the change off with the base layers frozen, so that only metal and via masks
+   differ, and run the fill timing again.
+
+A change to control logic within these bounds costs at most 0.39 ns for the spare gate
+and about 4.4 ps for each micrometre to the spare, so on most control paths it keeps
+setup. The Crete-SLL run record Release 1.3 gives each unit's slack and the distance that
+it allows. A change elsewhere, such as in the linker's engine or the peak extractor's
+datapath, needs a timing run of its own before it is accepted.
+
 
 Not included
 ============

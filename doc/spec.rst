@@ -513,7 +513,9 @@ plan was corrected to about 41,000. Release 1.1 places 38,615 cells, 32,510 of t
 synthesized. The clock gates of release 1.1 take the hold multiplexers out of the gated
 registers' inputs, and the placement no longer buffers the tie of the flops' reset pins
 (runs/repair_cells.rst). The ECO of release 1.2 adds 17 cells to that layout and removes
-2, so it places 38,630 (runs/release_1_2.rst). The table gives each unit's estimate from the Units table, its
+2, so it places 38,630 (runs/release_1_2.rst). Release 1.3 adds 868 spare cells, ties
+and clock buffers (section Spare cells), counted apart from the function's cells, for
+39,498 placed cells (runs/release_1_3.rst). The table gives each unit's estimate from the Units table, its
 synthesized cells and flops, and the cells that it keeps in the final layout with their
 share of all placed cells. Figures are from run F8 (runs/release_1_1.rst), counted by
 scripts/cell_count.py from the synthesized netlist and the final DEF. A unit's placed
@@ -821,6 +823,8 @@ Scan and BIST
 =============
 
 All flops are scan flops in 8 chains, balanced within one flop (about 540 flops each).
+The spare flops of release 1.3 serve no function and are on no chain until a change uses
+them (section Spare cells).
 They are swapped to scan flops after the floorplan and stitched by location after global
 placement. The chains run on ``scan_in[7:0]`` and ``scan_out[7:0]``, and ``scan_out`` is
 tied low in the RTL until stitching. ``scan_en`` reaches every scan flop and clock gate
@@ -1064,3 +1068,204 @@ delay, which is one or two ``sg13g2_dlygate4sd3_1`` (about 0.24 to 0.3 ns each a
 corner). About 500 functional pins and the BIST bus need it, which gives the 600 to 1,500
 delay cells of the size estimate. Hold is repaired with margin at placement and again
 after the clock tree.
+
+
+Implementation
+==============
+
+Spare cells
+-----------
+
+Release 1.3 places spare cells over the routed release 1.2 layout, so that a later change
+of function can be made in the metal layers alone. A spare has its place, its supplies
+and tied inputs from the start, and a change only wires it in. Spares serve no function
+until a change uses them, and the size figures count them apart from the function's
+cells.
+
+Kinds
+~~~~~
+
+The kinds come from the release 1.2 change (2 scan flops with reset and 13 gates: NOR2B,
+OR2, NAND3, two NOR3, an inverter, AOI21, NAND2, two NOR2, two AOI22 and OAI21) and from
+what a fix in a unit's control logic needs: a decode term, an enable or a clear, a
+select, a compare, one new state bit, and a stronger driver for a net that the fix makes
+longer. Every gate of the 1.2 change maps onto the two-input kinds below. NOR2B and OR2
+take a NOR2 and an inverter, NAND3 two NAND2 and an inverter, NOR3 two NOR2 and an
+inverter, and AOI22 an AOI21, a NAND2 and an inverter. An AOI21 with A2 tied high also
+serves as a NOR2, and an OAI21 with A2 tied low as a NAND2.
+
+.. list-table:: Spare kinds
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Gate cluster
+     - Unit cluster
+     - Flop group
+     - Inputs tied to
+   * - 2-input NAND
+     - ``sg13g2_nand2_1``
+     - 1
+     - 2
+     -
+     - high
+   * - 2-input NOR
+     - ``sg13g2_nor2_1``
+     - 1
+     - 2
+     -
+     - low
+   * - inverter
+     - ``sg13g2_inv_1``
+     - 1
+     - 2
+     -
+     - low
+   * - AND-OR inverting (AOI21)
+     - ``sg13g2_a21oi_1``
+     - 1
+     - 1
+     -
+     - A1, A2 high, B1 low
+   * - OR-AND inverting (OAI21)
+     - ``sg13g2_o21ai_1``
+     - 1
+     - 1
+     -
+     - A1, A2 low, B1 high
+   * - 2-input multiplexer
+     - ``sg13g2_mux2_1``
+     - 1
+     - 1
+     -
+     - low
+   * - exclusive OR
+     - ``sg13g2_xor2_1``
+     - 1
+     - 1
+     -
+     - low
+   * - buffer
+     - ``sg13g2_buf_4``
+     - 1
+     - 1
+     -
+     - low
+   * - scan flip-flop with reset
+     - ``sg13g2_sdfrbpq_1``
+     -
+     -
+     - 2
+     - D, ``SCD``, ``SCE`` low, ``RESET_B`` high
+
+Inputs are tied to the value that does not control the gate, so a change that uses one
+input of a gate leaves the other tied. The flip-flop is the cell that synthesis and scan
+give every register (repair upsized 175 of the 5,606 to ``sg13g2_sdfrbpq_2``). The
+buffer has about a tenth of the output resistance of a one-drive gate (1.1 to 1.3 ps/fF
+against 9 to 19 ps/fF at the slow corner), so it can take over a net that a fix
+lengthens, or the outbound leg of a detour from a weak driver.
+
+Distance
+~~~~~~~~
+
+A fix most likely touches control logic, so the gate bound is set by the setup slack of
+the control registers, taken here as the registers of at most 4 bits (states, flags and
+small counters). In release 1.2's sign-off (run E3, mode func, slow corner) the 403
+endpoints of such registers have at least 1.08 ns of slack (in the peak extractor), and
+95% of them have 1.37 ns or more. A gate that a fix puts into such a path costs its own
+delay, at most 0.39 ns for the slowest kind with 5% OCV, and a detour of twice the
+distance d. The net's own driver drives the leg out, at up to 18.6 ps/fF for the weakest
+driver in the control cones (``sg13g2_nor4_1``), the spare drives the leg back, at up to
+10.6 ps/fF (``sg13g2_o21ai_1``), and the routed wire has 0.150 fF/um (the median of the
+nets over 200 um in the E3 sign-off parasitics). The detour then costs 4.4 ps/um of d, and
+a control path at the 95% figure allows (1.37 - 0.39) ns / 4.4 ps/um, about 224 um. The
+gate bound is 200 um, which keeps 0.1 ns. A fix on one of the other 5% of control paths,
+down to 1.08 ns, takes a nearer spare (the median distance is given in the run record)
+or puts the cluster's buffer on the leg out. A fix outside control logic, such as the
+linker's engine (+0.705 ns), needs its own timing run before it is accepted.
+
+A new register starts a path rather than cutting one, so only its D net is a detour on
+an existing path, driven by the fix's last gate, and its output drives a new path with
+most of the cycle. At the 95% control slack and 18.6 ps/fF on 0.150 fF/um, that leg
+allows 1.37 ns / 2.8 ps/um, about 490 um. The flop bound is 450 um, which keeps 0.1 ns.
+
+Every placed standard cell must have a spare of each gate kind within 200 um and a spare
+flop within 450 um, measured between cell centres along x plus along y.
+
+Gate clusters
+~~~~~~~~~~~~~
+
+Gate clusters stand on a staggered lattice from the core's lower left corner, with rows
+170 um apart and points 340 um apart in each row, every second row shifted by 170 um.
+Every point of the plane lies within 170 um of a lattice point along x plus y, which
+leaves 30 um of the bound for a cluster's own spread. A lattice point is kept where it is
+the nearest point of some placed standard cell. One more cluster, a unit cluster with a
+second NAND2, NOR2 and inverter, stands beside each unit's control logic, at the control
+register nearest to the median place of the unit's control registers. A unit is the first
+level of the hierarchy (the crossbar lies in ``vote_unit``). Lattice points on a macro,
+its halo or outside the core shift to the nearest free sites, so the lattice alone does
+not meet the bound. The stage therefore measures every cell's distance to each kind and
+adds a cluster at the farthest cell until none is over the bound.
+
+Flop groups
+~~~~~~~~~~~
+
+A spare flop must run on the free-running clock. The release 1.2 tree has 100
+free-running leaves, 91 of them at the fanout limit of 8, and 701 leaves behind clock
+gates. The flops therefore come in groups of two with a clock buffer of their own
+(``sg13g2_buf_4``, the cell of most of the tree's leaves), which hangs on a branch of the
+free-running tree, the nets that drive the leaf buffers. Each of the 16 branches has room
+for at least one more load, and gets one group at the centre of its leaf buffers, so a
+group's flops sit as deep in the tree as the other registers. Where a cell is still
+farther than 450 um from a spare flop, a group is added at that cell and hangs through
+two buffers in series on the nearest net of the free-running tree that drives clock gates,
+which lies one buffer above the branches.
+
+Clocking the spare flops now puts their load and clock power into the sign-off that
+checks them, and a change that uses one wires only its D input and its output's new
+loads, with no edit of the clock tree. A register of a gated unit made from a spare runs
+on the free-running clock, so it takes the cluster's multiplexer as its hold path where
+it must follow the unit's enable.
+
+The spare flops stay off the scan chains, with their scan input and scan enable tied
+low, their D input tied low and their reset tied high. A spare captures a constant, so
+scanning it now would test nothing, while stitching 48 flops into the chains would
+change the scan input of as many function registers and lengthen the chains to 702 to
+712 flops. Off the chains, the chains, their lengths and the logic of every register stay
+as in release 1.2. A change that makes a register of a spare flop stitches it in metal
+into the nearest chain link, as the release 1.2 ECO did for its two registers: the
+spare's scan input takes the link's net, the next flop's scan input takes the spare's
+output, and its scan enable moves to the nearest ``scan_en`` branch with room, which
+the E3 layout has everywhere (about 1,500 free loads in all). The chain then grows by one
+flop. A change that leaves that out must list the register as unscanned.
+
+Connections
+~~~~~~~~~~~
+
+Every spare input is tied through the cluster's or group's own tie cells, one
+``sg13g2_tiehi`` and two ``sg13g2_tielo`` in a gate cluster and one of each in a flop
+group, at most 8 inputs each, the library's fanout limit. A unit cluster ties 7 inputs
+high and 15 low, a lattice cluster 5 and 12, and a flop group 2 and 6. Each input goes to the nearest
+tie of its value with room. Every cluster and group keeps at least one free load on a tie
+of each value, so a change that needs a new constant can take it there. The gates'
+outputs are left open, and the supplies are joined like every other cell's.
+
+Change in metal
+~~~~~~~~~~~~~~~
+
+A metal-only change takes spares within the bounds of the logic that it changes.
+
+1. It takes each used input off its tie and wires it to the new logic, and loads the
+   spare's output. A used flop keeps its clock and reset, its D input leaves the tie,
+   and it is stitched into a chain as above.
+2. It routes the nets that it touches incrementally. The router may also move wires of
+   neighbouring nets, which are metal too.
+3. It repairs timing with spares alone, with a spare buffer or an inverter pair as a
+   delay on hold, and antennas by a change of layer. A miss that needs a new cell stops
+   the change.
+4. The metal fill is made again on the metal layers. The cells, the fill cells and the
+   Activ fill stay as they are.
+5. Its sign-off configuration freezes the base layers, so that only the metal and via
+   masks change, and the fill timing runs again.
+
+A tie with no input left stays in place, and a spare's unused inputs stay tied.

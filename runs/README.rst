@@ -288,6 +288,46 @@ capacity (all had free real tracks); area is standard-cell area without fill.
      - 0
      - 662,608
      - release_1_2.rst
+   * - T1
+     - release 1.3 spare stage on E3, a spare flop in each cluster on a free-running leaf
+     - connect step stopped: 9 of 801 leaves with room and margin
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not routed
+     - release_1_3.rst
+   * - T3
+     - spare flop groups stitched into the scan chains
+     - frozen check only: logic failed, 40 registers' scan inputs changed
+     - +0.779
+     - 0
+     - +0.054, after 16 hold delay cells on chain links
+     - 0 (incremental)
+     - 0
+     - not measured
+     - release_1_3.rst
+   * - S1
+     - 64 gate clusters and 24 flop groups, flops off the chains
+     - whole sign-off: SIGNOFF PASS; hand-off LEF differed at ``scan_en``
+     - +0.706
+     - 0
+     - +0.056
+     - 0 (incremental)
+     - 0
+     - 673,560
+     - release_1_3.rst
+   * - S2
+     - S1 with spares kept 30 um from every signal pin, no port net changed
+     - whole sign-off: SIGNOFF PASS, record written; LEF equal to release 1.2's
+     - +0.706
+     - 0
+     - +0.056
+     - 0 (incremental)
+     - 0
+     - 673,560
+     - release_1_3.rst
 
 The runs F6-100, F6-200, F6-400 and F6-ends of the chip's supply feed are in
 ir_feed.rst, and the routing check's run on a database with a marker in
@@ -295,5 +335,6 @@ routing_check.rst. The runs C0 to C3 of the repair cells are in repair_cells.rst
 fill's timing bound on F7 and F8 (FT1, FT2) in fill_timing.rst, and the power of each run
 by kind and unit in power.rst. Other records: lane_count.rst (the lane count),
 cordic_trial.rst (CORDIC trial synthesis). signoff.csv holds the main figures of F8
-(crete_sll) and of the release 1.2 ECO (crete_sll_summary_eco), which the sign-off's
-record check compares. E3_eco.png shows the cells that the ECO added.
+(crete_sll), of the release 1.2 ECO (crete_sll_summary_eco) and of the release 1.3 spare
+layout (crete_sll_spare_cells), which the sign-off's record check compares. E3_eco.png
+shows the cells that the ECO added, and S2_spares.png the spare clusters of release 1.3.

@@ -182,8 +182,8 @@ proc function_cells {} {
     return $found
 }
 
-# Wire signature of a net: its wire's whole encoding, to find the nets that the router
-# changed
+# Wire signature of a net: a checksum of its wire's whole encoding, to find the nets that
+# the router changed
 proc wire_signature {net} {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
@@ -193,7 +193,80 @@ proc wire_signature {net} {
     for {set index 0} {$index < [$wire count]} {incr index} {
         lappend codes [$wire getOpcode $index] [$wire getData $index]
     }
-    return $codes
+    return [zlib crc32 $codes]
+}
+
+# Nets whose wires differ from the start layout's, which the route step saves. The
+# abstract carries the wires of the port nets, so none of those may change.
+proc changed_nets {} {
+    global block spare_dir
+    set start [dict create]
+    set handle [open $spare_dir/start_wires.txt]
+    foreach line [split [string trim [read $handle]] "\n"] {
+        dict set start [lindex $line 0] [lindex $line 1]
+    }
+    close $handle
+    set changed {}
+    set ports {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        set now [wire_signature $net]
+        if {[dict exists $start $name] ? [dict get $start $name] ne $now : $now ne ""} {
+            lappend changed $name
+            if {[llength [$net getBTerms]]} {
+                lappend ports $name
+            }
+        }
+    }
+    if {[llength $ports]} {
+        error "Spares: the router changed the wires of port nets $ports"
+    }
+    set handle [open $spare_dir/rerouted_nets.txt w]
+    puts $handle [join [lsort $changed] "\n"]
+    close $handle
+    return $changed
+}
+
+# Legalize the changed cells with every other cell locked, route their nets again and
+# fill. The caller has taken the fill out and started incremental global routing.
+proc legalize_and_route {changed report} {
+    global block
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set touched [dict create]
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -output_drc $report -verbose 1
+    puts "Spares: [llength $changed] cells legalized, [dict size $touched] nets routed again, router violations [count_violations $report]"
+    if {[set faults [mend_wiring]] > 0} {
+        error "Spares: $faults wiring faults after routing the changed cells again"
+    }
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement
 }
 
 switch $step {
@@ -531,13 +604,14 @@ switch $step {
         dict for {name net} $branches {
             dict set room $name [expr {$max_fanout - [sink_count $net]}]
         }
+        set gate_nets [dict create]
         proc place_group {origin branch target_x target_y} {
-            global group_cells group_count group_report room
+            global group_cells group_count group_report room gate_nets
             set index $group_count
             incr group_count
             dict incr room $branch -1
             set members {}
-            if {$origin eq "cover"} {
+            if {[dict exists $gate_nets $branch]} {
                 lassign [branch_centre [$::block findNet $branch]] source_x source_y
                 place_cells spare_g$index {clock_0 sg13g2_buf_4} $source_x $source_y
             }
@@ -590,10 +664,9 @@ switch $step {
         }
 
         # Nets of the free-running tree that drive clock gates one buffer above the
-        # branches. A flop group far from every branch hangs on the nearest of them with
-        # room, through two buffers in series, the first beside that net's loads, so that
-        # its flops sit as deep as the rest.
-        set gate_nets [dict create]
+        # branches. A flop group that hangs on one of them does so through two buffers in
+        # series, the first beside that net's loads, so that its flops sit as deep as the
+        # rest.
         foreach inst $cells {
             if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
             set net [[find_iterm $inst CLK] getNet]
@@ -605,14 +678,16 @@ switch $step {
         }
 
         # Add a flop group at the farthest cell from a spare flop until every cell is
-        # within the flop bound
+        # within the flop bound, on the nearest branch or net that drives clock gates
+        # with room
+        set sources [dict merge $branches $gate_nets]
         set added 0
         while {1} {
             lassign [farthest_cell sg13g2_sdfrbpq_1] reach x y name
             puts [format "Spares: farthest cell from a spare flop %s, %.1f um" $name [expr {$reach / 1000.0}]]
             if {$reach <= $flop_bound} break
             set best ""
-            dict for {branch net} $gate_nets {
+            dict for {branch net} $sources {
                 if {[dict get $room $branch] < 1} continue
                 lassign [branch_centre $net] bx by
                 set distance [expr {abs($bx - $x) + abs($by - $y)}]
@@ -627,7 +702,7 @@ switch $step {
             # Aim the group as far toward that net as the bound allows, less 30 um for
             # the group's spread, to keep its clock wire short
             lassign $best distance branch
-            lassign [branch_centre [dict get $gate_nets $branch]] bx by
+            lassign [branch_centre [dict get $sources $branch]] bx by
             set reach [expr {$flop_bound - 30000}]
             if {$distance > $reach} {
                 set share [expr {double($reach) / $distance}]
@@ -766,12 +841,13 @@ switch $step {
     route {
         open_step $spare_dir/spare_2_connect.odb
 
-        # Signatures of every routed net before the change
-        set before [dict create]
+        # Signatures of every routed net of the start layout
+        set handle [open $spare_dir/start_wires.txt w]
         foreach net [$block getNets] {
             if {[$net isSpecial]} continue
-            dict set before [$net getName] [wire_signature $net]
+            puts $handle [list [$net getName] [wire_signature $net]]
         }
+        close $handle
 
         # Take the wires off the touched nets and route them with the spares' new nets
         set touched [dict create]
@@ -827,30 +903,14 @@ switch $step {
         puts "Spares: wiring faults 0"
 
         # Nets whose wires the router changed beyond the routed ones
-        set moved {}
-        foreach net [$block getNets] {
-            if {[$net isSpecial]} continue
-            set name [$net getName]
-            if {[dict exists $touched $name]} continue
-            if {![dict exists $before $name] || [dict get $before $name] ne [wire_signature $net]} {
-                lappend moved $name
+        set changed [changed_nets]
+        set others 0
+        foreach name $changed {
+            if {![dict exists $touched $name]} {
+                incr others
             }
         }
-        puts "Spares: [llength $moved] other nets changed by the router"
-
-        # The abstract carries the wires of the port nets, so none may change
-        set port_nets {}
-        foreach name [concat [dict keys $touched] $moved] {
-            if {[llength [[$block findNet $name] getBTerms]]} {
-                lappend port_nets $name
-            }
-        }
-        if {[llength $port_nets]} {
-            error "Spares: the router changed the wires of port nets $port_nets"
-        }
-        set handle [open $spare_dir/rerouted_nets.txt w]
-        puts $handle [join [lsort [concat [dict keys $touched] $moved]] "\n"]
-        close $handle
+        puts "Spares: [llength $changed] nets differ from the start layout, $others of them not routed by the step"
         save_step spare_3_route
     }
 
@@ -863,9 +923,91 @@ switch $step {
             read_spef -corner $corner $spare_dir/spare_3_route.spef
         }
 
-        # The new leaves load their branches and the branches are routed again, which
-        # moves the clock at the branches' registers. Pad each end that then misses the
-        # hold margin at the fast corner with a delay cell, with every start cell locked.
+        # Clock arrival of the function flops at the slow corner
+        set arrivals {}
+        foreach inst [function_cells] {
+            if {[is_scan_flop $inst]} {
+                lappend arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max]
+            }
+        }
+        set arrivals [lsort -real $arrivals]
+        set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+        puts [format "Spares: function flops' clock at the slow corner %.3f to %.3f ns, median %.3f ns" \
+            [lindex $arrivals 0] [lindex $arrivals end] $median]
+
+        # Balance each flop group whose clock lies outside the function flops' range: of
+        # the sizes of its clock buffers, keep those that bring its flops' clock nearest
+        # the median. The last buffer may also be a delay cell.
+        set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+        set last_sizes [concat $sizes sg13g2_dlygate4sd1_1]
+        set choices [dict create]
+        set handle [open $spare_dir/clusters.txt]
+        foreach line [split [string trim [read $handle]] "\n"] {
+            lassign $line prefix origin x y spread branch
+            if {$branch eq ""} continue
+            set buffers [list [$block findInst ${prefix}_clock]]
+            set first [$block findInst ${prefix}_clock_0]
+            if {$first ne "NULL"} {
+                lappend buffers $first
+            }
+            set pin [get_pins ${prefix}_flop_0/CLK]
+            set start [get_property $pin arrival_max]
+            if {$start >= [lindex $arrivals 0] && $start <= [lindex $arrivals end]} {
+                puts [format "  %-10s clock %.3f ns, kept" $prefix $start]
+                continue
+            }
+            set original [lmap buffer $buffers {[$buffer getMaster] getName}]
+            set combinations [lmap size $last_sizes {list $size}]
+            if {[llength $buffers] == 2} {
+                set combinations {}
+                foreach last $last_sizes {
+                    foreach size $sizes {
+                        lappend combinations [list $last $size]
+                    }
+                }
+            }
+            set best ""
+            foreach combination $combinations {
+                foreach buffer $buffers master $combination {
+                    $buffer swapMaster [[ord::get_db] findMaster $master]
+                }
+                set arrival [get_property $pin arrival_max]
+                if {$best eq "" || abs($arrival - $median) < [lindex $best 0]} {
+                    set best [list [expr {abs($arrival - $median)}] $combination $arrival]
+                }
+            }
+            foreach buffer $buffers master $original {
+                $buffer swapMaster [[ord::get_db] findMaster $master]
+            }
+            lassign $best - combination arrival
+            if {$combination ne $original} {
+                dict set choices $prefix [list $buffers $combination]
+            }
+            puts [format "  %-10s clock %.3f ns, with %s %.3f ns" $prefix $start [join $combination " and "] $arrival]
+        }
+        close $handle
+        if {[dict size $choices]} {
+            remove_fillers
+            global_route -start_incremental
+            set changed {}
+            dict for {prefix choice} $choices {
+                lassign $choice buffers combination
+                foreach buffer $buffers master $combination {
+                    $buffer swapMaster [[ord::get_db] findMaster $master]
+                    lappend changed $buffer
+                }
+            }
+            legalize_and_route $changed $spare_dir/spare_4_balance_drc.rpt
+            extract_parasitics -ext_model_file $rules
+            write_spef $spare_dir/spare_4_timing.spef
+            foreach corner {slow fast} {
+                read_spef -corner $corner $spare_dir/spare_4_timing.spef
+            }
+        }
+        puts "Spares: [dict size $choices] flop groups' clock buffers resized"
+
+        # The new loads on the tree move the clock at some function registers. Pad each end
+        # that then misses the hold margin at the fast corner with a delay cell.
         set hold_margin [expr {[info exists ::env(SPARE_HOLD_MARGIN)] ? $::env(SPARE_HOLD_MARGIN) : 0.05}]
         set ends {}
         foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000 \
@@ -875,10 +1017,6 @@ switch $step {
         }
         puts "Spares: [llength $ends] ends under the hold margin of $hold_margin ns"
         if {[llength $ends]} {
-            set before [dict create]
-            foreach inst [$block getInsts] {
-                dict set before [$inst getName] 1
-            }
             remove_fillers
             global_route -start_incremental
             set padded 0
@@ -888,55 +1026,29 @@ switch $step {
                 incr padded
             }
             set changed {}
-            set locked {}
             foreach inst [$block getInsts] {
-                if {[dict exists $before [$inst getName]]} {
-                    if {[$inst getPlacementStatus] eq "PLACED"} {
-                        $inst setPlacementStatus LOCKED
-                        lappend locked $inst
-                    }
-                } else {
+                if {[string match hold_spares_* [$inst getName]]} {
                     lappend changed $inst
                 }
             }
-            detailed_placement
-            foreach inst $locked {
-                $inst setPlacementStatus PLACED
-            }
-            set touched [dict create]
-            foreach inst $changed {
-                foreach iterm [$inst getITerms] {
-                    set net [$iterm getNet]
-                    if {$net ne "NULL" && ![$net isSpecial]} {
-                        dict set touched [$net getName] $net
-                    }
-                }
-            }
-            dict for {name net} $touched {
-                set wire [$net getWire]
-                if {$wire ne "NULL"} {
-                    odb::dbWire_destroy $wire
-                }
-            }
-            global_route -end_incremental
-            detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
-                -output_drc $spare_dir/spare_4_repair_drc.rpt -verbose 1
-            puts "Spares: [llength $changed] delay cells, [dict size $touched] nets routed again, router violations [count_violations $spare_dir/spare_4_repair_drc.rpt]"
-            if {[set faults [mend_wiring]] > 0} {
-                error "Spares: $faults wiring faults after the hold repair"
-            }
-            set handle [open $spare_dir/repaired_nets.txt w]
-            puts $handle [join [lsort [dict keys $touched]] "\n"]
-            close $handle
-            filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-            global_connect
-            check_placement
+            legalize_and_route $changed $spare_dir/spare_4_repair_drc.rpt
             extract_parasitics -ext_model_file $rules
             write_spef $spare_dir/spare_4_timing.spef
             foreach corner {slow fast} {
                 read_spef -corner $corner $spare_dir/spare_4_timing.spef
             }
         }
+
+        # Spare flops' clock after the balance
+        set spread {}
+        foreach inst [spare_insts] {
+            if {[is_scan_flop $inst]} {
+                lappend spread [get_property [get_pins [$inst getName]/CLK] arrival_max]
+            }
+        }
+        set spread [lsort -real $spread]
+        puts [format "Spares: spare flops' clock at the slow corner %.3f to %.3f ns" [lindex $spread 0] [lindex $spread end]]
+        puts "Spares: [llength [changed_nets]] nets differ from the start layout"
         puts "Spares"
         write_stage_report $spare_dir/spare_4_timing.rpt "Crete-SLL spare cells, extracted parasitics"
         save_step spare_4_timing

@@ -69,14 +69,15 @@ reason = "the spare cells, their ties and the flop groups' clock buffers are new
 figure = "power_mw"
 max = 32.0
 
-# The stage's size (run record Release 1.3): 868 cells added, which are the 64 gate
+# The stage's size (run record Release 1.3): 867 cells added, which are the 64 gate
 # clusters (12 unit clusters of 11 gates and 3 ties, 52 of 8 gates and 3 ties) and the 24
-# flop groups (2 flops, 2 ties and a clock buffer, or two for the 8 added to cover);
-# nothing removed, resized or moved; the 291 nets that the stage routes and the 272 that
-# the detailed router changed beside them
+# flop groups (2 flops, 2 ties and a clock buffer, or two for the 7 that hang on nets
+# that drive clock gates); nothing removed, resized or moved; the 290 nets that the
+# stage routes, the 272 that the detailed router changed beside them and the 1 that
+# it changed when the balance routed the resized clock buffers again
 [[goal]]
 figure = "cells_added"
-max = 868
+max = 867
 
 [[goal]]
 figure = "cells_removed"

@@ -388,7 +388,7 @@ built on it.
        where a cell is over the flop bound from every group, through two buffers on a
        free-running net that drives clock gates one level higher. A register of a gated
        unit made from a spare takes the multiplexer as its hold path.
-     - run S2: connect step lists each group's clock net and its loads (8 at most);
+     - run S3: connect step lists each group's clock net and its loads (8 at most);
        sign-off electrical, clocks and slack
    * - SP-2
      - The bound assumed the leg out to the spare is driven at 10.6 ps/fF at most, but
@@ -398,8 +398,8 @@ built on it.
      - The bound is derived with 18.6 ps/fF out and 10.6 ps/fF back on the extracted
        0.150 fF/um, at the 95% control slack: 224 um, bound 200 um. A fix on the 5% of
        tighter control paths takes a nearer spare or the buffer on the leg out.
-     - run S2: spread check, every cell within 192.7 um of each gate kind, median
-       about 95 um
+     - run S3: spread check, every cell within 192.7 um of each gate kind, median
+       about 93 um
    * - SP-3
      - The 4-bit class leaves out registers that a fix can touch (release 1.2 changed
        ``linker.ct_word[3]``), and 161 endpoints have less slack than 150 um costs; the
@@ -415,7 +415,7 @@ built on it.
      - moderate
      - The flops left the gate clusters, and every cluster and group keeps at least one
        free load on a tie of each value (7 and 15 of 8 and 16 at most in a unit cluster).
-     - run S2: connect step; sign-off electrical
+     - run S3: connect step; sign-off electrical
    * - SP-5
      - "Fills nothing" cannot hold, since new wires cross the metal fill, and the flow's
        hold and antenna repairs add delay cells and diodes, which are base layers.
@@ -430,28 +430,28 @@ built on it.
      - minor
      - Unit clusters carry a second NAND2, NOR2 and inverter, the specification names
        substitutes (AOI21 as a NOR2, OAI21 as a NAND2) and the lattice's origin.
-     - run S2: within 200 um of the ingress change 6 NOR2 and 5 AOI21, 5 inverters and
+     - run S3: within 200 um of the ingress change 6 NOR2 and 5 AOI21, 5 inverters and
        5 XOR2; of the linker change every kind it needs (run record)
    * - SP-7
      - Lattice points on macros move up to 160 um, so the lattice alone does not meet
        the bound, and the plan stated no count.
      - minor
      - The specification says the cover step meets the bound and states the counts.
-     - run S2: 1 gate cluster and 8 flop groups added to cover; spread check
+     - run S3: 1 gate cluster and 8 flop groups added to cover; spread check
    * - SP-8
      - Stitching the spare flops into the chains makes them 706 to 719 flops long
        against "balanced within one flop", and no check on the routed layout sees it.
      - minor
      - The spare flops stay off the chains (specification, Flop groups), so the chains
        keep release 1.2's lengths; a change that uses a spare flop stitches it.
-     - run S2: scan shift simulation of every chain, 700 to 702 flops
+     - run S3: scan shift simulation of every chain, 700 to 702 flops
    * - SP-9
      - The median of x and of y apart can lie far from every register: the reset
        pipeline's point was 166 um from both of its registers.
      - minor
      - A unit cluster stands at the control register nearest to the median, and a unit
        is the first level of the hierarchy.
-     - run S2: place step lists each unit cluster's register place
+     - run S3: place step lists each unit cluster's register place
    * - SP-10
      - 175 of the 5,606 flops are ``sg13g2_sdfrbpq_2``, so the flop is not the cell of
        every register.

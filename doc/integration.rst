@@ -13,7 +13,9 @@ not change, and from the supply runs made on the earlier layout F6, F6-ends and 
 (runs/ir_feed.rst). A figure is marked with the run that gave it. Release 1.2 (layout
 E3, an ECO on F8) moves none of the slack, power or drop figures by more than 1 ps or
 0.02 mW. Its scan chains are in section `Scan`_, and its other changes in section
-`Changes in release 1.2`_.
+`Changes in release 1.2`_. Release 1.3 (layout S3) adds spare cells to E3, which raise the
+workload power to 25.2 mW and the fast-corner hold slack to +0.058 ns and move setup by
+under 1 ps (section `Spare cells`_).
 
 
 Hand-off views
@@ -333,7 +335,7 @@ The block has 8 scan chains, chain i running from ``scan_in[i]`` to ``scan_out[i
 release 1.2 put its two registers into chains 3 and 6, so a test program for release 1.1
 must take the lengths below. The 48 spare flops of release 1.3 are on no chain.
 
-.. list-table:: Scan chains (E3 and S2, releases 1.2 and 1.3)
+.. list-table:: Scan chains (E3 and S3, releases 1.2 and 1.3)
    :header-rows: 1
    :widths: 40 60
 
@@ -458,14 +460,14 @@ which raises the block's port skew in that mode from 54 to 74 ps.
 Spare cells
 ===========
 
-Release 1.3 (layout S2) adds 868 spare cells to the release 1.2 layout, so that a later
+Release 1.3 (layout S3) adds 867 spare cells to the release 1.2 layout, so that a later
 change of function can be made in the metal and via masks alone. Spares serve no
 function. ``build/handoff/crete_sll_spares.tsv`` lists each with its place and unit, and
 the Crete-SLL specification, section Spare cells, derives the set. Every placed cell of
 the function has a spare of each gate kind within 200 um and a spare flop within 450 um,
 measured along x plus y.
 
-.. list-table:: Spare cells (S2)
+.. list-table:: Spare cells (S3)
    :header-rows: 1
    :widths: 30 22 12 36
 
@@ -514,18 +516,22 @@ measured along x plus y.
      - 88, 152
      - at most 8 loads each, with room for one more of each value in every cluster
    * - clock buffers of the flop groups
-     - ``sg13g2_buf_4``
-     - 32
-     - on the free-running clock tree
+     - ``sg13g2_buf_1`` to ``_8``, ``sg13g2_dlygate4sd1_1``
+     - 31
+     - on the free-running clock tree, sized so that the spare flops' clocks fall within
+       the function flops' range
 
 The gates stand in 64 clusters (``spare_N_*``): 12 beside the control logic of each unit,
 51 on a staggered lattice of 170 um rows and 340 um points, and 1 added where a cell was
 still farther than 200 um from a kind. The flops stand in 24 groups of two
 (``spare_gN_*``), each on a clock buffer of its own that hangs on a branch of the
-free-running clock tree, or through two buffers on a net that drives clock gates. Spare
+free-running clock tree, or through two buffers on a net that drives clock gates (7 of
+the groups). Spare
 flops run on the free-running clock now, so their clock load and power are in the
-figures of this release, and a change that uses one does not touch the clock tree. They
-are on no scan chain.
+figures of this release, and a change that uses one does not touch the clock tree. Their
+clocks arrive within 10 ps of the range of the function flops' clocks at the slow and
+fast corners, so the timing views' clock tree paths barely move. They are on no scan
+chain.
 
 To use spares in a change of metal only:
 

@@ -513,9 +513,9 @@ plan was corrected to about 41,000. Release 1.1 places 38,615 cells, 32,510 of t
 synthesized. The clock gates of release 1.1 take the hold multiplexers out of the gated
 registers' inputs, and the placement no longer buffers the tie of the flops' reset pins
 (runs/repair_cells.rst). The ECO of release 1.2 adds 17 cells to that layout and removes
-2, so it places 38,630 (runs/release_1_2.rst). Release 1.3 adds 868 spare cells, ties
+2, so it places 38,630 (runs/release_1_2.rst). Release 1.3 adds 867 spare cells, ties
 and clock buffers (section Spare cells), counted apart from the function's cells, for
-39,498 placed cells (runs/release_1_3.rst). The table gives each unit's estimate from the Units table, its
+39,497 placed cells (runs/release_1_3.rst). The table gives each unit's estimate from the Units table, its
 synthesized cells and flops, and the cells that it keeps in the final layout with their
 share of all placed cells. Figures are from run F8 (runs/release_1_1.rst), counted by
 scripts/cell_count.py from the synthesized netlist and the final DEF. A unit's placed
@@ -1158,8 +1158,10 @@ serves as a NOR2, and an OAI21 with A2 tied low as a NAND2.
      - 2
      - D, ``SCD``, ``SCE`` low, ``RESET_B`` high
 
-Inputs are tied to the value that does not control the gate, so a change that uses one
-input of a gate leaves the other tied. The flip-flop is the cell that synthesis and scan
+A NAND2's inputs are tied high, a NOR2's low, an AOI21's AND inputs high and an OAI21's
+OR inputs low, so a change that uses one input of such a pair leaves its partner tied.
+A change that uses the other term of an AOI21 or OAI21 ties one input of the pair the
+other way, from the cluster's free tie load. The flip-flop is the cell that synthesis and scan
 give every register (repair upsized 175 of the 5,606 to ``sg13g2_sdfrbpq_2``). The
 buffer has about a tenth of the output resistance of a one-drive gate (1.1 to 1.3 ps/fF
 against 9 to 19 ps/fF at the slow corner), so it can take over a net that a fix
@@ -1217,9 +1219,12 @@ gates. The flops therefore come in groups of two with a clock buffer of their ow
 free-running tree, the nets that drive the leaf buffers. Each of the 16 branches has room
 for at least one more load, and gets one group at the centre of its leaf buffers, so a
 group's flops sit as deep in the tree as the other registers. Where a cell is still
-farther than 450 um from a spare flop, a group is added at that cell and hangs through
-two buffers in series on the nearest net of the free-running tree that drives clock gates,
-which lies one buffer above the branches.
+farther than 450 um from a spare flop, a group is added toward the nearest branch with
+room, or toward the nearest net of the free-running tree that drives clock gates, one
+buffer above the branches, on which it hangs through two buffers in series. After
+routing, each group whose clock falls outside the range of the function flops' clocks at
+the slow corner gets the sizes of its clock buffers (``sg13g2_buf_1`` to ``_8``, and
+``sg13g2_dlygate4sd1_1`` as the last) that bring it nearest their median.
 
 Clocking the spare flops now puts their load and clock power into the sign-off that
 checks them, and a change that uses one wires only its D input and its output's new

@@ -320,13 +320,24 @@ capacity (all had free real tracks); area is standard-cell area without fill.
      - release_1_3.rst
    * - S2
      - S1 with spares kept 30 um from every signal pin, no port net changed
-     - whole sign-off: SIGNOFF PASS, record written; LEF equal to release 1.2's
+     - whole sign-off: SIGNOFF PASS; LEF equal to release 1.2's; spare flops' clocks
+       0.20 ns early to 0.13 ns late
      - +0.706
      - 0
      - +0.056
      - 0 (incremental)
      - 0
      - 673,560
+     - release_1_3.rst
+   * - S3
+     - S2 with the flop groups' clock buffers sized to the function flops' clock
+     - whole sign-off: SIGNOFF PASS, record written; the release layout
+     - +0.706
+     - 0
+     - +0.058
+     - 0 (incremental)
+     - 0
+     - 673,538
      - release_1_3.rst
 
 The runs F6-100, F6-200, F6-400 and F6-ends of the chip's supply feed are in
@@ -337,4 +348,4 @@ by kind and unit in power.rst. Other records: lane_count.rst (the lane count),
 cordic_trial.rst (CORDIC trial synthesis). signoff.csv holds the main figures of F8
 (crete_sll), of the release 1.2 ECO (crete_sll_summary_eco) and of the release 1.3 spare
 layout (crete_sll_spare_cells), which the sign-off's record check compares. E3_eco.png
-shows the cells that the ECO added, and S2_spares.png the spare clusters of release 1.3.
+shows the cells that the ECO added, and S3_spares.png the spare clusters of release 1.3.

@@ -3,7 +3,7 @@ Release 1.3
 
 Release 1.3 of Crete-SLL places spare cells on the routed and filled database of release
 1.2 (layout E3, commit b8d414f), so that a later change of function can be made in the
-metal and via masks alone. Its layout is S2. The function is release 1.2's: the RTL,
+metal and via masks alone. Its layout is S3. The function is release 1.2's: the RTL,
 model, testbench and cases, the release 1.2 patches and the flow scripts that build F8 and
 E3 are unchanged, so ``make`` still rebuilds both, byte for byte (the F8 and E3 DEFs of
 this tree were rebuilt and compared). The spare stage has its own configuration,
@@ -38,11 +38,12 @@ built (Crete-SLL design review, findings SP-1 to SP-11: 1 serious, 4 moderate, 6
      - 2 ``sg13g2_sdfrbpq_1`` on a clock buffer of their own; 1 tie high, 1 tie low
    * - flop groups added to cover
      - 8
-     - as above, on two clock buffers in series
+     - as above; 7 hang on nets that drive clock gates, on two clock buffers in series,
+       and 1 on a branch
 
 That is 596 spares that a change can use (76 NAND2, 76 NOR2, 76 inverters, 64 each of
 AOI21, OAI21, MUX2, XOR2 and buffer, 48 flops), 1.54% of the 38,630 function cells,
-with 240 ties and 32 clock buffers: 868 cells in all. The gate clusters stand on a
+with 240 ties and 31 clock buffers: 867 cells in all. The gate clusters stand on a
 staggered lattice from the core's corner, rows 170 um apart and points 340 um apart in
 a row, so their nearest neighbours lie 240 um apart.
 
@@ -157,8 +158,9 @@ The spare stage
    median place of its control registers; then the kept lattice points; then a cover
    cluster where a cell was still 214.6 um from a kind. Each flop group stands at the
    centre of the leaf buffers of one branch of the free-running tree; then 8 groups are
-   added, each aimed 420 um from the farthest cell toward the nearest free-running net
-   that drives clock gates, with the first of its two buffers beside that net's loads.
+   added, each aimed 420 um from the farthest cell toward the nearest branch with room
+   or free-running net that drives clock gates, the latter through two buffers with the
+   first beside that net's loads.
    Every cell takes the nearest sites that hold only fill, outside the macro halos, the
    placement blockages and a 30 um strip around every signal pin. 1,179 fill cells were
    taken out and the gaps filled again; no start cell moved.
@@ -166,14 +168,18 @@ The spare stage
    group's clock buffer on its branch (the 16 branches now carry 5 to 8 loads, the three
    gate nets 2 to 5); supplies joined. The chains are traced and hold no spare: 701, 701,
    701, 702, 700, 700, 701 and 700 flops.
-3. Route: the 291 nets of the spares and the clock nets that gained a load are routed
+3. Route: the 290 nets of the spares and the clock nets that gained a load are routed
    incrementally: 0 router violations, 0 antenna faults, 0 wiring faults. The step
-   compares every net's wire with its state before and finds 272 more that the detailed
-   router changed, none of them on a port. The stage stops if a port net changes, since
-   the abstract carries those wires.
-4. Timing: extraction, then every end under a hold margin of 0.05 ns at the fast corner
-   would get a delay cell with the start cells locked. None did in S2: setup +0.796 ns at
-   the slow corner and hold +0.059 ns at the fast one on the stage's extraction.
+   compares every net's wire with the start layout's and finds 272 more that the
+   detailed router changed, none of them on a port. The stage stops if a port net
+   changes, since the abstract carries those wires.
+4. Timing: extraction, then the balance of the flop groups' clocks (below): 9 groups
+   whose clock fell outside the function flops' range (5.579 to 5.735 ns at the slow
+   corner) took other sizes of their clock buffers, which were legalized with every
+   other cell locked and routed again (21 nets, 1 more net changed beside them). Then
+   every end under a hold margin of 0.05 ns at the fast corner would get a delay cell;
+   none did in S3: setup +0.768 ns at the slow corner and hold +0.064 ns at the fast one
+   on the stage's extraction.
 5. Final views, GDS with fill, the routing check (0 markers).
 
 Runs
@@ -214,8 +220,16 @@ Runs
    * - S2
      - spares kept out of a 30 um strip around every signal pin, and the stage stops on
        a changed port net
-     - SIGNOFF PASS, 31 checks, record written; LEF and pin order equal release 1.2's;
-       the release layout
+     - SIGNOFF PASS, 31 checks; LEF and pin order equal release 1.2's, and a clean
+       checkout of its commit (5389cce) passed ``.ci/run``, ``make signoff``, ``make
+       handoff`` and the ``--release`` run; but the timing views' clock tree paths moved
+       by -0.114 and +0.148 ns at the slow corner, since the spare flops' clocks arrived
+       0.20 ns before to 0.13 ns after the function flops' median
+   * - S3
+     - S2 with the balance of the flop groups' clock buffers, and cover groups also on
+       branches with room
+     - SIGNOFF PASS, 31 checks, record written; spare flops' clocks within 10 ps of the
+       function flops' range; the release layout
 
 The frozen figures
 ------------------
@@ -224,7 +238,7 @@ The configuration's ``[frozen]`` table starts from release 1.2's final DEF and k
 ports, pins, pin order, outline, placement, logic and clock tree, with ``spare_*`` as the
 exception: the spares, their ties and the groups' clock buffers are new, and the flops
 and clock buffers are new sinks of the free-running tree. Sign-off's note counts 48
-allowed changes in logic (the spare flops) and 80 in the clock tree (48 flops and 32
+allowed changes in logic (the spare flops) and 79 in the clock tree (48 flops and 31
 buffers). The bounds of the goals are the stage's own counts.
 
 .. list-table::
@@ -232,15 +246,16 @@ buffers). The bounds of the goals are the stage's own counts.
 
    * - Figure
      - Bound
-     - S2
+     - S3
    * - cells_added
-     - 868, the planned spares, ties and clock buffers
-     - 868
+     - 867, the planned spares, ties and clock buffers
+     - 867
    * - cells_removed, cells_resized, cells_moved
      - 0
      - 0, 0, 0
    * - nets_rerouted
-     - 563, the 291 nets that the stage routes and the 272 that the router changed
+     - 563, the 290 nets that the stage routes, the 272 that the router changed beside
+       them and 1 that it changed when the balance routed the resized buffers again
      - 563
    * - ports, pins, pin order, outline, placement, logic, clock tree
      - unchanged but for ``spare_*``
@@ -271,54 +286,109 @@ kind, the farthest at 214.6 um.
     MUX2       sg13g2_mux2_1          64     200.0       93.4    155.7    187.2  sram_tie_133
     XOR2       sg13g2_xor2_1          64     200.0       93.4    156.1    187.4  peak_extractor._14491_
     buffer     sg13g2_buf_4           64     200.0       92.9    155.5    189.1  vote_unit.u_crossbar._1569_
-    flip-flop  sg13g2_sdfrbpq_1       48     450.0      138.8    332.8    437.9  output8532
+    flip-flop  sg13g2_sdfrbpq_1       48     450.0      132.7    331.6    437.9  output8532
     spread: PASS
 
 Clock of the spare flops
 ------------------------
 
-On the stage's extraction the spare flops' clocks arrive 0.20 ns before to 0.13 ns after
-the median of the function flops at the slow corner (function flops span 0.18 ns), and
-0.07 ns before to 0.10 ns after it at the fast corner (function flops 0.07 ns). The
-earliest are the cover group on the east bank controllers' gate net, the latest the group
-at the north-west corner, whose second buffer lies about 1 mm from its first. A change
-that makes a register of one of these must time its hold with that skew, and can use a
-spare buffer as a delay.
+Before the balance (layout S2) the spare flops' clocks arrived 0.20 ns before to 0.13 ns
+after the function flops' median at the slow corner, against a spread of 0.18 ns among
+the function flops themselves. The earliest were cover groups hung through two
+``sg13g2_buf_4`` on nets that drive clock gates, since those two buffers with a light
+load are faster than a clock gate and a full leaf, and the latest a group whose second
+buffer lay about 1 mm from its first. The timing views of S2 showed it as clock tree
+paths of 1.131 to 1.558 ns at the slow corner, against 1.244 to 1.410 ns for release 1.2.
+
+The stage now sizes the clock buffers of each group whose clock falls outside the
+function flops' range, from ``sg13g2_buf_1`` to ``_8`` and with
+``sg13g2_dlygate4sd1_1`` as the last buffer, to the combination nearest the median. Nine
+groups changed: 6 took a delay cell as their last buffer and 3 another buffer size. A
+cover group of the north-west corner now hangs on a branch with room, about 600 um
+nearer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock arrival, ns (stage extraction)
+     - function flops
+     - spare flops, S2
+     - spare flops, S3
+   * - slow corner, latest
+     - 5.579 to 5.735
+     - 5.452 to 5.782
+     - 5.576 to 5.719
+   * - fast corner, earliest
+     - 0.531 to 0.604
+     - 0.490 to 0.659
+     - 0.522 to 0.585
+
+The timing views' clock tree paths of S3 are 1.223 to 1.415 ns at the slow corner on
+sign-off's parasitics, against 1.244 to 1.410 ns for release 1.2.
 
 Before and after
 ----------------
+
+Slack in ns from sign-off (extracted parasitics, 5% OCV), release 1.2 (E3) against
+release 1.3 (S3), and from the fill timing of ``make signoff`` (the same layouts with
+their GDS fill as grounded shapes, slow and fast corners only):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, check
+     - slow E3 / S3
+     - typical E3 / S3
+     - fast E3 / S3
+     - with fill: slow E3 / S3
+     - with fill: fast E3 / S3
+   * - func, setup
+     - +0.705 / +0.706
+     - +2.706 / +2.705
+     - +3.308 / +3.307
+     - +0.402 / +0.403
+     - +3.284 / +3.284
+   * - func, hold
+     - +0.236 / +0.236
+     - +0.154 / +0.154
+     - +0.050 / +0.058
+     - +0.286 / +0.286
+     - +0.095 / +0.095
+   * - shift, setup
+     - +25.950 / +25.961
+     - +27.492 / +27.500
+     - +28.330 / +28.336
+     - +25.604 / +25.616
+     - +28.215 / +28.220
+   * - shift, hold
+     - +0.236 / +0.236
+     - +0.154 / +0.154
+     - +0.050 / +0.058
+     - +0.286 / +0.286
+     - +0.095 / +0.095
+
+The worst paths are release 1.2's. The worst hold end at the fast corner is still the
+event buffer's ``A_ADDR[6]``, 8 ps better. In S2, with the same loads on the branches,
+its launching register's clock arrived 6.3 ps later than in E3 (0.562 to 0.568 ns on the
+stages' extraction), since its branch took a spare group's load, while the macro's clock
+did not move.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.2 (E3)
-     - Release 1.3 (S2)
-   * - setup at 8.5 ns, mode func, slow / typical / fast
-     - +0.705 / +2.706 / +3.308 ns
-     - +0.706 / +2.705 / +3.307 ns
-   * - hold, mode func, slow / typical / fast
-     - +0.236 / +0.154 / +0.050 ns
-     - +0.236 / +0.154 / +0.056 ns
-   * - scan shift at 20 MHz, setup slow / hold fast
-     - +25.95 / +0.050 ns
-     - +25.96 / +0.056 ns
-   * - fill timing (scripts): setup slow without / with the fill, both modes
-     - func +0.705 / +0.402, shift +25.950 / +25.604 ns
-     - func +0.706 / +0.403, shift +25.962 / +25.616 ns
-   * - fill timing: hold fast without / with the fill, both modes
-     - +0.050 / +0.095 ns
-     - +0.056 / +0.092 ns
+     - Release 1.3 (S3)
    * - workload power at the typical corner, at most 32.0 mW
      - 24.715 mW
-     - 25.196 mW; the 48 spare flops' clock pins and their 32 buffers toggle every
+     - 25.164 mW; the 48 spare flops' clock pins and their 31 buffers toggle every
        cycle
    * - static IR drop
      - 0.048%
      - 0.049% (0.585 mV)
    * - port skew at the slow corner, mode func / mode shift
      - 44 / 74 ps
-     - 43 / 79 ps
+     - 43 / 77 ps
    * - clock slew, highest pin at the typical corner (sign-off bound 150 ps)
      - 96.1 ps
      - 96.7 ps
@@ -327,10 +397,10 @@ Before and after
      - 5,664
    * - placed cells
      - 38,630
-     - 39,498: 38,630 of the function and 868 spares, ties and clock buffers
+     - 39,497: 38,630 of the function and 867 spares, ties and clock buffers
    * - cells by kind
      - 5,606 flops, 72 clock gates, 1,064 clock buffers, 854 ties
-     - 5,606 flops and 48 spare flops, 72 clock gates, 1,064 clock buffers and 32 for
+     - 5,606 flops and 48 spare flops, 72 clock gates, 1,064 clock buffers and 31 for
        the spare flops, 854 ties and 240 for the spares, 548 spare gates
    * - utilization (cells and macros over the core)
      - 54.2%
@@ -343,7 +413,7 @@ Before and after
      - 192.7 um (bound 200) / 437.9 um (bound 450)
    * - frozen figures
      - 17 added, 2 removed, 0 moved, 62 nets (of release 1.2's ECO on F8)
-     - 868 added, 0 removed, 0 resized, 0 moved, 563 nets
+     - 867 added, 0 removed, 0 resized, 0 moved, 563 nets
    * - DRC, LVS, antennas
      - main deck 0 markers, LVS clean, 0 antenna faults
      - main deck 0 markers, LVS clean, 0 antenna faults

@@ -21,18 +21,18 @@ crete_sll_spare_cells,bench_cycles_per_event,24.64
 crete_sll_spare_cells,bench_strong_cycles_per_event,40.08
 crete_sll_spare_cells,bench_workload_end_ns,359087
 crete_sll_spare_cells,bench_workload_start_ns,4500.8
-crete_sll_spare_cells,cell_area_um2,673560
+crete_sll_spare_cells,cell_area_um2,673538
 crete_sll_spare_cells,core_area_um2,2.78135e+06
 crete_sll_spare_cells,die_area_um2,2.85565e+06
 crete_sll_spare_cells,excepted_endpoints,0
 crete_sll_spare_cells,exceptions,1
-crete_sll_spare_cells,hold_slack_ns,0.055983
+crete_sll_spare_cells,hold_slack_ns,0.058069
 crete_sll_spare_cells,period_ns,8.5
-crete_sll_spare_cells,power_mw,25.1964
-crete_sll_spare_cells,setup_slack_ns,0.706205
+crete_sll_spare_cells,power_mw,25.1636
+crete_sll_spare_cells,setup_slack_ns,0.706195
 crete_sll_spare_cells,synth_cells,32563
 crete_sll_spare_cells,timed_endpoints,30132
-crete_sll_spare_cells,wire_length_um,2.41121e+06
+crete_sll_spare_cells,wire_length_um,2.41014e+06
 crete_sll_summary_eco,bench_cycles,45246
 crete_sll_summary_eco,bench_cycles_per_event,24.64
 crete_sll_summary_eco,bench_strong_cycles_per_event,40.08

@@ -1234,9 +1234,9 @@ it must follow the unit's enable.
 
 The spare flops stay off the scan chains, with their scan input and scan enable tied
 low, their D input tied low and their reset tied high. A spare captures a constant, so
-scanning it now would test nothing, while stitching 48 flops into the chains would
-change the scan input of as many function registers and lengthen the chains to 702 to
-712 flops. Off the chains, the chains, their lengths and the logic of every register stay
+scanning it now would test nothing, while stitching the 48 flops into the chains
+changed the scan input of 40 function registers in a trial and lengthened the chains to
+702 to 712 flops. Off the chains, the chains, their lengths and the logic of every register stay
 as in release 1.2. A change that makes a register of a spare flop stitches it in metal
 into the nearest chain link, as the release 1.2 ECO did for its two registers: the
 spare's scan input takes the link's net, the next flop's scan input takes the spare's
@@ -1250,9 +1250,10 @@ Connections
 Every spare input is tied through the cluster's or group's own tie cells, one
 ``sg13g2_tiehi`` and two ``sg13g2_tielo`` in a gate cluster and one of each in a flop
 group, at most 8 inputs each, the library's fanout limit. A unit cluster ties 7 inputs
-high and 15 low, a lattice cluster 5 and 12, and a flop group 2 and 6. Each input goes to the nearest
-tie of its value with room. Every cluster and group keeps at least one free load on a tie
-of each value, so a change that needs a new constant can take it there. The gates'
+high and 15 low, a lattice cluster 5 and 12, and a flop group 2 and 6. Each input goes
+to the nearest tie of its value with room. Every cluster and group keeps at least one
+free load on a tie of each value, so a change that needs a new constant can take it
+there. The gates'
 outputs are left open, and the supplies are joined like every other cell's.
 
 Change in metal

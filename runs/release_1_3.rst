@@ -3,7 +3,7 @@ Release 1.3
 
 Release 1.3 of Crete-SLL places spare cells on the routed and filled database of release
 1.2 (layout E3, commit b8d414f), so that a later change of function can be made in the
-metal and via masks alone. Its layout is S3. The function is release 1.2's: the RTL,
+metal and via masks alone. Its layout is S3, commit 29505c5. The function is release 1.2's: the RTL,
 model, testbench and cases, the release 1.2 patches and the flow scripts that build F8 and
 E3 are unchanged, so ``make`` still rebuilds both, byte for byte (the F8 and E3 DEFs of
 this tree were rebuilt and compared). The spare stage has its own configuration,
@@ -417,6 +417,83 @@ did not move.
    * - DRC, LVS, antennas
      - main deck 0 markers, LVS clean, 0 antenna faults
      - main deck 0 markers, LVS clean, 0 antenna faults
+
+Hand-off
+--------
+
+``make handoff`` of the clean checkout (below) wrote release 1.3's views from the S3
+database on its sign-off parasitics and release 1.2's from E3 beside them, with every
+view check passing on both, and the list of spares:
+
+::
+
+    PASS  crete_sll.lef: equal (build/handoff_1_2 and build/handoff)
+    PASS  crete_sll_pin_order.txt: equal (build/handoff_1_2 and build/handoff)
+    netlist: 38636 -> 39503 cells, 867 added, 0 removed, 0 of another master
+    PASS  crete_sll_slow_1p08V_125C.lib: pins equal, 0 arcs in one view only, 290 of 291 arcs changed by at most 0.0810 ns, ...
+        scan_out[4] from clk (rising_edge): 0.0810 ns
+        evt_valid from clk (hold_rising): 0.0411 ns
+        bist_sel[1] from clk (hold_rising): 0.0220 ns
+        clk from - (min_clock_tree_path): 0.0216 ns
+    PASS  crete_sll_typ_1p20V_25C.lib: pins equal, 0 arcs in one view only, 290 of 291 arcs changed by at most 0.0261 ns, ...
+    PASS  crete_sll_fast_1p32V_m40C.lib: pins equal, 0 arcs in one view only, 291 of 291 arcs changed by at most 0.0162 ns, ...
+    PASS  abstract, pin order, timing-view pins and arcs equal to the earlier release
+    867 spare cells in build/handoff/crete_sll_spares.tsv: AOI21 64, MUX2 64, NAND2 76, NOR2 76, OAI21 64, XOR2 64,
+        buffer 64, clock buffer 31, flip-flop 48, inverter 76, tie 240
+
+The netlist gains only the spares. Most arcs move by a few picoseconds. ``scan_out[4]``
+moves by 81 ps at the slow corner, since the last flop of chain 4 is clocked from branch
+``clknet_5_4__f_clk``, which took a group's clock buffer, and ``evt_valid``'s hold by
+41 ps.
+
+Release from a clean checkout
+-----------------------------
+
+Release 1.3 is commit 29505c5, layout S3. A clean clone of that commit, with an empty
+home folder and an empty build folder, ran these steps in order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``.ci/run``
+     - passed, 8 of 8 steps (the new step checks the release 1.3 configuration's lock
+       and design), 7 min 11 s
+   * - ``make signoff``
+     - SIGNOFF PASS at all three configurations, records compared: crete_sll 31 checks
+       (F8), crete_sll_summary_eco 32 checks (E3), crete_sll_spare_cells 32 checks (S3,
+       whose DEF equals the development tree's byte for byte); floorplan, scan shift,
+       four-state at 4 reset edges and fill timing passed on all three, and the spread
+       check and its fault on S3; 51 min 51 s
+   * - ``make handoff``
+     - all views of both releases built, every view check PASS, comparison PASS, the list
+       of spares written, 31 s
+   * - ``signoff run signoff/crete_sll_spare_cells.toml --release`` (own output folder)
+     - SIGNOFF PASS, 32 checks, nothing open; 10 min 8 s
+
+The ``--release`` run's check lines:
+
+::
+
+    PASS  lock         2 of 2    PASS  design       14 of 14   PASS  size         2 of 2
+    PASS  structure    7 of 7    PASS  bench        15 of 15   PASS  placement    3 of 3
+    PASS  antenna      1 of 1    PASS  grid         7 of 7     PASS  crossings    4 of 4
+    PASS  equiv        6 of 6    PASS  parasitics   3 of 3     PASS  electrical   19 of 19
+    PASS  corners      12 of 12  PASS  slack        30 of 30   PASS  frozen       8 of 8
+    PASS  exceptions   3 of 3    PASS  constrained  19 of 19   PASS  clocks       10 of 10
+    PASS  macros       15 of 15  PASS  sdc          20 of 20   PASS  coverage     3 of 3
+    PASS  gatesim      24 of 24  PASS  power        3 of 3     PASS  routing      6 of 6
+    PASS  rtl          7 of 7    PASS  ir           2 of 2     PASS  mutants      2 of 2
+    PASS  lvs          12 of 12  PASS  drc          3 of 3     PASS  goals        9 of 9
+    PASS  faults       7 of 7    PASS  record       19 of 19
+    N/A   rebuilt, levels
+    SIGNOFF PASS crete_sll_spare_cells: 32 passed; not applicable: rebuilt, levels
+
+As in release 1.2, the rtl check notes that 65 of its 18,711 compare points (the CORDIC's
+rounding register) rest on 20,000 random cycles rather than a full proof, while equiv
+proves the netlist equal to release 1.2's synthesized netlist. The kit's extra rules were
+left out, as at every release over 10,000 cells, and density was not checked.
 
 Not checked here: that a metal-only change on these spares passes; the first such change
 will be its test. The SRAMs' insides, dynamic IR drop, glitch power and the fill's

@@ -112,18 +112,19 @@ The type of an event-stream word is in bits 63:62. Reserved bits are ignored.
 
 .. table:: Configuration word, type 01
 
-   =====  ============
+   =====  ===================================
    Bits   Field
-   =====  ============
+   =====  ===================================
    63:62  01
-   61:60  reserved
+   61     reserved
+   60     strict_sequence (release 1.4)
    59:48  min_count
    47:44  rho_shift
    43:40  radius_shift
    39:32  reserved
    31:16  origin_y
    15:0   origin_x
-   =====  ============
+   =====  ===================================
 
 .. table:: Zone start word, type 10
 
@@ -140,18 +141,20 @@ A zone end word has type 11, and its bits 61:0 are reserved.
 Configuration registers
 -----------------------
 
-A configuration word writes all five registers at once when it is accepted. Every value
-of each field is legal.
+A configuration word writes all six registers at once when it is accepted, whether a
+zone is open or not. Every value of each field is legal.
 
-============  =====  =====  ===========================================================================
-Register      Width  Reset  Use
-============  =====  =====  ===========================================================================
-min_count     12     1      a bin qualifies as a candidate when its count is at least max(min_count, 1)
-rho_shift     4      6      a distance bin is 2\ :sup:`rho_shift` LSB wide
-radius_shift  4      7      radius_bin = min(radius >> radius_shift, 255)
-origin_y      16     0      signed, 8 um per LSB, origin of the distance measure
-origin_x      16     0      signed, 8 um per LSB, origin of the distance measure
-============  =====  =====  ===========================================================================
+===============  =====  =====  ===========================================================================
+Register         Width  Reset  Use
+===============  =====  =====  ===========================================================================
+min_count        12     1      a bin qualifies as a candidate when its count is at least max(min_count, 1)
+rho_shift        4      6      a distance bin is 2\ :sup:`rho_shift` LSB wide
+radius_shift     4      7      radius_bin = min(radius >> radius_shift, 255)
+origin_y         16     0      signed, 8 um per LSB, origin of the distance measure
+origin_x         16     0      signed, 8 um per LSB, origin of the distance measure
+strict_sequence  1      0      1 makes every configuration word inside the zone set summary bit 3
+                               (release 1.4, see `Strict sequence`_)
+===============  =====  =====  ===========================================================================
 
 Zones
 -----
@@ -174,9 +177,34 @@ zone's summary word is 1 when at least one event was discarded, or one zone star
 end ignored, among the words accepted after the previous zone end that closed a zone (or
 after the end of reset) and up to this zone's zone end. Words accepted after a zone end
 therefore count toward the next zone, even when the block takes them while that zone
-still drains. A configuration word never sets the bit. A reset clears it, so the first
-zone after a reset reports only what was ignored after that reset. Releases 1.0 and 1.1
-return 0 in bit 3.
+still drains. A reset clears the bit, so the first zone after a reset reports only what
+was ignored after that reset. In a zone whose context holds strict_sequence = 1, a
+configuration word accepted while the zone is open also sets the bit, as the next section
+gives. Bit 3 is 1 when either cause occurred. Releases 1.0 and 1.1 return 0 in bit 3.
+
+Strict sequence
+---------------
+
+A source that changes the configuration only between zones can have the block check this
+(release 1.4). Set strict_sequence in the last configuration word before the zone start.
+The zone copies the bit into its context with the other registers, and such a zone is
+called strict. While a strict zone is open, that is from its zone start to its zone end in
+stream order, every configuration word that the block accepts sets bit 3 of the zone's
+summary word. The word is still accepted and written to the registers, and it applies from
+the next zone start, as inside any zone. Its own strict_sequence therefore decides only
+whether the next zone is strict.
+
+A configuration word accepted while no zone is open never sets bit 3, and neither does one
+inside a zone whose context holds strict_sequence = 0. With strict_sequence at its reset
+value 0, bit 3 is therefore exactly that of release 1.3. The bit exists only in the
+configuration word. In event, zone start and zone end words bit 60 stays reserved and has
+no effect.
+
+Releases 1.0 to 1.3 reserve bit 60 in every word and ignore it. A source that already
+sets it in configuration words sees only bit 3 change in release 1.4. A zone whose last
+configuration word before its zone start has the bit set is strict, and its summary word
+has bit 3 set if a configuration word arrived while it was open. All other result words
+are the same. Clear bit 60 in configuration words to keep the bit 3 of release 1.3.
 
 
 Result words
@@ -237,14 +265,16 @@ bits are 0.
    45:30  strong events of the zone, saturating at 65535
    29:20  weak events stored, 0 to 512
    19:4   weak events dropped, saturating at 65535
-   3      1 if a word was ignored since the last zone end or reset (see `Zones`_)
+   3      1 if a word was ignored since the last zone end or reset, or a configuration
+          word arrived inside a strict zone (see `Zones`_)
    2      1 if N < 32
    1      1 if any weak event was dropped
    0      1 if any bin received 4095 votes or more
    =====  ==============================================
 
 Bit 3 follows from the stream words accepted after the previous zone end that closed a
-zone, or after the later reset, up to this zone's zone end, as section `Zones`_ gives it.
+zone, or after the later reset, up to this zone's zone end, as sections `Zones`_ and
+`Strict sequence`_ give it.
 The other fields follow from the zone's events alone. Bins, counts and the rank order (count
 descending, then bin ascending) are defined in the Crete-SLL specification, sections
 Theta table, rho and bins, Voting and Peak extractor. Members, amp_sum, the axis, the cut
@@ -330,7 +360,17 @@ on it.
        hand-off and zone start wait, and finally ``evt_ready`` stays low. No data is lost,
        and the block resumes when ``res_ready`` rises.
    * - A configuration word inside a zone
-     - It applies from the next zone start.
+     - It applies from the next zone start, strict_sequence included. It sets bit 3 of
+       the zone when the zone's context holds strict_sequence = 1 (release 1.4), and
+       otherwise never.
+   * - A configuration word that sets strict_sequence inside a zone whose context holds
+       0 (release 1.4)
+     - The zone stays non-strict, so neither this word nor a later configuration word
+       inside the zone sets its bit 3. The zone opened by the next zone start is strict
+       unless another configuration word clears the bit first.
+   * - A configuration word that clears strict_sequence inside a strict zone (release
+       1.4)
+     - It sets bit 3 of the zone, and the next zone is not strict.
    * - An event outside a zone
      - It is discarded and enters no count, and it sets bit 3 of the next zone's summary
        word.
@@ -345,16 +385,33 @@ on it.
      - A word accepted before the zone start sets bit 3 of the zone that the start opens.
        A zone start accepted after a zone end opens the next zone and is never ignored,
        whether the block still drains or ranks the previous zone or waits for the scrub.
+   * - A configuration word accepted in the cycle after a zone end, or while the block
+       still drains or ranks the zone that the zone end closed (release 1.4)
+     - It follows the zone end in stream order, so it finds no zone open. It sets bit 3
+       of neither the closed zone nor the next one, even when both are strict, and its
+       strict_sequence applies from the next zone start.
    * - A zone end that closes a zone while its results wait behind ``res_ready`` or an
        earlier zone in the linker
-     - The zone keeps the bit 3 that it had at its zone end. Later ignored words set the
-       next zone's bit, whatever the result stream does.
+     - The zone keeps the bit 3 that it had at its zone end. Later ignored words, and
+       configuration words inside later strict zones, set the bit of the zone that they
+       belong to, whatever the result stream does.
+   * - An ignored word and a configuration word in one strict zone (release 1.4)
+     - Bit 3 is 1. It is the OR of both causes, and a zone start ignored inside a strict
+       zone counts like any other ignored word.
    * - A reset with words ignored since the last zone end, between zones or inside a zone
      - The reset clears the record. The zone that was open is lost as section `Reset`_
        says, and the first zone after the reset reports only words ignored after it,
        from its first transfer on.
-   * - A configuration word between zones or inside a zone
-     - It never sets bit 3.
+   * - A reset inside a strict zone, or between zones with strict_sequence set (release
+       1.4)
+     - The open zone is lost, and strict_sequence returns to 0 with the other registers.
+       A zone start accepted before any configuration word after the reset opens a
+       non-strict zone.
+   * - A configuration word in the first cycle after a reset (release 1.4)
+     - It is accepted with no zone open, so it writes all six registers and sets no
+       bit 3. The zone opened by the next zone start takes its strict_sequence.
+   * - A configuration word between zones
+     - It never sets bit 3, whatever strict_sequence it or the previous zone holds.
    * - The BIST bus while ``rst_n`` is high
      - It has no effect, because ``BIST_EN`` is held low outside reset. BIST never meets
        traffic.

@@ -22,3 +22,7 @@ STREAM := klayout -b -r
 
 # Sign-off, at low priority and with the same thread count
 SIGNOFF := nice -n 10 signoff run -j $(THREADS)
+
+# A change of function mapped onto the spare kinds: gatesyn runs tools/map_spares.tcl,
+# which reads SPARE_CELLS, CHANGE_TOP, CHANGE_MODULE and CHANGE_MAPPED
+SPARE_MAPPING := gatesyn tools/map_spares.tcl

@@ -24,7 +24,7 @@ SIGNOFF_EARLY_OUT ?= build/signoff_early
 # Run a step into its log, and show the log's end if it fails
 verify_run = $(1) > $(2) 2>&1 || { tail -30 $(2); echo "failed: see $(2)"; exit 1; }
 
-.PHONY: eqcheck scan-check xcheck early check-place ci ci-model ci-signoff ci-eco ci-spare ci-place ci-eqcheck ci-early ci-check-floorplan
+.PHONY: eqcheck scan-check xcheck early check-place ci ci-model ci-signoff ci-eco ci-spare ci-strict ci-place ci-eqcheck ci-early ci-check-floorplan
 
 $(VERIFY_DIR):
 	mkdir -p $@
@@ -43,8 +43,10 @@ eqcheck: $(EQUIVALENCE_NETLIST) tools/equivalence.sh scripts/remove_ports.py
 # Scan shift through every stitched chain
 SCAN_NETLIST ?= $(PLACED_NETLIST)
 STITCH_REPORT ?= $(BUILD)/3_place.log
+SCAN_LONGEST ?=
 scan-check: $(SCAN_NETLIST) scripts/scan_check.py scripts/netlist_sim.py
 	@$(PYTHON) scripts/scan_check.py --netlist $(SCAN_NETLIST) --stitch-report $(STITCH_REPORT) \
+	    $(if $(SCAN_LONGEST),--longest $(SCAN_LONGEST)) \
 	    $(NETLIST_MODELS) --out $(VERIFY_DIR)/scan_check
 
 # Four-state simulation from unknown state through reset
@@ -73,7 +75,7 @@ check-place: $(BUILD)/3_place.odb scripts/check_place.tcl | $(VERIFY_DIR)
 	echo "PASS  every constraint names existing objects (checked in $$(echo $$logs | wc -w) logs)"
 
 # Continuous integration: each step in turn, stopping at the first failure
-CI_STEPS := model signoff eco spare place eqcheck early check-floorplan
+CI_STEPS := model signoff eco spare strict place eqcheck early check-floorplan
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -111,6 +113,13 @@ ci-eco: eco-source
 SPARE_SIGNOFF_CONFIG := signoff/crete_sll_spare_cells.toml
 ci-spare: eco-source
 	signoff run $(SPARE_SIGNOFF_CONFIG) --only lock,design --out $(SIGNOFF_CI_OUT)_spare -j $(VERIFY_THREADS)
+
+# The release 1.4 configuration: its patched sources' model tests, then sign-off's lock,
+# design and bench checks
+STRICT_SIGNOFF_CONFIG := signoff/crete_sll_strict_sequence.toml
+ci-strict: strict-source
+	$(PYTHON) -m pytest -q $(STRICT_SRC)/tests
+	signoff run $(STRICT_SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_CI_OUT)_strict -j $(VERIFY_THREADS)
 
 ci-place:
 	@$(MAKE) --no-print-directory place

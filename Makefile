@@ -171,58 +171,61 @@ if [ $$failed -ne 0 ]; then echo "failed: see $(3)_fill_*.log"; exit 1; fi
 @tail -1 $(3)_fill_merge.log
 endef
 
-# Timing with the fill of the final GDS. The fill rectangles go into a copy of the final
+# Timing with the fill of a layout's GDS. The fill rectangles go into a copy of the
 # layout as grounded VSS shapes, which bounds the capacitance of the floating fill, and
 # both layouts are extracted and timed at the slow and fast corners in both modes. The
 # report fails where any check misses with the fill. Each timing process takes one
-# thread, so run it as make -j 4 fill-timing.
-FILL_TIMING := $(BUILD)/fill_timing
+# thread, so run it with make -j 4. Each layout gets these rules in a folder of its own:
+# $(1) is the layout's final folder and $(2) the folder of its fill timing.
 FILL_CORNERS := slow_1p08V_125C fast_1p32V_m40C
-FILL_RUNS := $(foreach state,bare filled,$(foreach corner,$(FILL_CORNERS),$(foreach mode,func shift,\
-    $(FILL_TIMING)/$(state)_$(corner)_$(mode).slack)))
 FILL_TIMER := openroad -threads 1 -no_splash -exit
-fill_extract = FILL_STEP=extract FILL_DEF=$(FINAL)/$(TOP).def FILL_SHAPES=$(1) FILL_SPEF_PREFIX=$(FILL_TIMING)/$(2) \
+fill_runs = $(foreach state,bare filled,$(foreach corner,$(FILL_CORNERS),$(foreach mode,func shift,\
+    $(1)/$(state)_$(corner)_$(mode).slack)))
+fill_extract = FILL_STEP=extract FILL_DEF=$(1)/$(TOP).def FILL_SHAPES=$(2) FILL_SPEF_PREFIX=$(3) \
     $(FILL_TIMER) scripts/fill_timing.tcl
-fill_time = FILL_STEP=time FILL_DEF=$(FINAL)/$(TOP).def SDC_FILE=$(SDC) FILL_MODE=$(1) \
-    FILL_CORNER=$(patsubst bare_%,%,$(patsubst filled_%,%,$*)) FILL_SPEF=$< FILL_REPORT=$@ \
-    $(FILL_TIMER) scripts/fill_timing.tcl
+fill_time = FILL_STEP=time FILL_DEF=$(1)/$(TOP).def SDC_FILE=$(SDC) FILL_MODE=$(2) FILL_CORNER=$(3) \
+    FILL_SPEF=$(4) FILL_REPORT=$(5) $(FILL_TIMER) scripts/fill_timing.tcl
+
+define fill_timing_rules
+$(2):
+	mkdir -p $$@
+
+# Fill rectangles of the GDS
+$(2)/fill_shapes.txt $(2)/fill_counts.txt &: $(1)/$(TOP).gds scripts/fill_timing.py | $(2)
+	@echo "fill shapes of $$<"
+	@$$(PYTHON) scripts/fill_timing.py shapes --gds $$< --out $(2)/fill_shapes.txt --counts $(2)/fill_counts.txt
+
+# Extraction of the layout, without and with the fill
+$(foreach corner,$(FILL_CORNERS),$(2)/bare_$(corner).spef) &: $(1)/$(TOP).odb scripts/fill_timing.tcl | $(2)
+	@echo "extraction of $(1) without fill"
+	@$$(call run,$$(call fill_extract,$(1),,$(2)/bare),$(2)/bare_extract.log)
+	@grep -E "^fill on VSS|RCX-0045" $(2)/bare_extract.log
+$(foreach corner,$(FILL_CORNERS),$(2)/filled_$(corner).spef) &: $(2)/fill_shapes.txt $(1)/$(TOP).odb \
+    scripts/fill_timing.tcl
+	@echo "extraction of $(1) with fill"
+	@$$(call run,$$(call fill_extract,$(1),$$<,$(2)/filled),$(2)/filled_extract.log)
+	@grep -E "^fill on VSS|RCX-0045" $(2)/filled_extract.log
+
+# One timing process for each layout, corner and mode
+$(2)/%_func.slack: $(2)/%.spef scripts/fill_timing.tcl $(SDC)
+	@echo "timing of $$*, mode func"
+	@$$(call run,$$(call fill_time,$(1),func,$$(patsubst bare_%,%,$$(patsubst filled_%,%,$$*)),$$<,$$@),$$(basename $$@).log)
+	@grep -E "^func " $$(basename $$@).log
+$(2)/%_shift.slack: $(2)/%.spef scripts/fill_timing.tcl $(SDC)
+	@echo "timing of $$*, mode shift"
+	@$$(call run,$$(call fill_time,$(1),shift,$$(patsubst bare_%,%,$$(patsubst filled_%,%,$$*)),$$<,$$@),$$(basename $$@).log)
+	@grep -E "^shift " $$(basename $$@).log
+
+# Figures without and with the fill
+$(2)/fill_timing.rpt: $(call fill_runs,$(2)) $(2)/fill_counts.txt scripts/fill_timing.py
+	@$$(PYTHON) scripts/fill_timing.py table --dir $(2) --out $$@
+endef
+
+FILL_TIMING := $(BUILD)/fill_timing
+$(eval $(call fill_timing_rules,$(FINAL),$(FILL_TIMING)))
 
 .PHONY: fill-timing
 fill-timing: $(FILL_TIMING)/fill_timing.rpt
-
-$(FILL_TIMING):
-	mkdir -p $@
-
-# Fill rectangles of the final GDS
-$(FILL_TIMING)/fill_shapes.txt $(FILL_TIMING)/fill_counts.txt &: $(FINAL)/$(TOP).gds scripts/fill_timing.py | $(FILL_TIMING)
-	@echo "fill shapes of $<"
-	@$(PYTHON) scripts/fill_timing.py shapes --gds $< --out $(FILL_TIMING)/fill_shapes.txt \
-	    --counts $(FILL_TIMING)/fill_counts.txt
-
-# Extraction of the final layout, without and with the fill
-$(foreach corner,$(FILL_CORNERS),$(FILL_TIMING)/bare_$(corner).spef) &: $(FINAL)/$(TOP).odb scripts/fill_timing.tcl | $(FILL_TIMING)
-	@echo "extraction without fill"
-	@$(call run,$(call fill_extract,,bare),$(FILL_TIMING)/bare_extract.log)
-	@grep -E "^fill on VSS|RCX-0045" $(FILL_TIMING)/bare_extract.log
-$(foreach corner,$(FILL_CORNERS),$(FILL_TIMING)/filled_$(corner).spef) &: $(FILL_TIMING)/fill_shapes.txt $(FINAL)/$(TOP).odb \
-    scripts/fill_timing.tcl
-	@echo "extraction with fill"
-	@$(call run,$(call fill_extract,$<,filled),$(FILL_TIMING)/filled_extract.log)
-	@grep -E "^fill on VSS|RCX-0045" $(FILL_TIMING)/filled_extract.log
-
-# One timing process for each layout, corner and mode
-$(FILL_TIMING)/%_func.slack: $(FILL_TIMING)/%.spef scripts/fill_timing.tcl $(SDC)
-	@echo "timing of $*, mode func"
-	@$(call run,$(call fill_time,func),$(basename $@).log)
-	@grep -E "^func " $(basename $@).log
-$(FILL_TIMING)/%_shift.slack: $(FILL_TIMING)/%.spef scripts/fill_timing.tcl $(SDC)
-	@echo "timing of $*, mode shift"
-	@$(call run,$(call fill_time,shift),$(basename $@).log)
-	@grep -E "^shift " $(basename $@).log
-
-# Figures without and with the fill
-$(FILL_TIMING)/fill_timing.rpt: $(FILL_RUNS) $(FILL_TIMING)/fill_counts.txt scripts/fill_timing.py
-	@$(PYTHON) scripts/fill_timing.py table --dir $(FILL_TIMING) --out $@
 
 final: gds route-check layout-picture
 
@@ -270,6 +273,7 @@ signoff: final power-sources
 	$(SIGNOFF) signoff/$(TOP).toml --out $(SIGNOFF_FULL_OUT) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory signoff-eco
 	$(MAKE) --no-print-directory signoff-spare
+	$(MAKE) --no-print-directory signoff-strict
 
 # Functional ECO of release 1.2 on the routed release 1.1 layout. The patches in eco/
 # change a copy of the RTL, the model, the testbench and the cases under build/eco/src,
@@ -362,14 +366,14 @@ eco-final: $(ECO_FINAL)/$(TOP).gds $(ECO_FINAL)/route_check.rpt $(ECO_FINAL)/lay
 eco-picture: $(ECO_FINAL)/$(TOP).odb flow/eco_picture.py flow/unit_picture.py flow/layout_picture.tcl
 	$(PYTHON) flow/eco_picture.py --def $(ECO_FINAL)/$(TOP).def --cells $(ECO_FLOW)/new_cells.txt \
 	    --out runs/$(RUN)_eco.png --title "Release 1.2 ECO, run $(RUN)"
-	@$(MAKE) --no-print-directory doc-picture FINAL=$(ECO_FINAL) RUN=$(RUN) -o $(ECO_FINAL)/$(TOP).odb
+	@$(MAKE) --no-print-directory doc-picture PICTURE_FINAL=$(ECO_FINAL) RUN=$(RUN) -o $(ECO_FINAL)/$(TOP).odb
 
-# Fill timing of the ECO's layout, by the same rules on its own folders. The final
-# views are made first, and the sub-make takes them as they are.
+# Fill timing of the ECO's layout, by the same rules on its own folders
+ECO_FILL_TIMING := $(ECO)/fill_timing
+$(eval $(call fill_timing_rules,$(ECO_FINAL),$(ECO_FILL_TIMING)))
 eco-fill-timing: $(ECO_FINAL)/$(TOP).gds
-	@rm -rf $(ECO)/fill_timing
-	@$(MAKE) --no-print-directory -j 4 fill-timing FINAL=$(ECO_FINAL) FILL_TIMING=$(ECO)/fill_timing \
-	    -o $(ECO_FINAL)/$(TOP).odb -o $(ECO_FINAL)/$(TOP).gds
+	@rm -rf $(ECO_FILL_TIMING)
+	@$(MAKE) --no-print-directory -j 4 $(ECO_FILL_TIMING)/fill_timing.rpt
 
 # Sign-off of the ECO: the project's own checks, then the command
 ECO_SIGNOFF_OUT := build/signoff/crete_sll_summary_eco
@@ -461,16 +465,17 @@ spare-spread-fault: $(SPARE_FINAL)/$(TOP).odb scripts/spare_cells.py
 	fi
 
 # Fill timing of the layout with spares, by the same rules on its own folders
+SPARE_FILL_TIMING := $(SPARE)/fill_timing
+$(eval $(call fill_timing_rules,$(SPARE_FINAL),$(SPARE_FILL_TIMING)))
 spare-fill-timing: $(SPARE_FINAL)/$(TOP).gds
-	@rm -rf $(SPARE)/fill_timing
-	@$(MAKE) --no-print-directory -j 4 fill-timing FINAL=$(SPARE_FINAL) FILL_TIMING=$(SPARE)/fill_timing \
-	    -o $(SPARE_FINAL)/$(TOP).odb -o $(SPARE_FINAL)/$(TOP).gds
+	@rm -rf $(SPARE_FILL_TIMING)
+	@$(MAKE) --no-print-directory -j 4 $(SPARE_FILL_TIMING)/fill_timing.rpt
 
 # Picture of the layout with the spare clusters marked, committed with the run record
 spare-picture: $(SPARE_FINAL)/$(TOP).odb flow/spare_picture.py
 	$(PYTHON) flow/spare_picture.py --def $(SPARE_FINAL)/$(TOP).def --lef $(CELL_LEF) --clusters $(SPARE_FLOW)/clusters.txt \
 	    --out runs/$(RUN)_spares.png --title "Release 1.3 spare cells, run $(RUN)"
-	@$(MAKE) --no-print-directory doc-picture FINAL=$(SPARE_FINAL) RUN=$(RUN) -o $(SPARE_FINAL)/$(TOP).odb
+	@$(MAKE) --no-print-directory doc-picture PICTURE_FINAL=$(SPARE_FINAL) RUN=$(RUN) -o $(SPARE_FINAL)/$(TOP).odb
 
 # Sign-off of the layout with spares: the project's own checks, then the command
 SPARE_SIGNOFF_OUT := build/signoff/crete_sll_spare_cells
@@ -486,6 +491,192 @@ signoff-spare: spare-final $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory spare-fill-timing
 	@echo "sign-off of the layout with spares"
 	$(SIGNOFF) signoff/crete_sll_spare_cells.toml --out $(SPARE_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+# Change of function of release 1.4 on the spares of release 1.3: the strict-sequence
+# configuration bit. The patches in eco/strict_sequence go on top of release 1.2's, in a
+# copy of the sources under build/strict/src.
+STRICT := build/strict
+STRICT_SRC := $(STRICT)/src
+STRICT_PATCHES := $(ECO_PATCHES) eco/strict_sequence/rtl.patch eco/strict_sequence/model.patch \
+    eco/strict_sequence/bench.patch
+STRICT_RTL := $(patsubst rtl/%,$(STRICT_SRC)/rtl/%,$(RTL_FILES))
+STRICT_SYNTH := $(STRICT)/synth/$(TOP).v
+
+.PHONY: strict-source strict-synth
+
+# Patched copy of the sources
+strict-source: $(STRICT_SRC)/applied
+$(STRICT_SRC)/applied: $(STRICT_PATCHES) $(ECO_SOURCES) scripts/eco_design.py
+	@echo "patched sources in $(STRICT_SRC)"
+	@rm -rf $(STRICT_SRC) && mkdir -p $(STRICT_SRC)
+	@cp -r rtl model tb tests $(STRICT_SRC)/
+	@for patch in $(STRICT_PATCHES); do \
+	    patch -d $(STRICT_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch || { echo "failed: $$patch"; exit 1; }; \
+	done
+	@$(PYTHON) scripts/eco_design.py --design design.json --source $(STRICT_SRC) --out $(STRICT_SRC)/design.json
+	@touch $@
+
+# Patched RTL through the frozen synthesis script
+strict-synth: $(STRICT_SYNTH)
+$(STRICT_SYNTH): $(STRICT_SRC)/applied $(SDC) tools/synth.tcl
+	@mkdir -p $(dir $@)
+	@echo "synthesis of the release 1.4 RTL into $@"
+	@$(call run,TOP=$(TOP) SYNTH_DIR=$(dir $@) RTL_FILES="$(STRICT_RTL)" SDC_FILE=$(SDC) $(SYNTHESIS),$(dir $@)synth.log)
+	@grep -E "^(cells|registers|area|worst slack) " $(dir $@)synth.log
+
+# The change itself, derived from the release 1.4 netlist against the layout with spares:
+# the new registers and gates, rectified where a rewired pin deeper in an existing cone
+# copies fewer gates, then mapped onto the spare kinds by synthesis and onto the nearest
+# free spares within the bounds of the specification, section Spare cells
+STRICT_FLOW := $(STRICT)/flow
+STRICT_FINAL := $(STRICT_FLOW)/final
+STRICT_ENV = FLOW_DIR=$(STRICT_FLOW) SDC_FILE=$(SDC) NETLIST=$(STRICT_SYNTH) CHANGE_DIR=$(STRICT_FLOW) \
+    CHANGE_EDITS=$(STRICT)/edits.txt CHANGE_HELD_NETS=$(STRICT)/held_nets.txt
+SPARE_KINDS := sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 \
+    sg13g2_xor2_1 sg13g2_buf_4 sg13g2_tiehi sg13g2_tielo
+TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+
+# Masks that the change keeps: Metal5 and the layers above it, which carry the grid's
+# straps over the SRAMs and its TopMetal1 straps
+STRICT_HELD_LAYERS := Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
+
+# The longest chain of releases 1.2 and 1.3, which the change must not exceed, so that a
+# scan load keeps its 702 cycles
+STRICT_LONGEST_CHAIN := 702
+
+.PHONY: strict-change strict-layout strict-final strict-chain-fault strict-spread strict-fill-timing strict-picture signoff-strict
+
+$(STRICT)/changes.txt: $(SPARE_FINAL)/$(TOP).odb $(STRICT_SYNTH) scripts/eco_changes.py
+	@echo "change from $(STRICT_SYNTH)"
+	@$(call run,$(PYTHON) scripts/eco_changes.py --database $(SPARE_FINAL)/$(TOP).v --patched $(STRICT_SYNTH) \
+	    $(addprefix --liberty ,$(ECO_LIBERTY)) --ignore 'spare_*' --prefix strict_ --relations --rectify \
+	    --out $@ --report $(STRICT)/changes.rpt,$(STRICT)/changes.log)
+	@grep -v -E "^  .* -> |^  .* = ~" $(STRICT)/changes.rpt
+$(STRICT)/change.v $(STRICT)/change_ports.txt &: $(STRICT)/changes.txt scripts/spare_patch.py
+	@$(PYTHON) scripts/spare_patch.py module --changes $< $(addprefix --liberty ,$(ECO_LIBERTY)) \
+	    --out $(STRICT)/change.v --ports $(STRICT)/change_ports.txt
+$(STRICT)/change_mapped.v: $(STRICT)/change.v tools/map_spares.tcl
+	@echo "change mapped onto the spare kinds"
+	@$(call run,SPARE_CELLS="$(SPARE_KINDS)" CHANGE_TOP=spare_change CHANGE_MODULE=$< CHANGE_MAPPED=$@ \
+	    $(SPARE_MAPPING),$(STRICT)/change_mapped.log)
+	@grep -o "sg13g2_[a-z0-9_]*" $@ | sort | uniq -c
+$(STRICT)/held_nets.txt: $(SPARE_FINAL)/$(TOP).odb scripts/changed_layers.py
+	@$(PYTHON) scripts/changed_layers.py --start $(SPARE_FINAL)/$(TOP).def --lef $(TECH_LEF) \
+	    --nets-on $(STRICT_HELD_LAYERS) --out $@
+$(STRICT)/edits.txt: $(STRICT)/change_mapped.v $(STRICT)/change_ports.txt $(STRICT)/held_nets.txt scripts/spare_patch.py
+	@echo "spares for the change"
+	@$(call run,$(PYTHON) scripts/spare_patch.py assign --def $(SPARE_FINAL)/$(TOP).def --lef $(CELL_LEF) \
+	    --mapped $(STRICT)/change_mapped.v --ports $(STRICT)/change_ports.txt --changes $(STRICT)/changes.txt \
+	    --held-nets $(STRICT)/held_nets.txt --gate-bound $(SPARE_GATE_BOUND) --flop-bound $(SPARE_FLOP_BOUND) \
+	    --out $@ --report $(STRICT)/assign.rpt,$(STRICT)/assign.log)
+	@tail -1 $(STRICT)/assign.log
+strict-change: $(STRICT)/edits.txt
+
+# One step a database: the spares wired in and the used flops stitched, the touched nets
+# routed, the timing on extracted parasitics, and the final views
+$(STRICT_FLOW):
+	mkdir -p $@
+$(STRICT_FLOW)/change_1_connect.odb: $(SPARE_FINAL)/$(TOP).odb $(STRICT)/edits.txt flow/metal_change.tcl \
+    $(FLOW_COMMON) | $(STRICT_FLOW)
+	@echo "change step connect"
+	@$(call run,$(STRICT_ENV) CHANGE_STEP=connect CHANGE_START=$(SPARE_FINAL)/$(TOP).odb \
+	    $(PLACE_AND_ROUTE) flow/metal_change.tcl,$(STRICT_FLOW)/change_1_connect.log)
+	@grep -E "^(Change: [0-9]|Change: .* stitched|  chain)" $(STRICT_FLOW)/change_1_connect.log
+$(STRICT_FLOW)/change_2_route.odb: $(STRICT_FLOW)/change_1_connect.odb $(LAYOUT_HOOKS)
+$(STRICT_FLOW)/change_3_timing.odb: $(STRICT_FLOW)/change_2_route.odb
+$(STRICT_FLOW)/change_2_route.odb $(STRICT_FLOW)/change_3_timing.odb: flow/metal_change.tcl $(FLOW_COMMON)
+	@echo "change step $(word 3,$(subst _, ,$(basename $(notdir $@))))"
+	@$(call run,$(STRICT_ENV) CHANGE_STEP=$(word 3,$(subst _, ,$(basename $(notdir $@)))) \
+	    $(PLACE_AND_ROUTE) flow/metal_change.tcl,$(basename $@).log)
+	@grep -E "^Change: ([0-9]|router|wiring|worst)" $(basename $@).log
+
+strict-layout: $(STRICT_FINAL)/$(TOP).odb
+$(STRICT_FINAL)/$(TOP).odb: $(STRICT_FLOW)/change_3_timing.odb
+	@echo "change final views"
+	@$(call run,$(STRICT_ENV) CHANGE_STEP=final $(PLACE_AND_ROUTE) flow/metal_change.tcl,$(STRICT_FLOW)/change_4_final.log)
+	cp $(SDC) $(STRICT_FINAL)/$(TOP).sdc
+
+# Layers whose shapes differ from the layout with spares, which fails on a held layer
+$(STRICT_FINAL)/changed_layers.txt: $(STRICT_FINAL)/$(TOP).odb scripts/changed_layers.py
+	@echo "layers that the change touches"
+	@$(PYTHON) scripts/changed_layers.py --start $(SPARE_FINAL)/$(TOP).def --final $(STRICT_FINAL)/$(TOP).def \
+	    --lef $(TECH_LEF) --lef $(CELL_LEF) --held $(STRICT_HELD_LAYERS) --out $@
+
+# GDS of the change: the metal fill is made again on the changed metal layers alone, and
+# the start layout's fill of Activ and of the other layers is taken as it is
+$(STRICT_FINAL)/$(TOP).gds: $(STRICT_FINAL)/$(TOP).odb $(STRICT_FINAL)/changed_layers.txt $(SPARE_FINAL)/$(TOP).gds \
+    flow/stream_gds.py flow/fill_gds.py
+	@echo "GDS of $(STRICT_FINAL)/$(TOP).def"
+	@$(call run,FLOW_DIR=$(BUILD) STREAM_DEF=$(STRICT_FINAL)/$(TOP).def STREAM_GDS=$@ $(STREAM) flow/stream_gds.py,$(STRICT_FLOW)/9_gds.log)
+	@tail -1 $(STRICT_FLOW)/9_gds.log
+	@changed=" $$(tr '\n' ' ' < $(STRICT_FINAL)/changed_layers.txt) "; pids=""; \
+	for layer in $(FILL_LAYERS); do \
+	    case "$$changed" in \
+	    *" $$layer "*) echo "fill of $$layer made again"; \
+	        $(STREAM) flow/fill_gds.py -rd gds=$@ -rd layer=$$layer -rd out=$(STRICT_FINAL)/fill_$$layer.gds \
+	            > $(STRICT_FLOW)/9_fill_$$layer.log 2>&1 & pids="$$pids $$!";; \
+	    *) echo "fill of $$layer kept from $(SPARE_FINAL)"; \
+	        cp $(SPARE_FINAL)/fill_$$layer.gds $(STRICT_FINAL)/fill_$$layer.gds || exit 1;; \
+	    esac; \
+	done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for layer in $(FILL_LAYERS); do [ ! -f $(STRICT_FLOW)/9_fill_$$layer.log ] || grep -h -E "density" $(STRICT_FLOW)/9_fill_$$layer.log; done; \
+	if [ $$failed -ne 0 ]; then echo "failed: see $(STRICT_FLOW)/9_fill_*.log"; exit 1; fi
+	@$(call run,$(STREAM) flow/fill_gds.py -rd gds=$@ -rd merge="$(foreach layer,$(FILL_LAYERS),$(STRICT_FINAL)/fill_$(layer).gds)",$(STRICT_FLOW)/9_fill_merge.log)
+	@tail -1 $(STRICT_FLOW)/9_fill_merge.log
+
+$(STRICT_FINAL)/route_check.rpt: $(STRICT_FINAL)/$(TOP).odb scripts/check_routing.tcl
+	@echo "routing check of the layout of the change"
+	@$(call run,$(call route_check,$(STRICT_FINAL)/$(TOP).def,$(STRICT_FINAL)/route_check,ROUTE_FAIL=1),$(STRICT_FLOW)/9_route_check.log)
+	@grep -E "^Routing markers" $(STRICT_FLOW)/9_route_check.log
+$(STRICT_FINAL)/layout.png: $(STRICT_FINAL)/$(TOP).odb flow/layout_picture.tcl
+	@echo "layout picture of the change"
+	@$(call run,$(STRICT_ENV) PICTURE_DEF=$(STRICT_FINAL)/$(TOP).def PICTURE=$@ PICTURE_WIDTH=1000 \
+	    $(VIEWER) flow/layout_picture.tcl,$(STRICT_FLOW)/layout_picture.log)
+strict-final: $(STRICT_FINAL)/$(TOP).gds $(STRICT_FINAL)/route_check.rpt $(STRICT_FINAL)/layout.png
+
+# The chain-length check with one flop less allowed, which it must fail on this layout
+strict-chain-fault: $(STRICT_FINAL)/$(TOP).odb scripts/scan_check.py
+	@if $(PYTHON) scripts/scan_check.py --netlist $(STRICT_FINAL)/$(TOP).v --stitch-report $(STRICT_FLOW)/change_1_connect.log \
+	    --cells none --srams none --simulator none --out $(STRICT)/verify/chain_fault \
+	    --longest $$(($(STRICT_LONGEST_CHAIN) - 1)); then \
+	    echo "FAIL  the chain-length check passed with $$(($(STRICT_LONGEST_CHAIN) - 1)) flops allowed"; exit 1; \
+	else \
+	    echo "PASS  the chain-length check fails with $$(($(STRICT_LONGEST_CHAIN) - 1)) flops allowed"; \
+	fi
+
+# Spread of the spares that the change leaves, recorded against the bounds
+strict-spread: $(STRICT_FINAL)/$(TOP).odb scripts/spare_cells.py
+	$(PYTHON) scripts/spare_cells.py --def $(STRICT_FINAL)/$(TOP).def --lef $(CELL_LEF) \
+	    spread --gate-bound $(SPARE_GATE_BOUND) --flop-bound $(SPARE_FLOP_BOUND) --used $(STRICT)/edits.txt --record
+
+# Fill timing of the layout of the change
+STRICT_FILL_TIMING := $(STRICT)/fill_timing
+$(eval $(call fill_timing_rules,$(STRICT_FINAL),$(STRICT_FILL_TIMING)))
+strict-fill-timing: $(STRICT_FINAL)/$(TOP).gds
+	@rm -rf $(STRICT_FILL_TIMING)
+	@$(MAKE) --no-print-directory -j 4 $(STRICT_FILL_TIMING)/fill_timing.rpt
+
+# Picture of the change on the layout, committed with the run record
+strict-picture: $(STRICT_FINAL)/$(TOP).odb flow/eco_picture.py
+	awk '$$1 == "use" { print $$2 }' $(STRICT)/edits.txt > $(STRICT)/used_spares.txt
+	$(PYTHON) flow/eco_picture.py --def $(STRICT_FINAL)/$(TOP).def --cells $(STRICT)/used_spares.txt \
+	    --label "used spares" --out runs/$(RUN)_change.png --title "Release 1.4 change in metal, run $(RUN)"
+	@$(MAKE) --no-print-directory doc-picture PICTURE_FINAL=$(STRICT_FINAL) RUN=$(RUN) -o $(STRICT_FINAL)/$(TOP).odb
+
+# Sign-off of the change: the project's own checks, then the command
+STRICT_SIGNOFF_OUT := build/signoff/crete_sll_strict_sequence
+signoff-strict: strict-final $(STRICT_SRC)/applied
+	@echo "own checks on the layout of the change"
+	$(PYTHON) scripts/check_floorplan.py --def $(STRICT_FINAL)/$(TOP).def --settings flow/settings.tcl \
+	    --pin-order flow/pin_order.txt --chains-simulated
+	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(STRICT_FINAL)/$(TOP).v \
+	    STITCH_REPORT=$(STRICT_FLOW)/change_1_connect.log VERIFY_DIR=$(STRICT)/verify SCAN_LONGEST=$(STRICT_LONGEST_CHAIN)
+	$(MAKE) --no-print-directory strict-chain-fault
+	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(STRICT_FINAL)/$(TOP).v VERIFY_DIR=$(STRICT)/verify
+	$(MAKE) --no-print-directory strict-spread
+	$(MAKE) --no-print-directory strict-fill-timing
+	@echo "sign-off of the change"
+	$(SIGNOFF) signoff/crete_sll_strict_sequence.toml --out $(STRICT_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # Power of the last sign-off run by kind and by unit
 power-breakdown: $(SIGNOFF_FULL_OUT)/power/instances.tsv scripts/power_breakdown.py scripts/cell_count.py
@@ -504,6 +695,7 @@ clock-tree-report: $(FINAL)/$(TOP).v scripts/clock_tree_report.tcl
 # Hand-off views for the chip, from copies of the final layout: GDS, abstract, netlist,
 # pin order, constraints by mode, and a timing view and parasitics for each corner
 HANDOFF := build/handoff
+HANDOFF_FINAL ?= $(FINAL)
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_ENV = $(FLOW_ENV) HANDOFF_DIR=$(HANDOFF) SIGNOFF_SPEF_DIR=$(SIGNOFF_FULL_OUT)/parasitics
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v .sdc _shift.sdc _pin_order.txt) \
@@ -514,20 +706,21 @@ HANDOFF_CHECKS := $(HANDOFF)/check_abstract.log $(HANDOFF_SDC_CHECKS) \
 ABSTRACT_READER := openroad -threads $(THREADS) -no_splash -exit
 TIMING_READER := sta -no_splash -exit
 
-# Hand-off of release 1.3: the views of the layout with spares, on its sign-off
-# parasitics, with the list of spares, and the views of release 1.2 beside them. The
-# abstract and pin order must not change, and the differences of the netlist and the
-# timing views are listed.
-HANDOFF_BASE := build/handoff_1_2
-handoff: spare-final
+# Hand-off of release 1.4: the views of the layout of the change, on its sign-off
+# parasitics, with the list of spares and the used ones marked, and the views of release
+# 1.3 beside them. The abstract and pin order must not change but for the antenna
+# figures of evt_data[60], which release 1.4 reads for the first time, and the
+# differences of the netlist and the timing views are listed.
+HANDOFF_BASE := build/handoff_1_3
+handoff: strict-final
 	@rm -rf $(HANDOFF) $(HANDOFF_BASE)
-	@$(MAKE) --no-print-directory handoff-views FINAL=$(SPARE_FINAL) SIGNOFF_FULL_OUT=$(SPARE_SIGNOFF_OUT) \
-	    -o $(SPARE_FINAL)/$(TOP).odb -o $(SPARE_FINAL)/$(TOP).gds
-	@$(MAKE) --no-print-directory handoff-views HANDOFF=$(HANDOFF_BASE) FINAL=$(ECO_FINAL) \
-	    SIGNOFF_FULL_OUT=$(ECO_SIGNOFF_OUT) -o $(ECO_FINAL)/$(TOP).odb -o $(ECO_FINAL)/$(TOP).gds
-	@$(PYTHON) scripts/handoff_compare.py --base $(HANDOFF_BASE) --new $(HANDOFF) --top $(TOP)
-	@$(PYTHON) scripts/spare_cells.py --def $(SPARE_FINAL)/$(TOP).def --lef $(CELL_LEF) \
-	    list --out $(HANDOFF)/$(TOP)_spares.tsv
+	@$(MAKE) --no-print-directory handoff-views HANDOFF_FINAL=$(STRICT_FINAL) SIGNOFF_FULL_OUT=$(STRICT_SIGNOFF_OUT) \
+	    -o $(STRICT_FINAL)/$(TOP).odb -o $(STRICT_FINAL)/$(TOP).gds
+	@$(MAKE) --no-print-directory handoff-views HANDOFF=$(HANDOFF_BASE) HANDOFF_FINAL=$(SPARE_FINAL) \
+	    SIGNOFF_FULL_OUT=$(SPARE_SIGNOFF_OUT) -o $(SPARE_FINAL)/$(TOP).odb -o $(SPARE_FINAL)/$(TOP).gds
+	@$(PYTHON) scripts/handoff_compare.py --base $(HANDOFF_BASE) --new $(HANDOFF) --top $(TOP) --first-read "evt_data[60]"
+	@$(PYTHON) scripts/spare_cells.py --def $(STRICT_FINAL)/$(TOP).def --lef $(CELL_LEF) \
+	    list --out $(HANDOFF)/$(TOP)_spares.tsv --used $(STRICT)/edits.txt
 
 handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
 	@echo "hand-off views in $(HANDOFF)"
@@ -539,11 +732,11 @@ $(HANDOFF):
 	mkdir -p $@
 
 # Copies of the final layout, netlist and pin order
-$(HANDOFF)/$(TOP).odb: $(FINAL)/$(TOP).odb | $(HANDOFF)
+$(HANDOFF)/$(TOP).odb: $(HANDOFF_FINAL)/$(TOP).odb | $(HANDOFF)
 	cp -p $< $@
-$(HANDOFF)/$(TOP).gds: $(FINAL)/$(TOP).gds | $(HANDOFF)
+$(HANDOFF)/$(TOP).gds: $(HANDOFF_FINAL)/$(TOP).gds | $(HANDOFF)
 	cp $< $@
-$(HANDOFF)/$(TOP).v: $(FINAL)/$(TOP).v | $(HANDOFF)
+$(HANDOFF)/$(TOP).v: $(HANDOFF_FINAL)/$(TOP).v | $(HANDOFF)
 	cp $< $@
 $(HANDOFF)/$(TOP)_pin_order.txt: flow/pin_order.txt | $(HANDOFF)
 	cp $< $@
@@ -570,8 +763,8 @@ $(HANDOFF)/$(TOP)_shift.sdc: $(HANDOFF)/$(TOP)_slow_1p08V_125C.spef $(SDC) flow/
 
 # Read the abstract back against the final DEF, the constraints onto the netlist, and
 # each timing view in the timer
-$(HANDOFF)/check_abstract.log: $(HANDOFF)/$(TOP).lef $(FINAL)/$(TOP).def scripts/check_abstract.tcl
-	@$(call run,$(FLOW_ENV) ABSTRACT_LEF=$< FINAL_DEF=$(FINAL)/$(TOP).def $(ABSTRACT_READER) scripts/check_abstract.tcl,$@)
+$(HANDOFF)/check_abstract.log: $(HANDOFF)/$(TOP).lef $(HANDOFF_FINAL)/$(TOP).def scripts/check_abstract.tcl
+	@$(call run,$(FLOW_ENV) ABSTRACT_LEF=$< FINAL_DEF=$(HANDOFF_FINAL)/$(TOP).def $(ABSTRACT_READER) scripts/check_abstract.tcl,$@)
 $(HANDOFF)/check_%.log: $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP).v flow/pin_order.txt scripts/check_timing_view.tcl
 	@$(call run,$(FLOW_ENV) TIMING_VIEW=$< NETLIST=$(HANDOFF)/$(TOP).v PIN_ORDER=flow/pin_order.txt \
 	    $(TIMING_READER) scripts/check_timing_view.tcl,$@)
@@ -584,8 +777,9 @@ $(HANDOFF_SDC_CHECKS): $(HANDOFF)/check_%.log: $(HANDOFF)/$(TOP).v scripts/check
 # Pictures for the README and the run record, committed: the cells by unit with the
 # SRAMs by role, and the routed layout
 RUN ?= F7
-doc-picture: $(FINAL)/$(TOP).odb flow/unit_picture.py flow/layout_picture.tcl
-	$(PYTHON) flow/unit_picture.py --def $(FINAL)/$(TOP).def --out doc/layout.png --width 640 \
+PICTURE_FINAL ?= $(FINAL)
+doc-picture: $(PICTURE_FINAL)/$(TOP).odb flow/unit_picture.py flow/layout_picture.tcl
+	$(PYTHON) flow/unit_picture.py --def $(PICTURE_FINAL)/$(TOP).def --out doc/layout.png --width 640 \
 	    --title "Crete-SLL cells by unit, run $(RUN)"
-	@$(call run,$(FLOW_ENV) PICTURE_DEF=$(FINAL)/$(TOP).def PICTURE=runs/$(RUN)_routed.png PICTURE_WIDTH=800 \
+	@$(call run,$(FLOW_ENV) PICTURE_DEF=$(PICTURE_FINAL)/$(TOP).def PICTURE=runs/$(RUN)_routed.png PICTURE_WIDTH=800 \
 	    $(VIEWER) flow/layout_picture.tcl,$(BUILD)/doc_picture.log)

@@ -49,6 +49,7 @@ def main():
     parser.add_argument("--width", type=int, default=1200)
     parser.add_argument("--margin", type=float, default=40.0, help="um around the new cells")
     parser.add_argument("--title", default="Crete-SLL ECO cells")
+    parser.add_argument("--label", default="new cells", help="what the marked cells are, for the title line")
     parser.add_argument("--stdcell-lef", default=os.path.join(picture.KIT, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"))
     parser.add_argument("--sram-lef-dir", default=os.path.join(picture.KIT, "sg13g2_sram", "lef"))
     args = parser.parse_args()
@@ -120,10 +121,10 @@ def main():
         px1, py0 = to_pixels(bx1, by1)
         image[int(py0):max(int(py1), int(py0) + 2), int(px0):max(int(px1), int(px0) + 2)] = NEW
 
-    picture.draw_text(image, f"{args.title}: {len(names)} new cells in red, their nets in blue",
+    picture.draw_text(image, f"{args.title}: {len(names)} {args.label} in red, their nets in blue",
                       6, 4, 16, (0, 0, 0))
     picture.write_png(args.out, image)
-    print(f"wrote {args.out}: {len(names)} new cells, {links} links, {args.width} x {height} pixels")
+    print(f"wrote {args.out}: {len(names)} {args.label}, {links} links, {args.width} x {height} pixels")
     return 0
 
 

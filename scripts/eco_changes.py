@@ -2,6 +2,7 @@
 """ECO changes between a routed database and a patched netlist"""
 
 import argparse
+import fnmatch
 import random
 import re
 import sys
@@ -242,6 +243,12 @@ def main(argv):
     parser.add_argument("--max-fanout", type=int, default=8, help="the library's fanout limit")
     parser.add_argument("--out", required=True, help="change list for the ECO stage")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--rectify", action="store_true",
+                        help="rewire a changed sink's existing cone where that copies fewer gates")
+    parser.add_argument("--relations", action="store_true",
+                        help="list the existing nets that the change reads and that equal another's complement")
+    parser.add_argument("--ignore", action="append", default=[],
+                        help="pattern of database cells that the patched netlist lacks by design, such as spares")
     args = parser.parse_args(argv)
 
     library = read_liberty(args.liberty)
@@ -261,7 +268,8 @@ def main(argv):
     # Compare every sink pin of a named cell, and every output port
     new_cells = sorted(n for n in patched.cells if patched.is_boundary(n) and n not in database.cells)
     lost_cells = sorted(n for n in database.cells if database.is_boundary(n) and n not in patched.cells
-                        and database.cells[n][0].startswith("sg13g2_"))
+                        and database.cells[n][0].startswith("sg13g2_")
+                        and not any(fnmatch.fnmatchcase(n, pattern) for pattern in args.ignore))
     if lost_cells:
         raise SystemExit(f"registers or gates of the database missing from the patched netlist: {lost_cells[:10]}")
     compared = 0
@@ -349,11 +357,115 @@ def main(argv):
             stack.pop()
         return resolved[net]
 
+    # Cost of a patched net: the gates that resolving it would copy
+    def copy_cost(net, seen=None):
+        seen = set() if seen is None else seen
+        if net in resolved or net in seen:
+            return 0
+        seen.add(net)
+        cell, pin = patched.drivers[net]
+        if cell is None or patched.is_boundary(cell) or patched.cells[cell][0] in TIES:
+            return 0
+        value = patched_values.net(net)
+        if informative(value) and value in by_value:
+            return 0
+        master = patched.cells[cell][0]
+        inputs = patched.inputs(cell).values()
+        own = 0 if TRANSPARENT.match(master) else 1
+        return own + sum(copy_cost(source, seen) for source in inputs)
+
+    # Rectify a changed sink pin deeper in its existing cone: rewire one gate input of
+    # that cone to a patched net, or its inverse, where simulation gives the sink's new
+    # value, and the rewired net's copy is smaller than the whole new cone
+    def rectify(sink_cell, sink_pin, target_net, depth=4):
+        target = patched_values.net(target_net)
+        start = database.cells[sink_cell][1][sink_pin]
+        cone = []
+        frontier = [(start, 0)]
+        seen = set()
+        while frontier:
+            net, level = frontier.pop()
+            if net in seen or level >= depth:
+                continue
+            seen.add(net)
+            cell, pin = database.drivers[net]
+            if cell is None or database.is_boundary(cell) or database.cells[cell][0] in TIES:
+                continue
+            cone.append(cell)
+            for source in database.inputs(cell).values():
+                frontier.append((source, level + 1))
+        candidates = []
+        frontier = [(target_net, 0)]
+        seen = set()
+        while frontier:
+            net, level = frontier.pop()
+            if net in seen or level > depth:
+                continue
+            seen.add(net)
+            candidates.append(net)
+            cell, pin = patched.drivers[net]
+            if cell is None or patched.is_boundary(cell):
+                continue
+            for source in patched.inputs(cell).values():
+                frontier.append((source, level + 1))
+        order = []
+
+        def visit(cell, done=set()):
+            if cell in done:
+                return
+            done.add(cell)
+            for source in database.inputs(cell).values():
+                driver = database.drivers[source][0]
+                if driver in cone:
+                    visit(driver)
+            order.append(cell)
+
+        for cell in cone:
+            visit(cell)
+        best = None
+        for cell in order:
+            for pin, net in sorted(database.inputs(cell).items()):
+                for candidate in candidates:
+                    value = patched_values.net(candidate)
+                    for inverted in (False, True):
+                        values = {}
+                        for current in order:
+                            master, pins = database.cells[current]
+                            scope = {}
+                            for input_pin, source in database.inputs(current).items():
+                                if current == cell and input_pin == pin:
+                                    scope[input_pin] = value ^ MASK if inverted else value
+                                else:
+                                    scope[input_pin] = values.get(source, database_values.net(source))
+                            scope["MASK"] = MASK
+                            for output_pin, output in pins.items():
+                                if output is not None and database.direction(master, output_pin) == "output":
+                                    function = compile_function(database.library[master]["function"][output_pin])
+                                    values[output] = eval(function, {}, scope) & MASK
+                        if values.get(start, database_values.net(start)) == target:
+                            cost = copy_cost(candidate) + int(inverted)
+                            if best is None or cost < best[0]:
+                                best = (cost, cell, pin, candidate, inverted)
+        return best
+
+    rectified = []
+    if args.rectify:
+        for index, (name, pin, net) in enumerate(changed):
+            if name is None:
+                continue
+            whole = copy_cost(net)
+            best = rectify(name, pin, net)
+            if best is not None and best[0] < whole:
+                cost, cell, cell_pin, candidate, inverted = best
+                rectified.append((name, pin, cell, cell_pin, candidate, inverted, cost, whole))
+                changed[index] = (cell, cell_pin, candidate, inverted)
+    changed = [entry if len(entry) == 4 else entry + (False,) for entry in changed]
+
     for name in new_cells:
         for pin, net in patched.inputs(name).items():
             if pin != "CLK":
                 resolve(net)
-    for name, pin, net in changed:
+    for name, pin, net, inverted in changed:
         resolve(net)
 
     # Name each copy in the unit of its patched gate, or of the first load of a gate at
@@ -414,9 +526,22 @@ def main(argv):
         for pin, net in sorted(patched.cells[cell][1].items()):
             if net is not None and patched.direction(master, pin) == "output":
                 lines.append(f"drive {names[cell]} {pin} {source(net).split()[1]}")
-    for name, pin, net in changed:
+    for name, pin, net, inverted in changed:
         target = name if name is not None else "port"
-        lines.append(f"reconnect {target} {pin} {source(net)}")
+        lines.append(f"reconnect {target} {pin} {source(net)}" + (" inverted" if inverted else ""))
+
+    # Existing nets that the change reads in pairs of complements, so that a mapping can
+    # take one for the other's inverse
+    relations = []
+    if args.relations:
+        used = sorted({value for kind, value in resolved.values() if kind == "net"})
+        for index, first in enumerate(used):
+            for second in used[index + 1:]:
+                if database_values.net(first) == database_values.net(second) ^ MASK:
+                    relations.append((first, second))
+        lines += [f"complement {first} {second}" for first, second in relations]
+        for net in used:
+            lines += [f"alias {net} {other}" for other in by_value.get(database_values.net(net), []) if other != net]
 
     report = [
         f"database netlist {args.database}: {len(database.cells)} cells",
@@ -424,13 +549,21 @@ def main(argv):
         f"sink pins and output ports compared over {PATTERNS} patterns: {compared}",
         f"changed sink pins: {len(changed)}",
     ]
-    report += [f"  {name or 'port'}/{pin}" for name, pin, net in changed]
+    report += [f"  {name or 'port'}/{pin}" + (" (inverted)" if inverted else "") for name, pin, net, inverted in changed]
+    if args.rectify:
+        report.append(f"changed sink pins rectified deeper in their cone: {len(rectified)}")
+        report += [f"  {name}/{pin} by {cell}/{cell_pin} from {'~' if inverted else ''}{candidate}, "
+                   f"{cost} gates to copy against {whole}"
+                   for name, pin, cell, cell_pin, candidate, inverted, cost, whole in rectified]
     report.append(f"new registers: {len(new_cells)}")
     report += [f"  {name} ({patched.cells[name][0]})" for name in new_cells]
     report.append(f"copied gates: {len(added)}")
     report += [f"  {names[cell]} {patched.cells[cell][0]} (patched {cell})" for cell in added]
     report.append(f"nets matched to the database by value: {len(reused)}")
     report += [f"  {net} -> {target}" for net, target in reused]
+    if args.relations:
+        report.append(f"read nets that are complements of each other: {len(relations)}")
+        report += [f"  {first} = ~{second}" for first, second in relations]
     Path(args.out).write_text("\n".join(lines) + "\n")
     Path(args.report).write_text("\n".join(report) + "\n")
     print("\n".join(report))

@@ -15,6 +15,24 @@ def strip_header(text):
     return [line for line in text.splitlines() if not line.lstrip().startswith(("#", "/*", "*", "//"))]
 
 
+def split_antenna(lines, pins):
+    """The abstract without the antenna lines of some pins, and those lines by pin"""
+    kept = []
+    antenna = {}
+    current = None
+    for line in lines:
+        fields = line.split()
+        if len(fields) >= 2 and fields[0] == "PIN":
+            current = fields[1]
+        elif len(fields) >= 2 and fields[0] == "END" and fields[1] == current:
+            current = None
+        if current in pins and fields and fields[0].startswith("ANTENNA"):
+            antenna.setdefault(current, []).append(" ".join(fields))
+            continue
+        kept.append(line)
+    return kept, antenna
+
+
 def netlist_cells(path):
     cells = {}
     for match in re.finditer(r"^\s*(sg13g2_\w+|RM_\w+)\s+(\S+)\s*\(", Path(path).read_text(), re.M):
@@ -60,18 +78,32 @@ def main(argv):
     parser.add_argument("--base", required=True, help="hand-off folder of the earlier release")
     parser.add_argument("--new", required=True, help="hand-off folder of this release")
     parser.add_argument("--top", default="crete_sll")
+    parser.add_argument("--first-read", action="append", default=[],
+                        help="an input that this release reads for the first time")
     args = parser.parse_args(argv)
     base = Path(args.base)
     new = Path(args.new)
     failed = False
 
-    # Abstract and pin order must be equal
+    # Abstract and pin order must be equal, but for the antenna figures of an input that
+    # this release reads for the first time
+    first = set(args.first_read)
     for name in (f"{args.top}.lef", f"{args.top}_pin_order.txt"):
         for folder in (base, new):
             if not (folder / name).exists():
                 sys.exit(f"FAIL  {folder / name} is missing")
-        equal = strip_header((base / name).read_text()) == strip_header((new / name).read_text())
-        print(f"{'PASS' if equal else 'FAIL'}  {name}: {'equal' if equal else 'differs'} ({args.base} and {args.new})")
+        base_lines = strip_header((base / name).read_text())
+        new_lines = strip_header((new / name).read_text())
+        if name.endswith(".lef") and first:
+            base_lines, base_antenna = split_antenna(base_lines, first)
+            new_lines, new_antenna = split_antenna(new_lines, first)
+            for pin in sorted(first):
+                if base_antenna.get(pin) != new_antenna.get(pin):
+                    print(f"NOTE  {name}: antenna figures of {pin} differ, because this release reads the "
+                          f"input for the first time: {base_antenna.get(pin, [])} -> {new_antenna.get(pin, [])}")
+        equal = base_lines == new_lines
+        print(f"{'PASS' if equal else 'FAIL'}  {name}: {'equal' if equal else 'differs'} ({args.base} and {args.new})"
+              + (f", antenna figures of {' '.join(sorted(first))} aside" if name.endswith(".lef") and first else ""))
         failed |= not equal
 
     # Netlist: cells added, removed and changed in master
@@ -105,7 +137,10 @@ def main(argv):
         for key in sorted(set(base_arcs) | set(new_arcs)):
             old_values = base_arcs.get(key)
             new_values = new_arcs.get(key)
-            if old_values is None or new_values is None:
+            if (old_values is None or new_values is None) and old_values is None and key[0] in first:
+                print(f"NOTE  {name}: arc {key[0]} from {key[1] or '-'} ({key[2]}) is new, because this release "
+                      f"reads the input for the first time")
+            elif old_values is None or new_values is None:
                 missing.append(key)
             elif len(old_values) != len(new_values):
                 resampled.append(key)

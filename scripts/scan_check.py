@@ -119,12 +119,18 @@ def main():
     parser.add_argument("--simulator", required=True, help="command with {files}, {top} and {seed}")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--longest", type=int, help="flops that no chain may exceed, so that a load keeps its cycles")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
     lengths = chain_lengths(args.stitch_report, args.chains)
     print(f"scan shift check of {args.netlist}")
     print(f"chain lengths from {args.stitch_report}: {', '.join(map(str, lengths))}")
+    if args.longest is not None:
+        if max(lengths) > args.longest:
+            print(f"FAIL  chain {lengths.index(max(lengths))} has {max(lengths)} flops, over the {args.longest} allowed")
+            sys.exit(1)
+        print(f"PASS  no chain over {args.longest} flops")
 
     # Write the testbench, shifting twice the longest chain so every flop carries known bits
     ports = top_ports(args.netlist, "crete_sll")

@@ -79,11 +79,27 @@ def unit_of(name):
     return name.split(".")[0] if "." in name else "top level"
 
 
+def read_used(path):
+    """Spares that a change uses, from its edit list, and the role of each"""
+    used = {}
+    if path:
+        with open(path) as handle:
+            for line in handle:
+                fields = line.split()
+                if fields and fields[0] == "use":
+                    used[fields[1]] = fields[3]
+    return used
+
+
 def spread(args):
     sizes = read_sizes(args.lef)
     cells = read_components(args.def_file, sizes)
-    function = [cell for cell in cells if not is_spare(cell[0]) and not cell[1].startswith("sg13g2_fill")]
-    spares = [cell for cell in cells if is_function_spare(cell[0], cell[1])]
+    used = read_used(args.used)
+    function = [cell for cell in cells if (not is_spare(cell[0]) or cell[0] in used)
+                and not cell[1].startswith("sg13g2_fill")]
+    spares = [cell for cell in cells if is_function_spare(cell[0], cell[1]) and cell[0] not in used]
+    if used:
+        print(f"{len(used)} spares that the change uses count as function cells and are left out of the spares")
     print(f"{len(function)} function cells, {len(spares)} spares that a change can use, "
           f"{sum(1 for cell in cells if is_spare(cell[0])) - len(spares)} ties and clock buffers")
     places = numpy.array([(cell[2], cell[3]) for cell in function], dtype=numpy.int64)
@@ -108,6 +124,10 @@ def spread(args):
         print(f"{kind:10s} {master:18s} {len(spots):6d} {bound:9.1f} {numpy.median(distance):10.1f} "
               f"{numpy.percentile(distance, 95):8.1f} {distance.max():8.1f}  {function[worst][0]}"
               f"{verdict}{f' ({over} cells over the bound)' if over else ''}")
+    if args.record:
+        print(f"spread of the unused spares: {'cells over a bound, listed above' if failed else 'every cell within the bounds'}"
+              " (recorded, not judged)")
+        return
     if failed:
         print("spread: FAIL")
         sys.exit(1)
@@ -120,6 +140,7 @@ def listing(args):
     function = [cell for cell in cells if not is_spare(cell[0]) and not cell[1].startswith("sg13g2_fill")]
     places = numpy.array([(cell[2], cell[3]) for cell in function], dtype=numpy.int64)
     units = [unit_of(cell[0]) for cell in function]
+    used = read_used(args.used)
     rows = []
     for name, master, x, y in cells:
         if not is_spare(name):
@@ -137,11 +158,12 @@ def listing(args):
         distance = numpy.abs(places - numpy.array([x, y])).sum(axis=1)
         nearest = numpy.argsort(distance)[:20]
         unit = collections.Counter(units[index] for index in nearest).most_common(1)[0][0]
-        rows.append((name, kind, master, f"{x / 1000.0:.2f}", f"{y / 1000.0:.2f}", unit))
+        row = (name, kind, master, f"{x / 1000.0:.2f}", f"{y / 1000.0:.2f}", unit)
+        rows.append(row + (used.get(name, ""),) if args.used else row)
     with open(args.out, "w", newline="") as handle:
         handle.write("# Crete-SLL spare cells, written by scripts/spare_cells.py from the final DEF\n")
         writer = csv.writer(handle, delimiter="\t", lineterminator="\n")
-        writer.writerow(["instance", "kind", "cell", "x_um", "y_um", "unit"])
+        writer.writerow(["instance", "kind", "cell", "x_um", "y_um", "unit"] + (["used_for"] if args.used else []))
         writer.writerows(rows)
     counts = collections.Counter(row[1] for row in rows)
     print(f"{len(rows)} spare cells in {args.out}: " + ", ".join(f"{kind} {count}" for kind, count in sorted(counts.items())))
@@ -155,8 +177,11 @@ def main():
     check = commands.add_parser("spread", help="distance from every function cell to the nearest spare of each kind")
     check.add_argument("--gate-bound", type=float, required=True, help="um, for the gate kinds")
     check.add_argument("--flop-bound", type=float, required=True, help="um, for the flip-flop")
+    check.add_argument("--used", help="edit list of a change, whose spares are left out")
+    check.add_argument("--record", action="store_true", help="print the figures without judging them")
     table = commands.add_parser("list", help="list of the spares for the hand-off")
     table.add_argument("--out", required=True)
+    table.add_argument("--used", help="edit list of a change, whose spares are marked used")
     args = parser.parse_args()
     if args.command == "spread":
         spread(args)

@@ -1,0 +1,150 @@
+# Sign-off and release configuration of release 1.4: the strict-sequence configuration
+# bit, made in metal on the spare cells of release 1.3. make strict-source writes the
+# patched copy of the sources and its design description under build/strict/src.
+include = ["signoff/crete_sll.limits.toml", "signoff/crete_sll.power.toml"]
+name = "crete_sll_strict_sequence"
+design = "build/strict/src/design.json"
+
+# The release 1.4 RTL through the frozen synthesis script, and the final layout of the
+# change in metal
+[files]
+synth = "build/strict/synth/crete_sll.v"
+def = "build/strict/flow/final/crete_sll.def"
+gds = "build/strict/flow/final/crete_sll.gds"
+
+# The kit's main DRC deck, as for releases 1.1 to 1.3
+[decks]
+extra_rules = false
+
+# Functional mode: scan_en held low by the SDC's case analysis
+[[mode]]
+name = "func"
+sdc = ["constraints/crete_sll.sdc"]
+
+# Scan shift at 50 ns, scan_en timed as an input
+[[mode]]
+name = "shift"
+sdc = ["constraints/crete_sll.sdc"]
+
+# The testbench's SRAM models corrupt the read data of a same-address read and write
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["build/strict/src/tb/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["build/strict/src/tb/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["build/strict/src/tb/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after global placement, the release 1.2 ECO stitches its two registers into them, and the release 1.4 change stitches its four spare flops into them"
+
+# The layout is built on the kit's own technology and cell LEF. The default platform
+# views lack the TopMetal1 via rule (viaTop1Array) that the power grid's via stacks use.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+# The change starts from release 1.3's final layout, and keeps its ports, pins, outline,
+# placement, base layers and clock tree
+[frozen]
+start = "build/spare/flow/final/crete_sll.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+
+# Workload power at the typical corner, the goal of release 1.1
+[[goal]]
+figure = "power_mw"
+max = 32.0
+
+# The change's size (run record Release 1.4): no cell added, removed, resized or moved;
+# the 42 nets that the change touches and the 4 that the detailed router changed beside
+# them
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 46
+
+# The faults of release 1.1, planted in the patched copy
+[[fault]]
+patch = "tests/faults/eviction_drops_update.patch"
+build = "make strict-source"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bank_gate_test_enable.patch"
+build = "make strict-source"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/entry_gate_misses_update.patch"
+build = "make strict-source"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ingress_gate_test_enable.patch"
+build = "make strict-source"
+fails = "bench"
+
+# The ignored-word flag kept past the zone end that closes a zone
+[[fault]]
+patch = "eco/faults/flag_kept_after_zone_end.patch"
+build = "make strict-source"
+fails = "bench"
+
+# The ignored-word flag set by every configuration word. The release 1.2 patch no longer
+# applies under the release 1.4 patch, which changes the same line.
+[[fault]]
+patch = "eco/strict_sequence/faults/flag_set_by_config.patch"
+build = "make strict-source"
+fails = "bench"
+
+# The summary word reading the ingress's live flag instead of the linker's copy
+[[fault]]
+patch = "eco/faults/summary_reads_live_flag.patch"
+build = "make strict-source"
+fails = "bench"
+
+# The flag taken from the live register strict_q instead of the zone's copy
+[[fault]]
+patch = "eco/strict_sequence/faults/strict_flag_reads_live_register.patch"
+build = "make strict-source"
+fails = "bench"
+
+# The flag set by a configuration word outside a zone
+[[fault]]
+patch = "eco/strict_sequence/faults/strict_flag_outside_zone.patch"
+build = "make strict-source"
+fails = "bench"
+
+# strict_q held through reset
+[[fault]]
+patch = "eco/strict_sequence/faults/strict_register_kept_by_reset.patch"
+build = "make strict-source"
+fails = "bench"
+
+# Bit 60 of a zone start word taken into the zone's copy
+[[fault]]
+patch = "eco/strict_sequence/faults/strict_copy_takes_zone_start_bit.patch"
+build = "make strict-source"
+fails = "bench"

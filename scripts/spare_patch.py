@@ -410,10 +410,33 @@ def assign(args):
             return f"new {new_names.setdefault(key, f'{args.prefix}{len(new_names)}')}"
         return f"new {new_names.setdefault(key, f'{args.prefix}{len(new_names)}')}"
 
+    # Name each used spare by what it serves: its register, or the register or rewired
+    # pin that its output reaches first
+    def serves(name):
+        if units[name]["flop"]:
+            return name
+        if units[name].get("input"):
+            return name
+        seen = {name}
+        frontier = [name]
+        while frontier:
+            current = frontier.pop(0)
+            for pin, key in units[current]["pins"].items():
+                if SPARE_GATES.get(units[current]["master"]) != pin and not units[current]["flop"]:
+                    continue
+                if key[0] in ("register_d", "rewire"):
+                    return f"logic_of_{key[1]}"
+                for other in members.get(key, []):
+                    if other not in seen and any(k == key and p != SPARE_GATES.get(units[other]["master"])
+                                                 for p, k in units[other]["pins"].items()):
+                        seen.add(other)
+                        frontier.append(other)
+        return name
+
     lines = []
     taps = {}
     for name in sorted(units, key=lambda n: spare_of[n]):
-        lines.append(f"use {spare_of[name]} {units[name]['master']} {name}")
+        lines.append(f"use {spare_of[name]} {units[name]['master']} {serves(name)}")
         for pin, key in sorted(units[name]["pins"].items()):
             if key[0] == "net":
                 options = sorted((min(distance(placed[name], other) for other in pins_of(option)), option)

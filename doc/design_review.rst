@@ -465,3 +465,80 @@ built on it.
      - signoff/crete_sll_spare_cells.toml, ``make signoff-spare`` after the release 1.2
        ECO, and the stage rebuilt from the revised plan.
      - make signoff, sign-off of crete_sll_spare_cells
+
+Release 1.4 strict sequence
+---------------------------
+
+Release 1.4 adds the configuration bit strict_sequence and makes it in metal on the spare
+cells of release 1.3. The written change (the interface specification, sections
+Configuration registers, Zones, Summary word and Where requests meet, and the
+specification, sections Zones and Spare cells) was reviewed apart from its writing, with
+the requirements, the release 1.3 record and its list of spares as the inputs. The
+review remade the change on paper from layout S3's spares, timed every new path on the
+S3 parasitics and the kit's Liberty, counted the chains that grow, worked the
+equivalence of a gated register against a spare flop on the free-running clock, and
+worked every meeting case through the RTL and the release 1.4 model. The change fits
+within the bounds (16 spares, gates at most 196 um and flops at most 402 um from their
+logic), every new path keeps over 3 ns of setup and over 0.15 ns of hold, and every
+meeting case gives the written outcome. ST-1 to ST-4 are its findings, all in what the
+change in metal must do around the logic, and the stage was built with their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - Item
+     - Finding
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - ST-1
+     - ``evt_data[60]`` has no net and no input buffer in S3, and the nearest spare lies
+       107 um from its pin. Routed from the pin to both multiplexers (606 um), the port
+       net's antenna ratio is 268 against the kit's 200, and no spare is a diode. Either
+       way the abstract's antenna data and the timing view change at this pin, so a hand-off
+       check that wants the LEF equal to release 1.3's fails.
+     - moderate
+     - A port that nothing read before takes a spare buffer within the gate bound of its
+       pin, as every other input has its own buffer (``spare_28_buf``, 112 um). The
+       hand-off comparison allows the antenna lines and new arcs of ``evt_data[60]``
+       alone, and the integration notes name them.
+     - run M5: sign-off antenna and electrical (port buffers); ``make handoff``
+   * - ST-2
+     - Every spare flop within reach has its nearest link on chain 0 or 1, so stitched
+       there the chains become 703, 703, 701, 702, 700, 700, 701 and 700 flops: the load
+       grows by a cycle and the spread to 3. No check judged the lengths.
+     - moderate
+     - The stage assigns the flops to chains so that none exceeds the longest chain of
+       release 1.3 (702), with the least added scan wire (1,639 um in all), giving 702,
+       702, 702, 702, 701, 700, 701 and 700. A load keeps its 702 cycles, and the spread
+       stays at release 1.3's 2. Balancing to one flop was tried and took detours of 1.5
+       to 2.6 mm on the flops' one-drive outputs (run M4), so it is not done. The scan
+       check fails a chain over 702 flops, and fails with 701 allowed.
+     - run M5: scan shift check with ``--longest 702``, ``make strict-chain-fault``
+   * - ST-3
+     - The written rule gives a spare register of a gated unit a multiplexer on the
+       unit's enable as its hold path. The configuration registers share one gate, whose
+       enable is reset, a configuration word leaving or a zone start, so a spare
+       strict_q selected on it loads bit 60 of a zone start word, and a spare
+       ctx_strict_q copies strict_q at every configuration word. RESET_B is tied on every
+       flop, so a reset must come through D.
+     - moderate
+     - Each spare's multiplexer selects on its own register's load term, as the release
+       1.4 netlist gives it (the configuration take for strict_q, zone start for
+       ctx_strict_q, the per-bit selects of head_q[60] and tail_q[60]), with the reset
+       through a NOR2. The specification's rule is reworded. The RTL keeps the registers
+       behind the unit's gates, and sign-off's equivalence proves the free-running
+       spares against it, clock gates taken as enables.
+     - run M5: sign-off equiv; bench faults strict_copy_takes_zone_start_bit and
+       strict_register_kept_by_reset
+   * - ST-4
+     - The select and reset nets that the change taps are buffer trees cut at the fanout
+       limit of 8, and 50 of their 76 copies are full, every copy of the inverted reset
+       among them. A tap on the nearest copy fails sign-off's fanout check.
+     - minor
+     - The mapping takes, for each existing net, the copy of equal value with room that
+       lies nearest (``net553`` and ``net529`` for the reset, ``net2210`` and ``net2560``
+       for the configuration selects), and the connect step stops on any net over 8
+       loads.
+     - run M5: connect step; sign-off electrical (fanout)

@@ -331,33 +331,67 @@ Scan
 ====
 
 The block has 8 scan chains, chain i running from ``scan_in[i]`` to ``scan_out[i]``, with
-5,606 flops in all in releases 1.2 and 1.3 (5,604 in releases 1.0 and 1.1). The ECO of
-release 1.2 put its two registers into chains 3 and 6, so a test program for release 1.1
-must take the lengths below. The 48 spare flops of release 1.3 are on no chain.
+5,610 flops in all in release 1.4 (5,606 in releases 1.2 and 1.3, 5,604 in releases 1.0
+and 1.1). The ECO of release 1.2 put its two registers into chains 3 and 6, and the
+change of release 1.4 puts its four into chains 0, 1, 2 and 4, so a test program must
+take the lengths of its release below. The 48 spare flops of release 1.3 are on no
+chain, and 44 of them stay so in release 1.4.
 
-.. list-table:: Scan chains (E3 and S3, releases 1.2 and 1.3)
+.. list-table:: Scan chains by release
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Chain
+     - Releases 1.0 and 1.1
+     - Releases 1.2 and 1.3
+     - Release 1.4
+   * - 0
+     - 701
+     - 701
+     - 702
+   * - 1
+     - 701
+     - 701
+     - 702
+   * - 2
+     - 701
+     - 701
+     - 702
+   * - 3
+     - 701
+     - 702
+     - 702
+   * - 4
+     - 700
+     - 700
+     - 701
+   * - 5
+     - 700
+     - 700
+     - 700
+   * - 6
+     - 700
+     - 701
+     - 701
+   * - 7
+     - 700
+     - 700
+     - 700
+
+.. list-table:: Scan
    :header-rows: 1
    :widths: 40 60
 
    * - Item
      - Value
-   * - Chains 0 to 2
-     - 701 flops each
-   * - Chain 3
-     - 702 flops (701 in release 1.1)
-   * - Chains 4 and 5
-     - 700 flops each
-   * - Chain 6
-     - 701 flops (700 in release 1.1)
-   * - Chain 7
-     - 700 flops
    * - Spare flops (release 1.3)
      - 48, on no chain, with scan input and scan enable tied low; a change that uses one
-       stitches it into a chain (section `Spare cells`_)
+       stitches it into a chain (section `Spare cells`_); release 1.4 uses 4
    * - Shift enable
      - ``scan_en``, active high
    * - Shift clock
-     - ``clk`` at up to 20 MHz (50 ns), so a load takes 702 cycles, 35.10 us
+     - ``clk`` at up to 20 MHz (50 ns), so a load takes 702 cycles, 35.10 us, from
+       release 1.2 on (701 cycles before)
    * - Capture
      - ``clk`` with ``scan_en`` low, timed as mode ``func``
 
@@ -539,17 +573,24 @@ To use spares in a change of metal only:
    off its tie. Inputs that you do not use stay tied, and a tie left with no load stays
    in place. An AOI21 with A2 tied high serves as a NOR2, an OAI21 with A2 tied low as a
    NAND2, and an XOR2 with B tied high as an inverter.
-2. For a new register, wire the spare flop's D input, and stitch it into the nearest scan
-   chain link: its ``SCD`` takes the link's net, the next flop's ``SCD`` takes its ``Q``,
-   and its ``SCE`` moves to the nearest ``scan_en`` branch with room. That chain then
-   grows by one flop. A register of a gated unit takes the multiplexer as its hold path
-   where it must follow the unit's enable.
-3. Route only the nets that you touch. Make the metal fill again on Metal1 to TopMetal1,
-   and keep the cells, the fill cells and the Activ fill as they are.
-4. Repair timing with spares only, such as a spare buffer on a slow net or as a hold
+2. For a new register, wire the spare flop's D input, and stitch it into a scan chain
+   link: its ``SCD`` takes the link's net, the next flop's ``SCD`` takes its ``Q``, and its
+   ``SCE`` moves to the nearest ``scan_en`` branch with room. Take the link that it
+   lengthens least in a chain that is still shorter than the longest, so that a load
+   keeps its cycles. A register of a gated unit takes a multiplexer as its hold path,
+   selected by that register's own load term, and its reset through the data, since
+   ``RESET_B`` stays tied high.
+3. Tap an existing net at a copy with room under the fanout limit of 8, such as another
+   branch of its buffer tree. A port that nothing read before takes a spare buffer near
+   its pin.
+4. Route only the nets that you touch, on Metal1 to Metal4, and keep every net with wires
+   on Metal5 or above as it is, so that those masks do not change. Make the metal fill
+   again on the layers that changed, and keep the cells, the fill cells, the Activ fill
+   and the other layers' fill as they are.
+5. Repair timing with spares only, such as a spare buffer on a slow net or as a hold
    delay. A miss that needs a new cell cannot be made in metal.
-5. Sign the change off with the base layers frozen, so that only metal and via masks
-   differ, and run the fill timing again.
+6. Sign the change off with the base layers and the unchanged metal layers frozen, so
+   that only those metal and via masks differ, and run the fill timing again.
 
 A change to control logic within these bounds costs at most 0.39 ns for the spare gate
 and about 4.4 ps for each micrometre to the spare, so on most control paths it keeps
@@ -557,6 +598,47 @@ setup. The Crete-SLL run record Release 1.3 gives each unit's slack and the dist
 it allows. A change elsewhere, such as in the linker's engine or the peak extractor's
 datapath, needs a timing run of its own before it is accepted.
 
+
+Changes in release 1.4
+======================
+
+Release 1.4 adds the configuration bit strict_sequence, bit 60 of the configuration word
+(Crete-SLL interface specification, sections Configuration registers and Zones). A
+configuration word inside a zone whose context holds the bit sets bit 3 of that zone's
+summary word, which release 1.2 uses for ignored words. The bit resets to 0, and with 0
+bit 3 is exactly release 1.3's. A source that already sends configuration words with
+bit 60 set sees only bit 3 change, in the summary word of a zone that started after
+such a word and took another configuration word before its end. Bit 60 of the other word types
+stays reserved.
+
+The change is made in metal on the spares of release 1.3 (layout S3), so the cells, the
+fill cells and every base layer are S3's. The masks of Metal1 to Metal4 and Via1 to Via3
+change. Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 keep S3's masks, which
+sign-off's frozen check compares, and so does the Activ and GatPoly fill. The metal fill
+is made again on Metal1 to Metal4 and kept from S3 on Metal5 and TopMetal1.
+
+The change uses 16 of the 596 spares, listed with ``used_for`` in
+``build/handoff/crete_sll_spares.tsv``: 4 flops, 5 MUX2, 3 inverters, 2 NOR2, 1 AOI21 and
+the buffer ``spare_28_buf``, which is the input buffer of ``evt_data[60]``. The abstract
+equals release 1.3's but for the antenna figures of ``evt_data[60]``, which release 1.4
+reads for the first time (ANTENNAGATEAREA 0.3146 um2 and a ratio of 72 on Metal4). Its
+timing view gains the setup and hold arcs of that input, and its pin capacitance rises
+from 0 to 14.7 fF at the slow corner, the input of a four-drive buffer, where the other
+stream inputs show about 3.6 fF. The setup arc of ``evt_data[60]`` is at most 0.68 ns
+at the slow corner (0.47 ns for ``evt_data[59]``), and its hold arc at most 1.20 ns.
+Every other pin and arc keeps release 1.3's. The arcs move by at most 93 ps
+(``evt_valid`` setup at the slow corner) and most by a few picoseconds, since the change
+loads the input buffer's select nets.
+
+Release 1.4 used the spares nearest the ingress, so the spares left no longer meet the
+bounds everywhere. 1,526 cells lie farther than 200 um from a MUX2, 110 from an
+inverter, 9 from a buffer, and 400 farther than 450 um from a flop, around the ingress
+and in the west of the north band (Crete-SLL run record Release 1.4). A change there
+takes spares from farther and needs a timing run of its own. No spare was added.
+
+The four new registers are stitched into chains 0, 1, 2 and 4, so the chains hold 702,
+702, 702, 702, 701, 700, 701 and 700 flops (5,610 in all), and a load still takes 702
+cycles. The 44 spare flops that remain are on no chain.
 
 Not included
 ============

@@ -15,10 +15,11 @@ synchronous active-low reset (``rst_n``). It is built on IHP SG13G2 with six SRA
 about 32,000 placed cells and full scan. Every output except bit 3 of the summary word
 follows from the events and configuration of its own zone. Bit 3 (release 1.2) reports
 words ignored since the previous zone end, so the reference model carries one flag from
-zone to zone and clears it only at reset. The model is bit-exact on every field,
-including CORDIC rounding, bin flooring and saturation. The
-ports, word formats, handshakes and the outcome of every collision seen at the ports are
-given in the Crete-SLL interface specification. Findings of the plan reviews are cited by
+zone to zone and clears it only at reset. From release 1.4 it also reports configuration
+words that arrive inside a zone opened with the configuration bit strict_sequence set.
+The model is bit-exact on every field, including CORDIC rounding, bin flooring and
+saturation. The ports, word formats, handshakes and the outcome of every collision seen at
+the ports are given in the Crete-SLL interface specification. Findings of the plan reviews are cited by
 number (DR-1 to DR-17 from the Crete-SLL architecture review, R2-1 to R2-4 from the second
 review), and the Crete-SLL design review lists the test or run that covers each.
 
@@ -116,14 +117,17 @@ Zones
 A zone is opened by a zone start word and closed by a zone end word. At zone start the
 configuration registers are copied into the zone context, which the zone keeps until its
 results have been written. A configuration word that arrives inside a zone therefore
-applies from the next zone start (DR-5).
+applies from the next zone start (DR-5). Release 1.4 adds a sixth register,
+strict_sequence, one bit wide with reset value 0, written from bit 60 of every
+configuration word and copied into the context like the others. A zone whose context
+holds 1 is strict, and a configuration word inside it is flagged as below.
 
 The zone controller in the ingress has four states.
 
 * No zone. Configuration words are taken, events are discarded, and a zone start opens a
   zone.
 * Open. Events are converted and voted or stored. Configuration words are taken for the
-  next zone.
+  next zone, and in a strict zone each one also sets the flag of ignored words.
 * Draining. The zone end has been accepted and ``evt_ready`` is low. The vote unit
   flushes partial sweeps, and the controller waits until the CORDIC, the vote unit, all
   four banks, the extractor and the weak-event path are idle.
@@ -144,6 +148,15 @@ returns to no zone. The linker copies the flag with the zone's tag and strong-ev
 when it takes the zone, which always happens in state ranking, and reports it in bit 3 of
 the zone's summary word (release 1.2). Two registers carry it, the flag in the ingress
 and its copy in the linker, both on the free-running clock with a reset value.
+
+From release 1.4 the flag is also set when a configuration word leaves the buffer in state
+open while the zone context holds strict_sequence, so it is the OR of both causes. A
+configuration word behind a zone end leaves only after the controller has returned to no
+zone, so it never sets the flag of the zone that the zone end closed. The register
+``strict_q`` is loaded from bit 60 of every configuration word that leaves the buffer, and
+``ctx_strict_q`` copies it at zone start. Both run on the gated clock of the configuration
+registers and are reset to 0, so after a reset a zone is strict only once a configuration
+word has set the bit again. Bit 60 of the other word types is not decoded.
 
 
 Coordinates
@@ -822,7 +835,10 @@ Crete-SLL interface specification, section Reset.
 Scan and BIST
 =============
 
-All flops are scan flops in 8 chains, balanced within one flop (about 540 flops each).
+All flops are scan flops in 8 chains, balanced within one flop when they are stitched
+(about 700 flops each). A later change puts its registers into the chains without
+making any chain longer than the longest one before it, so the chains of release 1.4
+hold 700 to 702 flops and a load takes 702 cycles, as in releases 1.2 and 1.3.
 The spare flops of release 1.3 serve no function and are on no chain until a change uses
 them (section Spare cells).
 They are swapped to scan flops after the floorplan and stitched by location after global
@@ -1229,8 +1245,8 @@ the slow corner gets the sizes of its clock buffers (``sg13g2_buf_1`` to ``_8``,
 Clocking the spare flops now puts their load and clock power into the sign-off that
 checks them, and a change that uses one wires only its D input and its output's new
 loads, with no edit of the clock tree. A register of a gated unit made from a spare runs
-on the free-running clock, so it takes the cluster's multiplexer as its hold path where
-it must follow the unit's enable.
+on the free-running clock, so it takes the cluster's multiplexer as its hold path,
+selected by the register's own load term (section `Release 1.4 change`_).
 
 The spare flops stay off the scan chains, with their scan input and scan enable tied
 low, their D input tied low and their reset tied high. A spare captures a constant, so
@@ -1275,3 +1291,40 @@ A metal-only change takes spares within the bounds of the logic that it changes.
    masks change, and the fill timing runs again.
 
 A tie with no input left stays in place, and a spare's unused inputs stay tied.
+
+Release 1.4 change
+~~~~~~~~~~~~~~~~~~
+
+Release 1.4's strict_sequence bit is the first change made this way. The change is
+derived from the release 1.4 netlist against the S3 netlist. Simulation on random
+patterns finds the new registers, the sink pins whose function changes and the nets of
+the patched netlist that an existing net already carries. A changed sink pin is rewired
+deeper in its existing cone where that copies fewer gates. The flag's new set term
+moves one input of a release 1.2 gate from its net to that net ORed with
+``ctx_strict_q`` and an existing decode of a configuration word in state open, which
+takes 2 gates against 7 for a copy of the whole cone. The copied logic is then mapped
+by synthesis onto the spare kinds alone, with the existing nets that are complements of
+each other declared as such, which gives 5 MUX2, 3 inverters, 2 NOR2 and 1 AOI21 for the
+four new registers and the flag.
+
+Each mapped cell takes a free spare of its kind, placed so that every net of the change
+stays within the bounds of section Distance. A gate must lie within 200 um of the nearest
+other pin of each net that it connects, and a flop, or a gate on a net with a flop,
+within 450 um. An existing net is measured to its own pins alone and may be tapped at
+any copy of equal value with room under the fanout limit, such as a branch of its buffer
+tree. A port that nothing read before takes a spare buffer within 200 um of its pin, as
+every other input has its own buffer, and the net that this buffer drives is judged by
+its timing rather than by the bound.
+
+A register of a gated unit made from a spare flop runs on the free-running clock, so its
+data must hold its value whenever the register's own load term is false. That term, not
+the enable of the unit's clock gate, selects the multiplexer: several registers can share
+a gate whose enable is wider than each one's load term. The reset comes through the data,
+since ``RESET_B`` stays tied high. The mapped logic of the release 1.4 netlist has this
+form, and sign-off's equivalence proves it against the gated registers of the RTL.
+
+The used flops go into the chains at the links that they lengthen least, with no chain
+made longer than the longest before the change. The routing uses Metal1 to Metal4 alone.
+Every net with wires on Metal5 or above stays as it is, and the change takes no scan link,
+scan enable branch or tap that has wires there, so Metal5 and the layers above keep their
+masks.

@@ -339,6 +339,66 @@ capacity (all had free real tracks); area is standard-cell area without fill.
      - 0
      - 673,538
      - release_1_3.rst
+   * - T1
+     - release 1.4 change on S3's spares, detailed router top layer Metal4
+     - detailed route: every one of 4,300 nets with Metal5 wires routed again; stopped
+     - not timed
+     - not timed
+     - not timed
+     - 0 (incremental)
+     - not checked
+     - 673,538
+     - release_1_4.rst
+   * - M1
+     - release 1.4 change, 15 spares, routed up to Metal5
+     - sign-off stopped: electrical failed, ``evt_data[60]`` meets logic with no buffer
+     - +0.763 (stage)
+     - 0
+     - +0.064 (stage)
+     - 0 (incremental)
+     - 0
+     - 673,538
+     - release_1_4.rst
+   * - M2
+     - M1 with ``spare_28_buf`` as the input buffer of ``evt_data[60]``
+     - routed: 43 nets changed, Metal1 to Metal5 and Via1 to Via4
+     - +0.763 (stage)
+     - 0
+     - +0.064 (stage)
+     - 0 (incremental)
+     - 0
+     - 673,538
+     - release_1_4.rst
+   * - M3
+     - M2 with every Metal5 net held while routing, Metal1 to Metal4
+     - routed: Metal5 and above unchanged; chains 703, 703, 701, 702, 700, 700, 701, 700
+     - +0.757 (stage)
+     - 0
+     - +0.064 (stage)
+     - 0 (incremental)
+     - 0
+     - 673,538
+     - release_1_4.rst
+   * - M4
+     - M3 with the flops stitched to balance the chains within one flop
+     - routed: scan detours of 1.5 to 2.6 mm on one-drive flop outputs; not taken
+     - +0.748 (stage)
+     - 0
+     - +0.064 (stage)
+     - 0 (incremental)
+     - 0
+     - 673,538
+     - release_1_4.rst
+   * - M5
+     - M3 with no chain over 702 flops and the least added scan wire
+     - whole sign-off: SIGNOFF PASS, record written; the release layout
+     - +0.706
+     - 0
+     - +0.058
+     - 0 (incremental)
+     - 0
+     - 673,538
+     - release_1_4.rst
 
 The runs F6-100, F6-200, F6-400 and F6-ends of the chip's supply feed are in
 ir_feed.rst, and the routing check's run on a database with a marker in
@@ -346,6 +406,8 @@ routing_check.rst. The runs C0 to C3 of the repair cells are in repair_cells.rst
 fill's timing bound on F7 and F8 (FT1, FT2) in fill_timing.rst, and the power of each run
 by kind and unit in power.rst. Other records: lane_count.rst (the lane count),
 cordic_trial.rst (CORDIC trial synthesis). signoff.csv holds the main figures of F8
-(crete_sll), of the release 1.2 ECO (crete_sll_summary_eco) and of the release 1.3 spare
-layout (crete_sll_spare_cells), which the sign-off's record check compares. E3_eco.png
-shows the cells that the ECO added, and S3_spares.png the spare clusters of release 1.3.
+(crete_sll), of the release 1.2 ECO (crete_sll_summary_eco), of the release 1.3 spare
+layout (crete_sll_spare_cells) and of the release 1.4 change (crete_sll_strict_sequence),
+which the sign-off's record check compares. E3_eco.png shows the cells that the ECO
+added, S3_spares.png the spare clusters of release 1.3, and M5_change.png the spares that
+release 1.4 uses.

@@ -33,6 +33,23 @@ crete_sll_spare_cells,setup_slack_ns,0.706195
 crete_sll_spare_cells,synth_cells,32563
 crete_sll_spare_cells,timed_endpoints,30132
 crete_sll_spare_cells,wire_length_um,2.41014e+06
+crete_sll_strict_sequence,bench_cycles,45246
+crete_sll_strict_sequence,bench_cycles_per_event,24.64
+crete_sll_strict_sequence,bench_strong_cycles_per_event,40.08
+crete_sll_strict_sequence,bench_workload_end_ns,359087
+crete_sll_strict_sequence,bench_workload_start_ns,4500.8
+crete_sll_strict_sequence,cell_area_um2,673538
+crete_sll_strict_sequence,core_area_um2,2.78135e+06
+crete_sll_strict_sequence,die_area_um2,2.85565e+06
+crete_sll_strict_sequence,excepted_endpoints,0
+crete_sll_strict_sequence,exceptions,1
+crete_sll_strict_sequence,hold_slack_ns,0.058207
+crete_sll_strict_sequence,period_ns,8.5
+crete_sll_strict_sequence,power_mw,25.1672
+crete_sll_strict_sequence,setup_slack_ns,0.706192
+crete_sll_strict_sequence,synth_cells,32516
+crete_sll_strict_sequence,timed_endpoints,30152
+crete_sll_strict_sequence,wire_length_um,2.41463e+06
 crete_sll_summary_eco,bench_cycles,45246
 crete_sll_summary_eco,bench_cycles_per_event,24.64
 crete_sll_summary_eco,bench_strong_cycles_per_event,40.08

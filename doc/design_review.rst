@@ -512,7 +512,7 @@ change in metal must do around the logic, and the stage was built with their fix
      - The stage assigns the flops to chains so that none exceeds the longest chain of
        release 1.3 (702), with the least added scan wire (1,639 um in all), giving 702,
        702, 702, 702, 701, 700, 701 and 700. A load keeps its 702 cycles, and the spread
-       stays at release 1.3's 2. Balancing to one flop was tried and took detours of 1.5
+       stays at release 1.3's 2. Balancing to one flop was tried and took detours of 0.9
        to 2.6 mm on the flops' one-drive outputs (run M4), so it is not done. The scan
        check fails a chain over 702 flops, and fails with 701 allowed.
      - run M5: scan shift check with ``--longest 702``, ``make strict-chain-fault``

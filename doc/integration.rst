@@ -614,8 +614,9 @@ stays reserved.
 The change is made in metal on the spares of release 1.3 (layout S3), so the cells, the
 fill cells and every base layer are S3's. The masks of Metal1 to Metal4 and Via1 to Via3
 change. Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 keep S3's masks, which
-sign-off's frozen check compares, and so does the Activ and GatPoly fill. The metal fill
-is made again on Metal1 to Metal4 and kept from S3 on Metal5 and TopMetal1.
+sign-off's frozen check compares, and the GDS keeps S3's Activ fill (the block draws no
+GatPoly fill). The metal fill is made again on Metal1 to Metal4 and kept from S3 on
+Metal5 and TopMetal1.
 
 The change uses 16 of the 596 spares, listed with ``used_for`` in
 ``build/handoff/crete_sll_spares.tsv``: 4 flops, 5 MUX2, 3 inverters, 2 NOR2, 1 AOI21 and

@@ -381,7 +381,7 @@ capacity (all had free real tracks); area is standard-cell area without fill.
      - release_1_4.rst
    * - M4
      - M3 with the flops stitched to balance the chains within one flop
-     - routed: scan detours of 1.5 to 2.6 mm on one-drive flop outputs; not taken
+     - routed: scan detours of 0.9 to 2.6 mm on one-drive flop outputs; not taken
      - +0.748 (stage)
      - 0
      - +0.064 (stage)

@@ -43,8 +43,8 @@ changed sink pin (the D input of ``ingress.ignored_q``) and 17 gates to copy.
      - 3 AOI22 and a NAND3 take 3 spares each; the flag's whole cone is copied
    * - the flag's pin rectified one gate deeper
      - 11 gates to copy
-     - the input ``B_N`` of the release 1.2 gate ``ingress.eco_0`` takes ``~(ctx_strict_q
-       & A | B)`` of two existing nets, 2 gates against 7 for the cone
+     - the input ``B_N`` of the release 1.2 gate ``ingress.eco_0`` takes ``ctx_strict_q &
+       A | B`` of two existing nets in place of ``B``, 2 gates against 7 for the cone
    * - complements among the read nets declared
      - 11 cells: 5 MUX2, 3 inverters, 2 NOR2, 1 AOI21
      - four pairs of read nets are complements (the reset and its inverse, and three
@@ -52,8 +52,8 @@ changed sink pin (the D input of ``ingress.ignored_q``) and 17 gates to copy.
        multiplexer
 
 The mapping by synthesis bars every cell but the spare kinds. Each register's data
-selects its own value back on its own load term, through a multiplexer, and takes its
-reset through a NOR2, as review finding ST-3 asks. Sign-off's equivalence proves the
+selects its own value back on its own load term, through a multiplexer, and strict_q and
+ctx_strict_q take their reset through a NOR2, as review finding ST-3 asks. Sign-off's equivalence proves the
 spare flops on the free-running clock against the gated registers of the RTL.
 
 The spares
@@ -236,9 +236,21 @@ the DEFs of S3 and M5 shape by shape:
      - 0
 
 So 7 masks change: Metal1 to Metal4 and Via1 to Via3. The GDS takes S3's fill of Activ
-(with GatPoly), Metal5 and TopMetal1, and the fill of Metal1 to Metal4 is made again.
+(the block has no GatPoly fill), Metal5 and TopMetal1, and the fill of Metal1 to Metal4 is
+made again.
 Sign-off's frozen check holds ports, pins, pin order, outline, placement, base layers,
 clock tree and the layers Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2.
+
+Checks of the stage
+-------------------
+
+Each check that the stage adds was seen to fail. ``scripts/changed_layers.py`` failed
+M2's layout with ``FAIL  held layers changed: Metal5 Via4``. ``scripts/spare_patch.py
+assign`` stopped while the input buffer's output was still held to the gate bound, since
+no buffer lies within 200 um of both the pin and the multiplexers (227 and 269 um). The
+hand-off comparison without ``--first-read`` fails on the abstract and on the two new
+arcs, and the chain-length check fails with 701 flops allowed
+(``make strict-chain-fault``).
 
 Timing of the new paths
 -----------------------
@@ -421,6 +433,56 @@ The largest move is ``evt_valid`` setup at the slow corner (93 ps), then ``evt_d
 and ``evt_data[39]`` (42 and 39 ps), since the change loads select nets of the input
 buffer that those inputs drive. The list of spares, ``build/handoff/crete_sll_spares.tsv``,
 marks the 16 used ones with what they serve.
+
+Release from a clean checkout
+-----------------------------
+
+Release 1.4 is commit b664c39, layout M5. Two clean clones of that commit, with an empty
+home folder and no build folder, ran side by side on 8 threads each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+     - Time
+   * - ``.ci/run``
+     - 9 of 9 steps passed, the new step ``strict`` (model tests, lock, design and bench
+       of the release 1.4 configuration) in 18 s
+     - 7 min 7 s
+   * - ``make signoff``
+     - SIGNOFF PASS at crete_sll (31 checks), crete_sll_summary_eco, crete_sll_spare_cells
+       and crete_sll_strict_sequence (32 each), every record check passed; the project's
+       own checks passed on all four layouts, and make printed no overriding-recipe
+       warning
+     - 69 min 41 s
+   * - ``make handoff``
+     - every view check passed; LEF equal to release 1.3's but for the antenna figures of
+       ``evt_data[60]``, pin order equal, netlist 39,503 cells on both sides
+     - 30 s
+   * - ``signoff run signoff/crete_sll_strict_sequence.toml --release``
+     - SIGNOFF PASS, 32 checks passed, nothing open
+     - 11 min 48 s
+
+M5's DEF from the clean checkout equals the development tree's byte for byte. The
+``--release`` run's check lines:
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        30 of 30 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          12 of 12 items passed
+   PASS  goals        9 of 9 items passed
+   PASS  faults       11 of 11 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS crete_sll_strict_sequence: 32 passed; not applicable: rebuilt, levels
+
+As in releases 1.2 and 1.3, the rtl check notes that 65 of its 18,723 compare points
+(the CORDIC's rounding) rest on 20,000 random cycles.
 
 Not checked
 -----------

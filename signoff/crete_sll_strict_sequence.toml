@@ -51,11 +51,11 @@ reason = "the scan chains are stitched by location after global placement, the r
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
 # The change starts from release 1.3's final layout, and keeps its ports, pins, outline,
-# placement, base layers and clock tree
+# placement, base layers and clock tree, and the masks from Via4 up
 [frozen]
 start = "build/spare/flow/final/crete_sll.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 # Workload power at the typical corner, the goal of release 1.1
 [[goal]]

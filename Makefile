@@ -4,13 +4,22 @@ include tools/tools.mk
 
 TOP := crete_sll
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
-SDC := constraints/crete_sll.sdc
+# The constraints of the 8.5 ns grade; a speed grade's own file sets its period and port
+# budgets and reads the block's constraints (specification, section Speed grades)
+BLOCK_SDC := constraints/crete_sll.sdc
+SDC := $(BLOCK_SDC)
+SDC_FILES = $(sort $(SDC) $(BLOCK_SDC))
 BUILD ?= build/flow
-FLOW_ENV = FLOW_DIR=$(BUILD) SDC_FILE=$(SDC) NETLIST=$(BUILD)/$(TOP).v
-FLOW_COMMON = flow/settings.tcl flow/libraries.tcl flow/unloaded_buffers.tcl $(SDC)
+FLOW_ENV = FLOW_DIR=$(BUILD) SDC_FILE=$(SDC) NETLIST=$(BUILD)/$(TOP).v \
+    $(if $(SRAM_CLOCK_LATE_LIMIT),SRAM_CLOCK_LATE_LIMIT=$(SRAM_CLOCK_LATE_LIMIT))
+FLOW_COMMON = flow/settings.tcl flow/libraries.tcl flow/unloaded_buffers.tcl $(SDC_FILES)
 
 # Run a step into its log, and show the log's end if it fails
 run = $(1) > $(2) 2>&1 || { tail -30 $(2); echo "failed: see $(2)"; exit 1; }
+
+# Write the constraints as one file that reads no other project file: a speed grade's
+# own settings, then the block's constraints
+standalone_sdc = $(if $(filter $(BLOCK_SDC),$(SDC)),cp $(SDC) $(1),{ sed '/^source /d' $(SDC); cat $(BLOCK_SDC); } > $(1))
 
 .PHONY: signoff doc-picture route-check all synth floorplan pdn place picture check-floorplan cts groute route fill eco eco-signoff final gds \
     layout-picture power-sources power-breakdown clock-tree-report signoff-layout signoff-physical clean-flow handoff handoff-views
@@ -28,7 +37,7 @@ $(BUILD):
 	mkdir -p $@
 
 # Synthesis
-$(BUILD)/$(TOP).v: $(RTL_FILES) $(SDC) tools/synth.tcl | $(BUILD)
+$(BUILD)/$(TOP).v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl | $(BUILD)
 	@echo "synthesis of $(words $(RTL_FILES)) files into $@"
 	@$(call run,TOP=$(TOP) SYNTH_DIR=$(BUILD) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SDC) $(SYNTHESIS),$(BUILD)/synth.log)
 	@grep -E "^(cells|registers|area|worst slack|total negative slack) " $(BUILD)/synth.log
@@ -131,7 +140,7 @@ $(FINAL)/$(TOP).odb: $(BUILD)/7_fill.odb $(BUILD)/6_route_check.nets $(ECO_FILL_
 	    ECO_REROUTE=$(BUILD)/6_route_check.nets \
 	    $(PLACE_AND_ROUTE) flow/eco.tcl,$(BUILD)/8_eco.log)
 	@grep -E "^ECO|^  (slow|fast)" $(BUILD)/8_eco.log
-	cp $(SDC) $(FINAL)/$(TOP).sdc
+	$(call standalone_sdc,$(FINAL)/$(TOP).sdc)
 
 # Run the ECO again on the sign-off parasitics of the last sign-off run, then stream
 eco-signoff:
@@ -207,11 +216,11 @@ $(foreach corner,$(FILL_CORNERS),$(2)/filled_$(corner).spef) &: $(2)/fill_shapes
 	@grep -E "^fill on VSS|RCX-0045" $(2)/filled_extract.log
 
 # One timing process for each layout, corner and mode
-$(2)/%_func.slack: $(2)/%.spef scripts/fill_timing.tcl $(SDC)
+$(2)/%_func.slack: $(2)/%.spef scripts/fill_timing.tcl $(SDC_FILES)
 	@echo "timing of $$*, mode func"
 	@$$(call run,$$(call fill_time,$(1),func,$$(patsubst bare_%,%,$$(patsubst filled_%,%,$$*)),$$<,$$@),$$(basename $$@).log)
 	@grep -E "^func " $$(basename $$@).log
-$(2)/%_shift.slack: $(2)/%.spef scripts/fill_timing.tcl $(SDC)
+$(2)/%_shift.slack: $(2)/%.spef scripts/fill_timing.tcl $(SDC_FILES)
 	@echo "timing of $$*, mode shift"
 	@$$(call run,$$(call fill_time,$(1),shift,$$(patsubst bare_%,%,$$(patsubst filled_%,%,$$*)),$$<,$$@),$$(basename $$@).log)
 	@grep -E "^shift " $$(basename $$@).log
@@ -395,7 +404,16 @@ signoff-eco: eco-final $(ECO_SRC)/applied
 SPARE := build/spare
 SPARE_FLOW := $(SPARE)/flow
 SPARE_FINAL := $(SPARE_FLOW)/final
-SPARE_ENV = FLOW_DIR=$(SPARE_FLOW) SDC_FILE=$(SDC) NETLIST=$(ECO_SYNTH) SPARE_DIR=$(SPARE_FLOW)
+# The layout that the stage starts from and its netlist: release 1.2's, or a speed grade's,
+# the clock drivers that get no flop group (none for release 1.3), and the bounds on the
+# function flops' clock spread and slew with the spares, in ns (none for release 1.3)
+SPARE_BASE = $(ECO_FINAL)
+SPARE_NETLIST = $(ECO_SYNTH)
+SPARE_SKIP_DRIVERS =
+SPARE_ENV = FLOW_DIR=$(SPARE_FLOW) SDC_FILE=$(SDC) NETLIST=$(SPARE_NETLIST) SPARE_DIR=$(SPARE_FLOW) \
+    SPARE_SKIP_DRIVERS="$(SPARE_SKIP_DRIVERS)" \
+    $(if $(SPARE_CLOCK_LIMITS),SPARE_CLOCK_SPREAD_LIMIT=$(word 1,$(SPARE_CLOCK_LIMITS)) \
+        SPARE_CLOCK_SLEW_LIMIT=$(word 2,$(SPARE_CLOCK_LIMITS)))
 SPARE_STEPS := place connect route timing
 
 # Bounds of the specification, section Spare cells: every function cell within 200 um of
@@ -408,9 +426,9 @@ CELL_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.le
 
 $(SPARE_FLOW):
 	mkdir -p $@
-$(SPARE_FLOW)/spare_1_place.odb: $(ECO_FINAL)/$(TOP).odb flow/spare_cells.tcl $(FLOW_COMMON) | $(SPARE_FLOW)
+$(SPARE_FLOW)/spare_1_place.odb: $(SPARE_BASE)/$(TOP).odb flow/spare_cells.tcl $(FLOW_COMMON) | $(SPARE_FLOW)
 	@echo "spare step place"
-	@$(call run,$(SPARE_ENV) SPARE_STEP=place SPARE_START=$(ECO_FINAL)/$(TOP).odb \
+	@$(call run,$(SPARE_ENV) SPARE_STEP=place SPARE_START=$(SPARE_BASE)/$(TOP).odb \
 	    $(PLACE_AND_ROUTE) flow/spare_cells.tcl,$(SPARE_FLOW)/spare_1_place.log)
 	@grep -E "^Spares: [0-9]+ (gate|flop)" $(SPARE_FLOW)/spare_1_place.log
 $(SPARE_FLOW)/spare_2_connect.odb: $(SPARE_FLOW)/spare_1_place.odb
@@ -428,7 +446,7 @@ spare-layout: $(SPARE_FINAL)/$(TOP).odb
 $(SPARE_FINAL)/$(TOP).odb: $(SPARE_FLOW)/spare_4_timing.odb
 	@echo "spare final views"
 	@$(call run,$(SPARE_ENV) SPARE_STEP=final $(PLACE_AND_ROUTE) flow/spare_cells.tcl,$(SPARE_FLOW)/spare_5_final.log)
-	cp $(SDC) $(SPARE_FINAL)/$(TOP).sdc
+	$(call standalone_sdc,$(SPARE_FINAL)/$(TOP).sdc)
 
 # GDS, routing check and picture of the layout with spares
 $(SPARE_FINAL)/$(TOP).gds: $(SPARE_FINAL)/$(TOP).odb flow/stream_gds.py flow/fill_gds.py
@@ -479,7 +497,13 @@ spare-picture: $(SPARE_FINAL)/$(TOP).odb flow/spare_picture.py
 
 # Sign-off of the layout with spares: the project's own checks, then the command
 SPARE_SIGNOFF_OUT := build/signoff/crete_sll_spare_cells
-signoff-spare: spare-final $(ECO_SRC)/applied
+signoff-spare: spare-checks $(ECO_SRC)/applied
+	@echo "sign-off of the layout with spares"
+	$(SIGNOFF) signoff/crete_sll_spare_cells.toml --out $(SPARE_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+# The project's own checks on the layout with spares
+.PHONY: spare-checks
+spare-checks: spare-final
 	@echo "own checks on the layout with spares"
 	$(PYTHON) scripts/check_floorplan.py --def $(SPARE_FINAL)/$(TOP).def --settings flow/settings.tcl \
 	    --pin-order flow/pin_order.txt --chains-simulated
@@ -489,8 +513,6 @@ signoff-spare: spare-final $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory spare-spread
 	$(MAKE) --no-print-directory spare-spread-fault
 	$(MAKE) --no-print-directory spare-fill-timing
-	@echo "sign-off of the layout with spares"
-	$(SIGNOFF) signoff/crete_sll_spare_cells.toml --out $(SPARE_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # Change of function of release 1.4 on the spares of release 1.3: the strict-sequence
 # configuration bit. The patches in eco/strict_sequence go on top of release 1.2's, in a
@@ -678,6 +700,44 @@ signoff-strict: strict-final $(STRICT_SRC)/applied
 	@echo "sign-off of the change"
 	$(SIGNOFF) signoff/crete_sll_strict_sequence.toml --out $(STRICT_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
+# Speed grade of 7.7 ns (release 1.5): release 1.4's function in a layout of its own, from
+# a new synthesis at the grade's period, on the frozen outline, pins, pin order and grid of
+# the 8.5 ns grade. The grade runs the stages above with its own constraints, sources and
+# build folder: synthesis to the ECO on the routed database, then the spare stage on its
+# routed layout. make grade-TARGET makes TARGET of the flow with the grade's settings, such
+# as grade-place, grade-final or grade-spare-final.
+GRADE := build/grade_7p7
+GRADE_SDC := constraints/crete_sll_7p7.sdc
+GRADE_CONFIG := signoff/crete_sll_7p7.toml
+GRADE_FLOW := $(GRADE)/flow
+GRADE_SPARE := $(GRADE)/spare
+GRADE_FINAL := $(GRADE_SPARE)/flow/final
+GRADE_POWER := signoff/crete_sll_7p7.power.toml
+GRADE_SIGNOFF_OUT := build/signoff/crete_sll_7p7
+GRADE_VARS = BUILD=$(GRADE_FLOW) SDC=$(GRADE_SDC) RTL_FILES="$(STRICT_RTL)" SPARE=$(GRADE_SPARE) \
+    SPARE_BASE=$(GRADE_FLOW)/final SPARE_NETLIST=$(GRADE_FLOW)/$(TOP).v SPARE_SKIP_DRIVERS=sg13g2_buf_1 \
+    SPARE_CLOCK_LIMITS="0.20 0.25" SRAM_CLOCK_LATE_LIMIT=0.05 \
+    SIGNOFF_CONFIG=$(GRADE_CONFIG) \
+    SIGNOFF_EARLY_OUT=build/signoff_early_7p7
+
+.PHONY: signoff-grade grade-power-sources
+grade-%: $(STRICT_SRC)/applied
+	@$(MAKE) --no-print-directory $* $(GRADE_VARS)
+
+# Supply feed points of the grade's final layout, as for the 8.5 ns grade, and the
+# workload run at the grade's period
+grade-power-sources: $(GRADE_POWER)
+$(GRADE_POWER): $(GRADE_FINAL)/$(TOP).odb scripts/power_sources.py
+	$(PYTHON) scripts/power_sources.py --def $(GRADE_FINAL)/$(TOP).def --out $@ --ends --workload "test=workload +period_ns=7.7"
+
+# Sign-off of the grade: the project's own checks on the final layout with spares, then
+# the command
+signoff-grade: $(STRICT_SRC)/applied
+	@$(MAKE) --no-print-directory spare-checks $(GRADE_VARS)
+	@$(MAKE) --no-print-directory $(GRADE_POWER)
+	@echo "sign-off of the 7.7 ns grade"
+	$(SIGNOFF) $(GRADE_CONFIG) --out $(GRADE_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
 # Power of the last sign-off run by kind and by unit
 power-breakdown: $(SIGNOFF_FULL_OUT)/power/instances.tsv scripts/power_breakdown.py scripts/cell_count.py
 	$(PYTHON) scripts/power_breakdown.py --instances $< --run $(RUN)
@@ -721,6 +781,22 @@ handoff: strict-final
 	@$(PYTHON) scripts/handoff_compare.py --base $(HANDOFF_BASE) --new $(HANDOFF) --top $(TOP) --first-read "evt_data[60]"
 	@$(PYTHON) scripts/spare_cells.py --def $(STRICT_FINAL)/$(TOP).def --lef $(CELL_LEF) \
 	    list --out $(HANDOFF)/$(TOP)_spares.tsv --used $(STRICT)/edits.txt
+	@$(MAKE) --no-print-directory handoff-grade
+
+# Hand-off of the 7.7 ns grade (release 1.5): its views on its own sign-off parasitics and
+# its spare list. Pins and pin order must equal release 1.4's, so that the chip takes either
+# grade in the same place; the obstructions, antenna figures, netlist and arcs are listed.
+HANDOFF_GRADE := build/handoff_7p7
+.PHONY: handoff-grade
+handoff-grade: $(STRICT_SRC)/applied
+	@$(MAKE) --no-print-directory spare-final $(GRADE_VARS)
+	@rm -rf $(HANDOFF_GRADE)
+	@$(MAKE) --no-print-directory handoff-views $(GRADE_VARS) HANDOFF=$(HANDOFF_GRADE) HANDOFF_FINAL=$(GRADE_FINAL) \
+	    SIGNOFF_FULL_OUT=$(GRADE_SIGNOFF_OUT) -o $(GRADE_FINAL)/$(TOP).odb -o $(GRADE_FINAL)/$(TOP).gds
+	@$(PYTHON) scripts/handoff_compare.py --base $(HANDOFF) --new $(HANDOFF_GRADE) --top $(TOP) \
+	    --new-layout "the grade has a placement and routing of its own"
+	@$(PYTHON) scripts/spare_cells.py --def $(GRADE_FINAL)/$(TOP).def --lef $(CELL_LEF) \
+	    list --out $(HANDOFF_GRADE)/$(TOP)_spares.tsv
 
 handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
 	@echo "hand-off views in $(HANDOFF)"
@@ -743,8 +819,9 @@ $(HANDOFF)/$(TOP)_pin_order.txt: flow/pin_order.txt | $(HANDOFF)
 
 # Constraints of the timing views: write_timing_model would count a port's driving
 # cell into every arc, and the chip drives the ports with its own cells
-$(HANDOFF)/$(TOP)_views.sdc: $(SDC) | $(HANDOFF)
-	sed '/set_driving_cell/d' $< > $@
+$(HANDOFF)/$(TOP)_views.sdc: $(SDC_FILES) | $(HANDOFF)
+	$(call standalone_sdc,$@.all)
+	sed '/set_driving_cell/d' $@.all > $@ && rm $@.all
 
 # Timing view and parasitics, one corner per session
 $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef: $(HANDOFF)/$(TOP).odb $(HANDOFF)/$(TOP)_views.sdc \
@@ -753,11 +830,11 @@ $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef: $(HANDOFF)/$(TOP).odb $(HANDOF
 	@$(call run,$(HANDOFF_ENV) HANDOFF_CORNER=$* $(PLACE_AND_ROUTE) flow/handoff.tcl,$(HANDOFF)/handoff_$*.log)
 
 # Abstract and constraints by mode, resolved at the slow corner
-$(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).sdc &: $(HANDOFF)/$(TOP)_slow_1p08V_125C.spef $(SDC) \
+$(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).sdc &: $(HANDOFF)/$(TOP)_slow_1p08V_125C.spef $(SDC_FILES) \
     flow/handoff.tcl flow/settings.tcl
 	@echo "abstract and constraints, mode func"
 	@$(call run,$(HANDOFF_ENV) HANDOFF_CORNER=slow_1p08V_125C HANDOFF_MODE=func $(PLACE_AND_ROUTE) flow/handoff.tcl,$(HANDOFF)/handoff_func.log)
-$(HANDOFF)/$(TOP)_shift.sdc: $(HANDOFF)/$(TOP)_slow_1p08V_125C.spef $(SDC) flow/handoff.tcl flow/settings.tcl
+$(HANDOFF)/$(TOP)_shift.sdc: $(HANDOFF)/$(TOP)_slow_1p08V_125C.spef $(SDC_FILES) flow/handoff.tcl flow/settings.tcl
 	@echo "constraints, mode shift"
 	@$(call run,$(HANDOFF_ENV) HANDOFF_CORNER=slow_1p08V_125C HANDOFF_MODE=shift $(PLACE_AND_ROUTE) flow/handoff.tcl,$(HANDOFF)/handoff_shift.log)
 

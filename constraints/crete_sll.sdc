@@ -12,8 +12,24 @@ if {$mode ni {func shift}} {
     error "unknown mode $mode: use func or shift"
 }
 
+# Speed grade: the 8.5 ns grade unless a grade's own constraints name another before
+# they read this file. Each grade gives the period in mode func and the budgets outside
+# the block of the event stream, the result stream and the reset (specification, section
+# Speed grades).
+if {![info exists ::crete_grade]} {
+    set ::crete_grade 8p5
+}
+set grades {
+    8p5 {period 8.5 event 3.4 result 3.8 reset 4.25}
+    7p7 {period 7.7 event 3.08 result 3.44 reset 3.85}
+}
+if {![dict exists $grades $::crete_grade]} {
+    error "unknown speed grade $::crete_grade: use [join [dict keys $grades] { or }]"
+}
+set grade [dict get $grades $::crete_grade]
+
 # Clock clk
-set period [dict get {func 8.5 shift 50.0} $mode]
+set period [expr {$mode eq "shift" ? 50.0 : [dict get $grade period]}]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
@@ -54,15 +70,15 @@ proc set_port_budget {direction func_budget ports} {
 }
 
 # Event stream
-set_port_budget input 3.4 [get_ports {evt_valid evt_data[*]}]
-set_port_budget output 3.4 [get_ports evt_ready]
+set_port_budget input [dict get $grade event] [get_ports {evt_valid evt_data[*]}]
+set_port_budget output [dict get $grade event] [get_ports evt_ready]
 
 # Result stream
-set_port_budget input 3.8 [get_ports res_ready]
-set_port_budget output 3.8 [get_ports {res_valid res_data[*] res_last}]
+set_port_budget input [dict get $grade result] [get_ports res_ready]
+set_port_budget output [dict get $grade result] [get_ports {res_valid res_data[*] res_last}]
 
 # Synchronous reset
-set_port_budget input 4.25 [get_ports rst_n]
+set_port_budget input [dict get $grade reset] [get_ports rst_n]
 
 # Scan and SRAM test ports
 set_port_budget input [expr {0.4 * $period}] [get_ports {scan_en scan_in[*] bist_en bist_sel[*] bist_men bist_wen bist_ren bist_addr[*] bist_din[*] bist_slice[*]}]

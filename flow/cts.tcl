@@ -85,6 +85,37 @@ foreach offset [sram_clock_offsets] {
     }
 }
 
+# Where a grade leaves its SRAM reads little room, no macro clock may arrive later than
+# its earliest read-data register by more than the grade's limit: at 7.7 ns a bank read
+# keeps about 0.17 ns for wire and skew, of which the derates below the shared gate take
+# about 0.05 ns
+if {[info exists ::env(SRAM_CLOCK_LATE_LIMIT)]} {
+    set late_limit $::env(SRAM_CLOCK_LATE_LIMIT)
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $sram_masters} continue
+        set sram [$inst getName]
+        foreach port {A B} {
+            set dout [get_pins -quiet $sram/${port}_DOUT*]
+            if {![llength $dout]} continue
+            set arrivals {}
+            foreach register [registers_after $dout] {
+                lappend arrivals [clock_arrival [get_full_name $register]/CLK]
+            }
+            if {![llength $arrivals]} continue
+            set earliest [lindex [lsort -real $arrivals] 0]
+            foreach pin [get_pins -quiet [list $sram/${port}_CLK $sram/${port}_BIST_CLK]] {
+                set late [expr {[clock_arrival [get_full_name $pin]] - $earliest}]
+                puts [format "  SRAM clock %s/%s: %+.3f ns from its earliest read-data register, limit %+.3f ns" \
+                    $sram [get_property $pin lib_pin_name] $late $late_limit]
+                if {$late > $late_limit} {
+                    error [format "%s/%s is clocked %.3f ns after its earliest read-data register" \
+                        $sram [get_property $pin lib_pin_name] $late]
+                }
+            }
+        }
+    }
+}
+
 # Put a buffer on every port that switches, and keep it through the repairs
 keep_port_buffers
 buffer_ports

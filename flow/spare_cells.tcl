@@ -581,6 +581,20 @@ switch $step {
         }
         puts "Spares: $cluster_count gate clusters ($added added to cover)"
 
+        # Clock nets whose driver is too weak for a group's clock buffer and wire. Two
+        # groups on one sg13g2_buf_1 branch of the 7.7 ns grade gave it 0.42 ns of slew
+        # and the tree 0.33 ns of skew, so the grade leaves such nets out.
+        set skip_drivers [expr {[info exists ::env(SPARE_SKIP_DRIVERS)] ? $::env(SPARE_SKIP_DRIVERS) : {}}]
+        proc weak_driver {net} {
+            global skip_drivers
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in $skip_drivers} {
+                    return 1
+                }
+            }
+            return 0
+        }
+
         # Branches of the free-running tree: the nets that drive the buffers of its flop
         # leaves. Each branch with room gets a flop group at the centre of its leaf buffers.
         set branches [dict create]
@@ -593,7 +607,7 @@ switch $step {
                 set buffer [$iterm getInst]
                 if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
                 set parent [[find_iterm $buffer A] getNet]
-                if {[sink_count $parent] < $max_fanout} {
+                if {[sink_count $parent] < $max_fanout && ![weak_driver $parent]} {
                     dict set branches [$parent getName] $parent
                 }
             }
@@ -658,20 +672,20 @@ switch $step {
                 }
             }
         }
+        # A tree may have branches at more than one depth; each flop group sits as deep as
+        # the flops on its own branch
         set branch_depths [lsort -unique [lmap name [dict keys $branches] {dict get $depth $name}]]
-        if {[llength $branch_depths] != 1} {
-            error "Spares: branches at depths $branch_depths"
-        }
+        puts "Spares: branches at depth [join $branch_depths { and }]"
 
-        # Nets of the free-running tree that drive clock gates one buffer above the
-        # branches. A flop group that hangs on one of them does so through two buffers in
+        # Nets of the free-running tree that drive clock gates one buffer above a branch
+        # depth. A flop group that hangs on one of them does so through two buffers in
         # series, the first beside that net's loads, so that its flops sit as deep as the
-        # rest.
+        # flops on the branches of that depth.
         foreach inst $cells {
             if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
             set net [[find_iterm $inst CLK] getNet]
-            if {![dict exists $depth [$net getName]] || [dict get $depth [$net getName]] != $branch_depths - 1} continue
-            if {[free_running $net] && [sink_count $net] < $max_fanout} {
+            if {![dict exists $depth [$net getName]] || ([dict get $depth [$net getName]] + 1) ni $branch_depths} continue
+            if {[free_running $net] && [sink_count $net] < $max_fanout && ![weak_driver $net]} {
                 dict set gate_nets [$net getName] $net
                 dict set room [$net getName] [expr {$max_fanout - [sink_count $net]}]
             }
@@ -885,7 +899,48 @@ switch $step {
             if {$round > 3} {
                 error "Spares: $faults wiring faults after three rounds"
             }
+            # The faulted nets go again with every net of the cells that they join, so
+            # that the router meets them in another order: a tie net of a cluster routed
+            # alone again came back with the same ring
             set faulted [wiring_fault_nets]
+
+            # A tie net of a cluster that faults gives the inputs of its cell with the
+            # most pins on it to the cluster's other tie of that value, where one has room
+            foreach name $faulted {
+                if {![regexp {^spare_(g?\d+)_tie_lo_([01])_net$} $name - index which]} continue
+                set other [$block findNet spare_${index}_tie_lo_[expr {1 - $which}]_net]
+                if {$other eq "NULL"} continue
+                set pins [dict create]
+                foreach iterm [[$block findNet $name] getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        dict lappend pins [[$iterm getInst] getName] $iterm
+                    }
+                }
+                set most ""
+                dict for {cell iterms} $pins {
+                    if {$most eq "" || [llength $iterms] > [llength [dict get $pins $most]]} {
+                        set most $cell
+                    }
+                }
+                if {$most eq "" || [sink_count $other] + [llength [dict get $pins $most]] > $max_fanout} continue
+                foreach iterm [dict get $pins $most] {
+                    $iterm disconnect
+                    $iterm connect $other
+                }
+                puts "Spares: inputs of $most moved from $name to [$other getName]"
+                lappend faulted [$other getName]
+            }
+            foreach name $faulted {
+                foreach iterm [[$block findNet $name] getITerms] {
+                    foreach other [[$iterm getInst] getITerms] {
+                        set net [$other getNet]
+                        if {$net ne "NULL" && ![$net isSpecial]} {
+                            lappend faulted [$net getName]
+                        }
+                    }
+                }
+            }
+            set faulted [lsort -unique $faulted]
             global_route -start_incremental
             foreach name $faulted {
                 set net [$block findNet $name]
@@ -1048,6 +1103,29 @@ switch $step {
         }
         set spread [lsort -real $spread]
         puts [format "Spares: spare flops' clock at the slow corner %.3f to %.3f ns" [lindex $spread 0] [lindex $spread end]]
+
+        # Spread and slew of the function flops' clock with the spares' load. A grade may
+        # bound both, since a group's buffer and wire on a weak branch delay every function
+        # flop on it.
+        set arrivals {}
+        set slews {}
+        foreach inst [function_cells] {
+            if {[is_scan_flop $inst]} {
+                set pin [get_pins [$inst getName]/CLK]
+                lappend arrivals [get_property $pin arrival_max]
+                lappend slews [get_property $pin slew_max]
+            }
+        }
+        set arrivals [lsort -real $arrivals]
+        set clock_spread [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
+        set clock_slew [lindex [lsort -real $slews] end]
+        puts [format "Spares: function flops' clock spread %.3f ns, largest clock slew %.3f ns, slow corner" \
+            $clock_spread $clock_slew]
+        foreach {name value} [list SPARE_CLOCK_SPREAD_LIMIT $clock_spread SPARE_CLOCK_SLEW_LIMIT $clock_slew] {
+            if {[info exists ::env($name)] && $value > $::env($name)} {
+                error [format "Spares: %.3f ns is over the limit %s of %s ns" $value $name $::env($name)]
+            }
+        }
         puts "Spares: [llength [changed_nets]] nets differ from the start layout"
         puts "Spares"
         write_stage_report $spare_dir/spare_4_timing.rpt "Crete-SLL spare cells, extracted parasitics"

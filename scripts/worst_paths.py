@@ -62,6 +62,32 @@ def read_slacks(path, kind):
     return rows
 
 
+PORT_GROUPS = [
+    ("evt_valid, evt_data (in)", r"evt_(valid|data)", "start"),
+    ("evt_ready (out)", r"evt_ready", "end"),
+    ("res_ready (in)", r"res_ready", "start"),
+    ("res_valid, res_data, res_last (out)", r"res_(valid|data|last)", "end"),
+    ("rst_n (in)", r"rst_n", "start"),
+    ("scan_en (in)", r"scan_en", "start"),
+    ("scan_in (in)", r"scan_in", "start"),
+    ("scan_out (out)", r"scan_out", "end"),
+    ("bist_* inputs", r"bist_(?!dout)", "start"),
+    ("bist_dout (out)", r"bist_dout", "end"),
+]
+
+
+def port_slacks(rows):
+    """Return the worst slack of each port group, over the paths that start or end at
+    one of its ports."""
+    worst = {}
+    for slack, end, start in rows:
+        for name, pattern, side in PORT_GROUPS:
+            port = start if side == "start" else end
+            if is_port(port) and re.match(pattern, port):
+                worst[name] = min(slack, worst.get(name, slack))
+    return worst
+
+
 def report(title, rows, grouping, order):
     """Print the worst path of each group."""
     worst = {}
@@ -84,6 +110,7 @@ def report(title, rows, grouping, order):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--timing", required=True, help="sign-off's timing folder")
+    parser.add_argument("--ports", action="store_true", help="also the slack of each port group")
     args = parser.parse_args()
 
     # Setup at the slow corner and hold at the fast one, functional mode
@@ -95,6 +122,21 @@ def main():
             "clock-gate enables", "other logic"])
     report("Hold, fast corner, mode func", read_slacks(fast, "hold"), hold_group,
            ["into the SRAMs", "at the ports", "clock-gate enables", "between registers"])
+
+    # Port groups: setup at the slow corner in both modes, hold at the fast corner
+    if args.ports:
+        tables = {
+            "setup func": read_slacks(slow, "setup"),
+            "setup shift": read_slacks(os.path.join(args.timing, "shift", "slow_1p08V_125C", "sta.tsv"), "setup"),
+            "hold func": read_slacks(fast, "hold"),
+            "hold shift": read_slacks(os.path.join(args.timing, "shift", "fast_1p32V_m40C", "sta.tsv"), "hold"),
+        }
+        worst = {name: port_slacks(rows) for name, rows in tables.items()}
+        print("\nPorts, worst slack in ns: setup at the slow corner, hold at the fast corner")
+        print(f"{'ports':36s} " + " ".join(f"{name:>11s}" for name in tables))
+        for name, pattern, side in PORT_GROUPS:
+            cells = [f"{worst[table][name]:11.3f}" if name in worst[table] else f"{'-':>11s}" for table in tables]
+            print(f"{name:36s} " + " ".join(cells))
 
     # Clock-gating checks at every corner, both modes
     print(f"\nClock-gating checks at the gates' enables")

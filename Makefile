@@ -283,6 +283,7 @@ signoff: final power-sources
 	$(MAKE) --no-print-directory signoff-eco
 	$(MAKE) --no-print-directory signoff-spare
 	$(MAKE) --no-print-directory signoff-strict
+	$(MAKE) --no-print-directory signoff-grade
 
 # Functional ECO of release 1.2 on the routed release 1.1 layout. The patches in eco/
 # change a copy of the RTL, the model, the testbench and the cases under build/eco/src,
@@ -730,13 +731,47 @@ grade-power-sources: $(GRADE_POWER)
 $(GRADE_POWER): $(GRADE_FINAL)/$(TOP).odb scripts/power_sources.py
 	$(PYTHON) scripts/power_sources.py --def $(GRADE_FINAL)/$(TOP).def --out $@ --ends --workload "test=workload +period_ns=7.7"
 
+# The grade's bounds on the clock tree seen to fail: the tree step on a copy of the placed
+# database with the macro clocks allowed to arrive 0.05 ns before their earliest
+# read-data register at the latest, and the spare timing step on a copy of the routed
+# spares with the function flops' clock spread bounded to 0.15 ns. Both must stop.
+GRADE_FAULT := $(GRADE)/fault
+.PHONY: grade-clock-faults
+grade-clock-faults: $(STRICT_SRC)/applied
+	@$(MAKE) --no-print-directory spare-final $(GRADE_VARS)
+	@rm -rf $(GRADE_FAULT) && mkdir -p $(GRADE_FAULT)/flow $(GRADE_FAULT)/spare
+	@cp $(GRADE_FLOW)/3_place.odb $(GRADE_FAULT)/flow/
+	@cp $(GRADE_SPARE)/flow/spare_3_route.odb $(GRADE_SPARE)/flow/clusters.txt $(GRADE_FAULT)/spare/
+	@if FLOW_DIR=$(GRADE_FAULT)/flow SDC_FILE=$(GRADE_SDC) SRAM_CLOCK_LATE_LIMIT=-0.05 \
+	    $(PLACE_AND_ROUTE) flow/cts.tcl > $(GRADE_FAULT)/cts.log 2>&1; then \
+	    echo "FAIL  the tree step passed with the macro clocks bounded to -0.05 ns"; exit 1; \
+	fi; grep -q "after its earliest read-data register" $(GRADE_FAULT)/cts.log || \
+	    { echo "FAIL  the tree step stopped for another reason: see $(GRADE_FAULT)/cts.log"; exit 1; }; \
+	echo "PASS  the tree step stops with the macro clocks bounded to -0.05 ns"
+	@if FLOW_DIR=$(GRADE_FAULT)/spare SDC_FILE=$(GRADE_SDC) SPARE_DIR=$(GRADE_FAULT)/spare SPARE_STEP=timing \
+	    SPARE_CLOCK_SPREAD_LIMIT=0.15 $(PLACE_AND_ROUTE) flow/spare_cells.tcl > $(GRADE_FAULT)/spare_timing.log 2>&1; then \
+	    echo "FAIL  the spare timing step passed with the clock spread bounded to 0.15 ns"; exit 1; \
+	fi; grep -q "over the limit SPARE_CLOCK_SPREAD_LIMIT" $(GRADE_FAULT)/spare_timing.log || \
+	    { echo "FAIL  the spare timing step stopped for another reason: see $(GRADE_FAULT)/spare_timing.log"; exit 1; }; \
+	echo "PASS  the spare timing step stops with the clock spread bounded to 0.15 ns"
+
 # Sign-off of the grade: the project's own checks on the final layout with spares, then
 # the command
 signoff-grade: $(STRICT_SRC)/applied
 	@$(MAKE) --no-print-directory spare-checks $(GRADE_VARS)
+	@$(MAKE) --no-print-directory grade-clock-faults
 	@$(MAKE) --no-print-directory $(GRADE_POWER)
 	@echo "sign-off of the 7.7 ns grade"
 	$(SIGNOFF) $(GRADE_CONFIG) --out $(GRADE_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+# Pictures of the grade's layout for the run record, committed: the cells by unit with the
+# spare clusters, and the routed layout
+.PHONY: grade-picture
+grade-picture: $(GRADE_FINAL)/$(TOP).odb flow/unit_picture.py flow/layout_picture.tcl
+	$(PYTHON) flow/unit_picture.py --def $(GRADE_FINAL)/$(TOP).def --out runs/$(RUN)_units.png --width 640 \
+	    --title "Crete-SLL 7.7 ns grade, cells by unit, run $(RUN)"
+	@$(call run,FLOW_DIR=$(GRADE_FLOW) PICTURE_DEF=$(GRADE_FINAL)/$(TOP).def PICTURE=runs/$(RUN)_routed.png \
+	    PICTURE_WIDTH=800 $(VIEWER) flow/layout_picture.tcl,$(GRADE)/grade_picture.log)
 
 # Power of the last sign-off run by kind and by unit
 power-breakdown: $(SIGNOFF_FULL_OUT)/power/instances.tsv scripts/power_breakdown.py scripts/cell_count.py

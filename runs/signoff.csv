@@ -16,6 +16,23 @@ crete_sll,setup_slack_ns,0.70586
 crete_sll,synth_cells,32510
 crete_sll,timed_endpoints,30122
 crete_sll,wire_length_um,2.39822e+06
+crete_sll_7p7,bench_cycles,45246
+crete_sll_7p7,bench_cycles_per_event,24.64
+crete_sll_7p7,bench_strong_cycles_per_event,40.08
+crete_sll_7p7,bench_workload_end_ns,359087
+crete_sll_7p7,bench_workload_start_ns,4500.8
+crete_sll_7p7,cell_area_um2,681420
+crete_sll_7p7,core_area_um2,2.78135e+06
+crete_sll_7p7,die_area_um2,2.85565e+06
+crete_sll_7p7,excepted_endpoints,0
+crete_sll_7p7,exceptions,1
+crete_sll_7p7,hold_slack_ns,0.085916
+crete_sll_7p7,period_ns,7.7
+crete_sll_7p7,power_mw,27.963
+crete_sll_7p7,setup_slack_ns,0.139554
+crete_sll_7p7,synth_cells,32770
+crete_sll_7p7,timed_endpoints,30152
+crete_sll_7p7,wire_length_um,2.37928e+06
 crete_sll_spare_cells,bench_cycles,45246
 crete_sll_spare_cells,bench_cycles_per_event,24.64
 crete_sll_spare_cells,bench_strong_cycles_per_event,40.08

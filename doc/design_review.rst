@@ -542,3 +542,122 @@ change in metal must do around the logic, and the stage was built with their fix
        for the configuration selects), and the connect step stops on any net over 8
        loads.
      - run M5: connect step; sign-off electrical (fanout)
+   * - ST-5
+     - Found on reading release 1.4 after its release. Sign-off's frozen layers were
+       TopVia1 to TopMetal2, so its frozen check never held Via4 and Metal5, although the
+       run record, the README and the integration notes said that it did. Only
+       scripts/changed_layers.py held them.
+     - moderate
+     - signoff/crete_sll_strict_sequence.toml holds Via4 and Metal5 too. Run M5 was
+       signed off with the four top layers in the frozen check, and held Via4 and Metal5
+       by scripts/changed_layers.py alone. The frozen check with all six layers then
+       passed 13 of 13 items on M5's DEF, with no change on either layer.
+     - sign-off frozen on M5 with six layers (``--only frozen``, and in every later
+       ``make signoff``)
+   * - ST-6
+     - Found on reading release 1.4 after its release. The 16 spares that release 1.4
+       takes leave 1,526 cells beyond 200 um of a free MUX2 and 400 beyond 450 um of a
+       free spare flop, around the ingress and the west of the north band.
+     - minor
+     - No change to release 1.4, whose spread is recorded (runs/release_1_4.rst). The 7.7
+       ns grade places its spares afresh on its own layout, and its spread check passes
+       with the full set and fails without its first cover cluster.
+     - run H2: ``make spare-spread`` and ``make spare-spread-fault`` on the grade
+
+
+Release 1.5 speed grade
+-----------------------
+
+Release 1.5 is the 7.7 ns speed grade of release 1.4's function (specification, section
+Speed grades). The section's budgets were reviewed apart from their writing, with the
+requirements, the grade's locked limits and constraints, the kit's Liberty and the
+sign-off timing tables and fill timing of layout M5 as the inputs. The review recomputed
+every budget from the Liberty and M5's slack less the 0.8 ns by which the period shrinks,
+worked each path group at the slow and fast corners without and with the grounded fill,
+and checked the constraints for timing exceptions. It ran beside the grade's first layout
+H1, whose tables it used to test the section's claims, and before layout H2, which is
+built with its fixes. Every port budget, every Liberty figure and every budget of a logic
+path was found correct, and the grade adds no timing exception: the only one is the case
+analysis that holds ``scan_en`` low in mode func. SG-1 to SG-7 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - Item
+     - Finding
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - SG-1
+     - The clock tree step fails only if a macro clock pin lies more than 0.15 ns from the
+       mean arrival of its read-data registers, early or late. At 7.7 ns a bank read has
+       7.7 - 6.96 - 0.25 - 0.317 = 0.173 ns for wire and skew, the derates below the
+       shared gate take 0.048 ns of it, and the earliest register of a bank lies up to 28
+       ps before the mean. A bank macro clocked 0.10 to 0.15 ns late would pass the step
+       and miss sign-off by up to 0.05 ns. An early macro clock would cost nothing near a
+       limit (the macros' input setup keeps at least +2.65 ns with the fill).
+     - moderate
+     - The grade's tree step also fails if a macro clock arrives more than 0.05 ns after
+       its macro's earliest read-data register (SRAM_CLOCK_LATE_LIMIT). In H2 every macro
+       clock arrives 0.013 to 0.046 ns before it, and the chain table 0.005 ns after. No
+       early macro clock is designed, since the reads close without one.
+     - run H2: tree step log; ``make grade-clock-faults`` (the step stops with the bound
+       at -0.05 ns)
+   * - SG-2
+     - In H1 the spare stage hung two flop groups on a branch driven by ``sg13g2_buf_1``.
+       Its slew reached 0.426 ns at the slow corner (0.506 ns with the fill), its 17
+       registers arrived up to 0.26 ns after the mean, the slow-corner spread doubled to
+       0.332 ns (M5: 0.164 ns), and the branch set the worst hold: +0.079 ns at the fast
+       corner, +0.051 ns with the fill. Nothing measured what a group's load does to the
+       function flops on its branch.
+     - moderate
+     - The grade's spare stage hangs no group on a net driven by ``sg13g2_buf_1``, and
+       stops if, with the spares' load, the function flops' clock spreads by more than
+       0.20 ns or reaches a flop with more than 0.25 ns of slew at the slow corner. The
+       specification states both (section Flop groups). H2's spread is 0.192 ns and its
+       largest clock slew 0.139 ns in the stage, and sign-off reads a skew of 0.160 ns.
+     - run H2: sign-off clocks and slack; spare timing step; ``make grade-clock-faults``
+   * - SG-3
+     - The chain table's read data is not registered at its pins: in H1 34 of its 64 bits
+       pass a repair buffer, and the registers stand a median 164 um and up to 391 um
+       from the pins. The path keeps +1.00 ns, not the "over 1.5 ns" of the section.
+     - minor
+     - No layout change, since the path keeps about 1 ns at 7.7 ns and M5 had the same
+       placement rule. Section Memories says that the placer places the chain table's
+       registers, and section Speed grades gives the figure.
+     - run H2: sign-off slack of the chain table's read data
+   * - SG-4
+     - The section scaled M5's static drop by the power ratio to about 0.65 mV. H1
+       measured 0.922 mV, since the drop follows where the high-current cells stand in the
+       new placement.
+     - minor
+     - The section keeps the block's 6 mV share as the budget and quotes the grade's own
+       measured drop.
+     - run H2: sign-off ir with the workload at 7.7 ns
+   * - SG-5
+     - The figures table gave the SRAM reads their room for wire and skew as the budget,
+       and every other group M5's slack less 0.8 ns, so the bank reads read as misses.
+       The skew row compared sign-off's spread with the tree step's 0.15 ns bound, which
+       M5 already exceeded. Two Liberty ranges were slightly off.
+     - minor
+     - The budget column gives M5's slack less 0.8 ns for every group (+0.117 ns for the
+       bank reads, +0.284 ns for the event buffer), the room stays in the text, the skew
+       row has no sign-off bound, and the ranges read 0.15 to 0.22 ns and 0.30 to 0.36 ns.
+     - reading of the section against run H2's tables
+   * - SG-6
+     - Sections CORDIC stage, Clock gates and Reset keep the 8.5 ns budgets. The CORDIC
+       estimate of 7.8 to 8.4 ns fails 7.7 ns on its face, although M5's worst CORDIC path
+       would keep +0.314 ns.
+     - minor
+     - Those sections give the grade's figures too, and the CORDIC stage is a row of the
+       section's table.
+     - run H2: sign-off slack (other logic, CORDIC)
+   * - SG-7
+     - The integration notes said nothing of the grade. The chip's side of every port
+       budget shrinks by 0.32 to 0.40 ns in mode func, and the workload power rises from
+       25.2 to 28.0 mW.
+     - moderate
+     - The integration notes have a section on the grade: what changes for the chip
+       (clock, port budgets, timing views, power) and what stays.
+     - ``make handoff`` (the grade's views and their comparison with release 1.4's)

@@ -15,7 +15,9 @@ E3, an ECO on F8) moves none of the slack, power or drop figures by more than 1 
 0.02 mW. Its scan chains are in section `Scan`_, and its other changes in section
 `Changes in release 1.2`_. Release 1.3 (layout S3) adds spare cells to E3, which raise the
 workload power to 25.2 mW and the fast-corner hold slack to +0.058 ns and move setup by
-under 1 ps (section `Spare cells`_).
+under 1 ps (section `Spare cells`_). Release 1.5 is a second speed grade at 7.7 ns with a
+layout of its own (H2) for the same place in the chip, whose figures are in section
+`Speed grade of 7.7 ns`_.
 
 
 Hand-off views
@@ -640,6 +642,136 @@ takes spares from farther and needs a timing run of its own. No spare was added.
 The four new registers are stitched into chains 0, 1, 2 and 4, so the chains hold 702,
 702, 702, 702, 701, 700, 701 and 700 flops (5,610 in all), and a load still takes 702
 cycles. The 44 spare flops that remain are on no chain.
+
+Speed grade of 7.7 ns
+=====================
+
+Release 1.5 delivers release 1.4's function in a second speed grade, at 7.7 ns (129.9
+MHz) in mode ``func``, for the same place in the chip (specification, section Speed
+grades). It is a layout of its own, synthesized, placed and routed at that period (layout
+H2, Crete-SLL run record Release 1.5). ``make handoff`` writes its views into
+``build/handoff_7p7/``, beside release 1.4's in ``build/handoff/``, with the same files
+and checks, and compares the two.
+
+These stay as in release 1.4:
+
+* the outline (2,069.76 x 1,379.70 um), the pins and their shapes, the pin order, and
+  the supply straps on TopMetal1 with their feed at both ends. The abstract equals
+  release 1.4's but for the antenna figures of 48 of the 187 signal pins, whose
+  connection inside the block changed. The obstructions are equal.
+* the function, the interface, the reset of 4 edges, the scan chains (8 chains of 701 and
+  702 flops, 5,610 in all), mode ``shift`` at 50 ns, and the workload's 24.64 cycles per
+  event.
+* the layers: signals on Metal1 to Metal5, TopMetal2 empty.
+* the 0.25 ns setup and 50 ps hold uncertainties and the 5% derates.
+
+These change for the chip:
+
+.. list-table:: Changes between the grades
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - 8.5 ns grade (release 1.4, M5)
+     - 7.7 ns grade (release 1.5, H2)
+   * - ``clk`` period in mode ``func``
+     - 8.5 ns
+     - 7.7 ns
+   * - Outside budget of ``evt_valid``, ``evt_data``, ``evt_ready``
+     - 3.4 ns
+     - 3.08 ns
+   * - Outside budget of ``res_ready``, ``res_valid``, ``res_data``, ``res_last``
+     - 3.8 ns
+     - 3.44 ns
+   * - Outside budget of ``rst_n``
+     - 4.25 ns
+     - 3.85 ns
+   * - Outside budget of ``scan_*`` and ``bist_*`` in mode ``func``
+     - 3.4 ns
+     - 3.08 ns
+   * - Mean register clock arrival, slow / typical / fast
+     - 1.414 / 0.881 / 0.579 ns
+     - 1.403 / 0.882 / 0.586 ns
+   * - ``clk`` pin capacitance, slow corner
+     - 77 fF
+     - 163 fF
+   * - Workload power, typical corner
+     - 25.2 mW (25.167)
+     - 28.0 mW (27.963)
+   * - Static IR drop, worst rail
+     - 0.049% (0.585 mV)
+     - 0.077% (0.922 mV)
+   * - Placed cells, of which spare cells, ties and clock buffers
+     - 39,497, 867
+     - 40,145, 884
+
+Time the 7.7 ns block with its own timing views and constraints, since every port arc
+moves. Against release 1.4's views, 211 of the 293 arcs of the slow view change, by at
+most 0.55 ns. The largest changes are in setup: ``bist_slice[0]`` falls from 0.55 to
+0.06 ns, ``evt_valid`` from 2.33 to 1.92 ns, and ``rst_n`` rises from 0.16 to 0.61 ns.
+The clock tree path of the views is about 60 ps shorter at the slow corner. Both grades
+meet their budgets in both modes. Sign-off of H2 gives the block these slacks beyond the
+grade's budgets:
+
+.. list-table:: Port slack of the 7.7 ns grade (H2)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports
+     - Setup slack in ``func``
+     - Setup slack in ``shift``
+     - Hold slack
+   * - ``evt_valid``, ``evt_data`` (in)
+     - 1.68 ns
+     - 27.06 ns
+     - 0.129 ns
+   * - ``evt_ready`` (out)
+     - 2.78 ns
+     - 28.16 ns
+     - 0.303 ns
+   * - ``res_ready`` (in)
+     - 1.02 ns
+     - 26.76 ns
+     - 0.242 ns
+   * - ``res_valid``, ``res_data``, ``res_last`` (out)
+     - 2.14 ns
+     - 27.88 ns
+     - 0.199 ns
+   * - ``rst_n`` (in)
+     - 2.46 ns
+     - 28.61 ns
+     - 0.227 ns
+   * - ``scan_en`` (in)
+     - held at 0
+     - 26.09 ns
+     - 0.179 ns
+   * - ``scan_in`` (in)
+     - 2.98 ns
+     - 28.36 ns
+     - 0.128 ns
+   * - ``scan_out`` (out)
+     - 2.91 ns
+     - 28.29 ns
+     - 0.220 ns
+   * - ``bist_*`` inputs
+     - 3.17 ns
+     - 28.55 ns
+     - 0.129 ns
+   * - ``bist_dout`` (out)
+     - 3.37 ns
+     - 28.75 ns
+     - 0.196 ns
+
+The table comes from sign-off's timing tables of H2 by ``scripts/worst_paths.py
+--ports``. The grade's tree has 1,107 buffers and inverters and the same 72 clock gates,
+and its register clock pins spread over 169 ps at the slow corner (177 ps in M5, ``make
+clock-tree-report`` on each run's sign-off parasitics).
+
+The grade has 884 spare cells of its own, listed in ``build/handoff_7p7/crete_sll_spares.tsv``,
+within 200 um of every cell for each gate kind and 450 um for a flop. A change in metal on
+the grade uses that list and its own layout, since the spares of the two grades stand in
+different places.
+
 
 Not included
 ============

@@ -655,7 +655,11 @@ Memories
 ========
 
 Every macro sits behind a wrapper (``crete_sll_sram_2p`` or ``crete_sll_sram_1p``), and
-every macro's read data is registered at its pins with nothing in between.
+every macro's read data is registered with no logic in between. The read-data registers
+of the banks and the event buffer are placed beside their pins. The chain table reads in
+about 5.2 ns and leaves its registers to the placer, which put them a median 164 um and
+up to 391 um from the pins in the 7.7 ns grade's run H1, some behind a repair buffer
+(review item SG-3).
 
 .. list-table:: Memories
    :header-rows: 1
@@ -799,8 +803,9 @@ any other endpoint. Most enables come from flops of the same unit through logic 
 unit already uses for the loads, and the longest of these is an extractor entry's, which
 passes the candidate compare and the sort compare. Three come partly from elsewhere and
 take that path's budget. The ingress buffer's enable contains ``evt_valid`` (3.4 ns input
-budget), the egress slots' enable contains ``res_ready`` (3.8 ns), and the extractor's
-registered update takes ``upd_valid`` from the bank controllers.
+budget, 3.08 ns in the 7.7 ns grade), the egress slots' enable contains ``res_ready``
+(3.8 ns, 3.44 ns in the grade), and the extractor's registered update takes
+``upd_valid`` from the bank controllers.
 
 Every instance has an assertion that its gated clock rises only while its enable or
 ``scan_en`` is high, bound to the free clock's reset history as the unit's other
@@ -813,7 +818,8 @@ conditions under which their registers load, written beside them.
 Reset
 =====
 
-``rst_n`` is synchronous and active low, with a 4.25 ns input budget. It is registered
+``rst_n`` is synchronous and active low, with a 4.25 ns input budget (3.85 ns in the
+7.7 ns grade, section `Speed grades`_). It is registered
 near its pin (stage 1) and reaches every region through two further stages, so the logic
 is reset 3 cycles after the pin. ``evt_ready`` and ``res_valid`` are forced low from
 stage 1 (DR-12), and the active-high ``rst`` of the units comes from stage 3.
@@ -1072,7 +1078,9 @@ CORDIC stage
 
 Two iterations per cycle, with their variable shifts, are estimated at 7.8 to 8.4 ns
 against the 8.25 ns left after uncertainty (DR-16). That stage is synthesized on its own
-before the rest.
+before the rest. The estimate proved high: the worst path into the CORDIC kept +1.075 ns
+in release 1.4's sign-off (run M5), and +0.509 ns at 7.7 ns in the grade's layout H2
+(section `Speed grades`_).
 
 Hold into the SRAMs
 -------------------
@@ -1084,6 +1092,168 @@ delay, which is one or two ``sg13g2_dlygate4sd3_1`` (about 0.24 to 0.3 ns each a
 corner). About 500 functional pins and the BIST bus need it, which gives the 600 to 1,500
 delay cells of the size estimate. Hold is repaired with margin at placement and again
 after the clock tree.
+
+
+Speed grades
+============
+
+Release 1.5 is a second speed grade of release 1.4's function, at 7.7 ns (129.9 MHz).
+It is synthesized, placed and routed at that period from the release 1.4 RTL, with
+spare cells of its own (section `Spare cells`_), and keeps the frozen outline, pins, pin
+order and power grid of release 1.4, so the chip can take either grade in the same place.
+The grade closes at the slow corner with 5% OCV and the uncertainties of the 8.5 ns grade
+(0.25 ns setup, 0.05 ns hold), and mode ``shift`` stays at 50 ns. The grade's constraints
+name the grade and then read the block's constraints, which hold each grade's period and
+port budgets.
+
+Outside the block the event stream takes 40% of the period as at 8.5 ns, the result
+stream its 3.8 ns scaled to the period, ``rst_n`` half the period and every other port
+40%. Counted as in section `Ports`_, the block keeps 0.40 to 0.48 ns less than at 8.5 ns.
+
+======================  =============  ===========
+Ports                   Outside delay  Left inside
+======================  =============  ===========
+``evt_*``               3.08 ns        4.37 ns
+``res_*``               3.44 ns        4.01 ns
+``rst_n``               3.85 ns        3.60 ns
+``scan_*``, ``bist_*``  3.08 ns        4.37 ns
+======================  =============  ===========
+
+The budgets below start from the sign-off of release 1.4 (run M5, run record Release
+1.4). A path that keeps its delay loses the 0.8 ns by which the period shrinks, and a port
+path loses what its inside budget loses. The grade's layouts are H1 and H2, which share
+everything up to the spare cells (run record Release 1.5).
+
+SRAM reads at 7.7 ns
+--------------------
+
+Each read-data register captures its macro's data one cycle after the macro's clock
+edge. At the slow corner the kit's Liberty gives ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (the
+banks) a clock-to-read-data of 6.59 to 6.65 ns over clock slews of 0.06 to 0.19 ns and
+loads of 5 to 15 fF, and ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (the event buffer) 6.45 to
+6.51 ns. The setup of ``sg13g2_sdfrbpq_1`` is about 0.32 ns at these slews. At the slew and
+load of the grade's tree (0.135 ns, 11.7 fF) a bank read leaves 7.7 - 1.05 x 6.63 - 0.25 -
+0.32 = 0.17 ns for the wire from pin to register and the clock skew between them (0.15 to
+0.22 ns over the range). The event buffer leaves 7.7 - 1.05 x 6.49 - 0.25 - 0.32 = 0.32 ns
+(0.30 to 0.36 ns). Their read-data registers stand beside the pins, a median of 60 um and
+at most 97 um from them, and on the worst bank read the wire costs 1 ps. The chain table
+reads in about 5.2 ns. Its registers are left to the placer (section `Memories`_), and the
+read keeps about 1.0 ns.
+
+The grade gives the macros no early clock, since the reads close without one. Each
+bank's macro and read-data registers share the bank controller's clock gate, and the
+derates of the two branches below it cost a bank read 0.048 ns. The tree step fails if a
+macro clock pin arrives more than 0.15 ns from the mean arrival of its read-data
+registers, and in the grade also if it arrives more than 0.05 ns after its earliest
+read-data register (review item SG-1). In H2 the bank macros are clocked 13 to 16 ps and
+the event buffer 46 ps before their earliest read-data register, and the chain table 5 ps
+after. A macro clocked early would cost little: the macros' input setup keeps at least
++2.65 ns with the fill.
+
+BIST read-back and write data
+-----------------------------
+
+The read-back runs from ``bist_bus.sel_q`` and ``bist_bus.slice_q`` at the south edge
+through the selection of one byte among the six macros' read-data registers, which lie
+across the die, to ``bist_bus.dout_q``. It kept +0.909 ns in run M5, so at 7.7 ns it would
+keep +0.109 ns without the fill, and the fill has taken up to 0.776 ns at one of its
+endpoints (``dout_q[2]``, run FT1, run record Timing with the metal fill). The grade closes
+it in one cycle, with no multicycle path, and adds no timing exception. The ECO stage times
+the routed database with its metal fill extracted as grounded shapes, as the fill timing
+does, and repairs setup to a margin of 0.05 ns. It found 15 endpoints to repair, the worst
+at ``dout_q[2]`` (-0.222 ns), and resized 26 cells on their paths, among them
+``slice_q[1]`` and ``slice_q[2]`` (to ``sg13g2_sdfrbpq_2``) and cells of the linker and the
+vote lanes.
+
+Each of the 8 ``bist_bus.din_q`` flops drives its bit in every byte of the six macros'
+BIST data inputs. The path kept +3.509 ns in run M5 and would keep +2.709 ns, more than
+the 0.654 ns that the fill took at one of these pins in M5 (``A_BIST_DIN[0]`` of the event
+buffer), so it needs no repair.
+
+Logic paths and ports
+---------------------
+
+The accumulate loop has 7.7 - 0.25 - 0.45 - 0.35 = 6.65 ns for the forward select, the
+epoch check and the saturating add (section `Accumulate loop`_). Its worst path in M5
+(``merge_from_update`` to ``update_word`` in bank 1) would keep +0.81 ns, so the loop stays
+one cycle with the RTL unchanged. The linker would miss by 0.094 ns and the peak extractor
+keep 0.013 ns, so both close by synthesis and repair at the grade's period, from the same
+RTL. The CORDIC's worst path would keep +0.275 ns, against the estimate of section `CORDIC
+stage`_. The worst clock-gate enable, an extractor entry's, would keep +0.573 ns. Of the
+ports, ``res_ready`` into the egress slots would keep the least, +1.19 ns.
+
+Hold, fill, power and clock tree
+--------------------------------
+
+Hold does not depend on the period, and its budget stays that of section `Hold into the
+SRAMs`_. M5's worst hold at the fast corner was +0.058 ns, into the event buffer's
+``A_ADDR[6]``, and +0.095 ns with the fill. At 7.7 ns the worst setup paths are the bank
+reads, whose wires are short, so the fill takes far less from the worst slack than the
+0.303 ns that it took in M5 (+0.706 to +0.403 ns).
+
+Dynamic power scales with the clock, and leakage is about 0.01 mW, so the 25.167 mW of run
+M5 becomes about 25.167 x 8.5 / 7.7 = 27.8 mW against the limit of 32.0 mW. The static IR
+drop follows where the high-current cells stand in each placement, so it is measured, not
+scaled (review item SG-4). Its budget is the block's 6 mV share of the 3% limit (section
+`Power grid and IR drop`_), with the grid and its feed at the two ends of each TopMetal1
+strap of release 1.4.
+
+The clock tree step gives the builder a skew bound of 0.15 ns on placement parasitics.
+Sign-off bounds the slew at register clock pins to 150 ps at the typical corner and sets
+no bound on skew. The spare flops' clock buffers load branches of the tree, and in the
+first layout H1 two groups on a branch driven by ``sg13g2_buf_1`` gave it 0.42 ns of slew
+and doubled the spread of the register clocks to 0.33 ns. The grade's spare stage
+therefore leaves such branches out and bounds the spread and slew that the spares leave
+(section `Flop groups`_, review item SG-2).
+
+Figures of the grade
+--------------------
+
+The tables give run H2, the sign-off of the release layout, with the fill timing of the
+same layout, which grounds the GDS fill and reports slack by endpoint, grouped by the
+endpoint's worst path in sign-off. Slack is in ns in mode ``func``, without and then with
+the fill. The budget is the slack that M5's worst path of the group would keep at 7.7 ns.
+
+=======================  ======  ======  ===============  =====================
+Setup, slow corner       M5      Budget  H2               How it closes
+=======================  ======  ======  ===============  =====================
+SRAM read, banks         +0.917  +0.117  +0.140 / +0.127  registers at the pins
+SRAM read, event buffer  +1.084  +0.284  +0.254 / +0.244  registers at the pins
+SRAM read, chain table   +1.957  +1.157  +1.000 / +0.981  placed by the placer
+BIST read-back           +0.909  +0.109  +0.763 / +0.299  ECO with the fill
+BIST write data          +3.509  +2.709  +3.041 / +2.655  no repair
+accumulate loop          +1.610  +0.810  +0.666 / +0.606  one cycle, same RTL
+linker                   +0.706  -0.094  +0.461 / +0.253  synthesis at 7.7 ns
+peak extractor           +0.813  +0.013  +0.431 / +0.262  synthesis at 7.7 ns
+CORDIC                   +1.075  +0.275  +0.509 / +0.401  synthesis at 7.7 ns
+clock-gate enables       +1.373  +0.573  +0.713 / +0.512  no repair
+ports                    +1.628  +1.188  +1.022 / +0.790  no repair
+whole block              +0.706  -0.094  +0.140 / +0.127
+=======================  ======  ======  ===============  =====================
+
+=======================  ======  ===============
+Hold, fast corner        M5      H2
+=======================  ======  ===============
+into the SRAMs           +0.058  +0.086 / +0.102
+between registers        +0.104  +0.114 / +0.093
+at the ports             +0.113  +0.128 / +0.132
+clock-gate enables       +0.296  +0.340 / +0.360
+whole block              +0.058  +0.086 / +0.093
+=======================  ======  ===============
+
+=================================  =================  =================  =================
+Figure                             M5                 Budget             H2
+=================================  =================  =================  =================
+workload power, typical corner     25.167 mW          27.8 of 32.0 mW    27.963 mW
+static IR drop, worst rail         0.585 mV (0.049%)  6 mV (0.5%)        0.922 mV (0.077%)
+register clock slew, typical       97 ps              150 ps             89 ps
+clock skew, slow corner            164 ps             none in sign-off   160 ps
+largest fill loss at one endpoint  0.654 ns                              0.490 ns
+=================================  =================  =================  =================
+
+The largest fill loss of H2 is at ``A_BIST_DIN[60]`` of the chain table, which keeps
++2.655 ns with the fill. H1 had the same setup figures, and its worst hold was +0.079 ns
+(+0.051 ns with the fill) on the late branch that H2 no longer has.
 
 
 Implementation
@@ -1241,6 +1411,14 @@ buffer above the branches, on which it hangs through two buffers in series. Afte
 routing, each group whose clock falls outside the range of the function flops' clocks at
 the slow corner gets the sizes of its clock buffers (``sg13g2_buf_1`` to ``_8``, and
 ``sg13g2_dlygate4sd1_1`` as the last) that bring it nearest their median.
+
+The 7.7 ns grade (section `Speed grades`_) places its spares afresh on its own tree, with
+two rules more (review item SG-2). No group hangs on a net whose driver is
+``sg13g2_buf_1``: two groups on such a branch of the grade's first layout (run H1) gave
+it 0.42 ns of slew at the slow corner, delayed its 17 function flops by up to 0.26 ns and
+doubled the tree's spread to 0.33 ns. With the spares' load, the function flops' clock
+must also spread by at most 0.20 ns and reach no flop with more than 0.25 ns of slew at
+the slow corner, or the stage stops. Release 1.3's layout S3 keeps its groups as placed.
 
 Clocking the spare flops now puts their load and clock power into the sign-off that
 checks them, and a change that uses one wires only its D input and its output's new

@@ -399,6 +399,38 @@ capacity (all had free real tracks); area is standard-cell area without fill.
      - 0
      - 673,538
      - release_1_4.rst
+   * - H1
+     - release 1.4's RTL synthesized at 7.7 ns, 32,770 cells
+     - whole sign-off at 7.7 ns: PASS but for power, IR and goals, whose workload ran at
+       8.5 ns (passed again at 7.7 ns); two spare flop groups on an ``sg13g2_buf_1`` branch
+     - +0.140
+     - 0
+     - +0.079
+     - 15
+     - 0
+     - 681,570
+     - release_1_5.rst
+   * - H2
+     - H1's routed database, spare stage without flop groups on ``sg13g2_buf_1`` branches
+     - whole sign-off: SIGNOFF PASS, record written; the release layout of the grade
+     - +0.140
+     - 0
+     - +0.086
+     - 15
+     - 0
+     - 681,420
+     - release_1_5.rst
+   * - H3
+     - H2 rebuilt from the clock tree with the late bound on macro clocks and the spare
+       clock bounds
+     - final layout, equal to H2's DEF byte for byte
+     - +0.140
+     - 0
+     - +0.086
+     - 15
+     - 0
+     - 681,420
+     - release_1_5.rst
 
 The runs F6-100, F6-200, F6-400 and F6-ends of the chip's supply feed are in
 ir_feed.rst, and the routing check's run on a database with a marker in
@@ -407,7 +439,7 @@ fill's timing bound on F7 and F8 (FT1, FT2) in fill_timing.rst, and the power of
 by kind and unit in power.rst. Other records: lane_count.rst (the lane count),
 cordic_trial.rst (CORDIC trial synthesis). signoff.csv holds the main figures of F8
 (crete_sll), of the release 1.2 ECO (crete_sll_summary_eco), of the release 1.3 spare
-layout (crete_sll_spare_cells) and of the release 1.4 change (crete_sll_strict_sequence),
-which the sign-off's record check compares. E3_eco.png shows the cells that the ECO
+layout (crete_sll_spare_cells), of the release 1.4 change (crete_sll_strict_sequence) and
+of the 7.7 ns grade (crete_sll_7p7), which the sign-off's record check compares. E3_eco.png shows the cells that the ECO
 added, S3_spares.png the spare clusters of release 1.3, and M5_change.png the spares that
-release 1.4 uses.
+release 1.4 uses. H2_routed.png and H2_units.png show the 7.7 ns grade's layout.

@@ -307,7 +307,10 @@ sees change.
 Release from a clean checkout
 -----------------------------
 
-To be filled from the clean checkout of the release commit.
+The release commit is built from a clean clone with an empty home folder and no build
+folder: ``.ci/run``, ``make signoff`` (all five configurations), ``make handoff`` and
+``signoff run signoff/crete_sll_7p7.toml --release``. Their verdicts are recorded with the
+release commit's name in the README.
 
 Not checked
 -----------

@@ -692,9 +692,9 @@ These change for the chip:
    * - Mean register clock arrival, slow / typical / fast
      - 1.414 / 0.881 / 0.579 ns
      - 1.403 / 0.882 / 0.586 ns
-   * - ``clk`` pin capacitance, slow corner
-     - 77 fF
-     - 163 fF
+   * - ``clk`` pin capacitance in the timing view, slow corner
+     - 86 fF
+     - 181 fF
    * - Workload power, typical corner
      - 25.2 mW (25.167)
      - 28.0 mW (27.963)
@@ -705,11 +705,12 @@ These change for the chip:
      - 39,497, 867
      - 40,145, 884
 
-Time the 7.7 ns block with its own timing views and constraints, since every port arc
-moves. Against release 1.4's views, 211 of the 293 arcs of the slow view change, by at
-most 0.55 ns. The largest changes are in setup: ``bist_slice[0]`` falls from 0.55 to
-0.06 ns, ``evt_valid`` from 2.33 to 1.92 ns, and ``rst_n`` rises from 0.16 to 0.61 ns.
-The clock tree path of the views is about 60 ps shorter at the slow corner. Both grades
+Time the 7.7 ns block with its own timing views and constraints, since most port arcs
+move. Against release 1.4's views, both on sign-off's parasitics, 213 of the 293 arcs of
+the slow view change, by at most 0.58 ns: the clock-to-output of ``evt_ready`` falls from
+4.98 to 4.47 ns. In setup, ``bist_slice[0]`` falls from 0.51 to 0.03 ns, ``evt_valid``
+from 2.35 to 1.97 ns, and ``rst_n`` rises from 0.12 to 0.56 ns. The clock tree path of
+the views is about 65 ps shorter at the slow corner. Both grades
 meet their budgets in both modes. Sign-off of H2 gives the block these slacks beyond the
 grade's budgets:
 

@@ -293,9 +293,10 @@ Hand-off
 release 1.4's. The LEF pins and the pin order are equal. The obstructions are equal on
 Metal1 to Metal5, and the antenna figures of 48 of the 187 signal pins differ, because the
 grade has a placement and routing of its own. The timing views keep every pin and arc, and
-211 of the 293 arcs of the slow view move, by at most 0.55 ns (``bist_slice[0]`` setup).
-The ``clk`` pin's capacitance rises from 77 to 163 fF at the slow corner, since the tree's
-root is larger. The integration notes, section Speed grade of 7.7 ns, give what the chip
+213 of the 293 arcs of the slow view move, by at most 0.58 ns (the clock-to-output of
+``evt_ready``). The ``clk`` pin's capacitance rises from 86 to 181 fF at the slow corner,
+since the tree's root is larger. These figures are from the clean checkout's hand-off,
+whose views of both grades take sign-off's parasitics. The integration notes, section Speed grade of 7.7 ns, give what the chip
 sees change.
 
 .. image:: H2_routed.png
@@ -307,10 +308,58 @@ sees change.
 Release from a clean checkout
 -----------------------------
 
-The release commit is built from a clean clone with an empty home folder and no build
-folder: ``.ci/run``, ``make signoff`` (all five configurations), ``make handoff`` and
-``signoff run signoff/crete_sll_7p7.toml --release``. Their verdicts are recorded with the
-release commit's name in the README.
+Release 1.5 is commit c5ca5dd, layout H2. Two clean clones of that commit, with an empty
+home folder and no build folder, ran side by side on 8 threads each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+     - Time
+   * - ``.ci/run``
+     - 10 of 10 steps passed, the new step ``grade`` (lock, design and bench of the
+       grade's configuration, its flow through placement with the placement check,
+       equivalence, the early check and the floorplan check) in 98 s
+     - 9 min 11 s
+   * - ``make signoff``
+     - SIGNOFF PASS at crete_sll (31 checks), crete_sll_summary_eco,
+       crete_sll_spare_cells, crete_sll_strict_sequence and crete_sll_7p7 (32 each),
+       every record check passed; the project's own checks passed on all five layouts,
+       with the grade's clock-bound faults, and make printed no overriding-recipe warning
+     - 100 min 36 s
+   * - ``make handoff``
+     - every view check passed for release 1.4 and the grade; the grade's LEF equal to
+       release 1.4's but for the antenna figures of 48 pins, obstructions equal, pin order
+       equal, every timing-view pin and arc in both views
+     - 47 s
+   * - ``signoff run signoff/crete_sll_7p7.toml --release``
+     - SIGNOFF PASS, 32 checks passed, nothing open
+     - 11 min 37 s
+
+The final DEFs of F8, S3, M5 and H2 from the clean checkout equal the development tree's
+byte for byte, and M5's frozen check held all six layers from Via4 up (13 of 13 items).
+The ``--release`` run's check lines:
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        30 of 30 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  power        3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          12 of 12 items passed
+   PASS  goals        4 of 4 items passed
+   PASS  faults       11 of 11 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS crete_sll_7p7: 32 passed; not applicable: rebuilt, levels
+
+As in the earlier releases, the rtl check notes that 65 of its 18,723 compare points (the
+CORDIC's rounding) rest on 20,000 random cycles.
 
 Not checked
 -----------

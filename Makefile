@@ -10,9 +10,14 @@ BLOCK_SDC := constraints/crete_sll.sdc
 SDC := $(BLOCK_SDC)
 SDC_FILES = $(sort $(SDC) $(BLOCK_SDC))
 BUILD ?= build/flow
+# An outline of its own: the file of settings that differ from flow/settings.tcl
+OUTLINE ?=
 FLOW_ENV = FLOW_DIR=$(BUILD) SDC_FILE=$(SDC) NETLIST=$(BUILD)/$(TOP).v \
-    $(if $(SRAM_CLOCK_LATE_LIMIT),SRAM_CLOCK_LATE_LIMIT=$(SRAM_CLOCK_LATE_LIMIT))
-FLOW_COMMON = flow/settings.tcl flow/libraries.tcl flow/unloaded_buffers.tcl $(SDC_FILES)
+    $(if $(SRAM_CLOCK_LATE_LIMIT),SRAM_CLOCK_LATE_LIMIT=$(SRAM_CLOCK_LATE_LIMIT)) \
+    $(if $(OUTLINE),OUTLINE_SETTINGS=$(OUTLINE))
+FLOW_COMMON = flow/settings.tcl flow/libraries.tcl flow/unloaded_buffers.tcl $(SDC_FILES) $(OUTLINE)
+# The settings that the floorplan check reads
+FLOORPLAN_SETTINGS = --settings flow/settings.tcl $(if $(OUTLINE),--settings $(OUTLINE))
 
 # Run a step into its log, and show the log's end if it fails
 run = $(1) > $(2) 2>&1 || { tail -30 $(2); echo "failed: see $(2)"; exit 1; }
@@ -72,7 +77,7 @@ $(BUILD)/placed.png: $(BUILD)/3_place.odb flow/picture.tcl
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(BUILD)/3_place.odb
-	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/3_place.def --settings flow/settings.tcl \
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/3_place.def $(FLOORPLAN_SETTINGS) \
 	    --pin-order flow/pin_order.txt
 
 # Clock tree, with setup and hold repair at both corners
@@ -271,7 +276,23 @@ include tools/verify.mk
 SIGNOFF_FULL_OUT := build/signoff/$(TOP)
 # Give SIGNOFF_FLAGS=--record after a change that moves the main figures
 SIGNOFF_FLAGS ?=
-signoff: final power-sources
+# Three lanes that share no database run side by side, each at the pinned thread count,
+# and each lane's output shows when it ends: releases 1.1 to 1.4, each built on the one
+# before; the 7.7 ns grade; and the compact outline's layout with its own checks. The
+# compact outline's sign-off run follows, since its frozen items compare it with release
+# 1.4's layout.
+signoff: strict-source
+	$(MAKE) --no-print-directory -j 3 --output-sync=recurse signoff-releases signoff-grade compact-checks
+	$(MAKE) --no-print-directory signoff-compact-run
+
+.PHONY: signoff-releases signoff-main
+signoff-releases:
+	$(MAKE) --no-print-directory signoff-main
+	$(MAKE) --no-print-directory signoff-eco
+	$(MAKE) --no-print-directory signoff-spare
+	$(MAKE) --no-print-directory signoff-strict
+
+signoff-main: final power-sources
 	@echo "own checks on the final layout"
 	$(PYTHON) scripts/check_floorplan.py --def $(FINAL)/$(TOP).def --settings flow/settings.tcl \
 	    --pin-order flow/pin_order.txt --chains-simulated
@@ -280,10 +301,6 @@ signoff: final power-sources
 	$(MAKE) --no-print-directory -j 4 fill-timing
 	@echo "sign-off"
 	$(SIGNOFF) signoff/$(TOP).toml --out $(SIGNOFF_FULL_OUT) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory signoff-eco
-	$(MAKE) --no-print-directory signoff-spare
-	$(MAKE) --no-print-directory signoff-strict
-	$(MAKE) --no-print-directory signoff-grade
 
 # Functional ECO of release 1.2 on the routed release 1.1 layout. The patches in eco/
 # change a copy of the RTL, the model, the testbench and the cases under build/eco/src,
@@ -506,7 +523,7 @@ signoff-spare: spare-checks $(ECO_SRC)/applied
 .PHONY: spare-checks
 spare-checks: spare-final
 	@echo "own checks on the layout with spares"
-	$(PYTHON) scripts/check_floorplan.py --def $(SPARE_FINAL)/$(TOP).def --settings flow/settings.tcl \
+	$(PYTHON) scripts/check_floorplan.py --def $(SPARE_FINAL)/$(TOP).def $(FLOORPLAN_SETTINGS) \
 	    --pin-order flow/pin_order.txt --chains-simulated
 	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(SPARE_FINAL)/$(TOP).v \
 	    STITCH_REPORT=$(SPARE_FLOW)/spare_2_connect.log VERIFY_DIR=$(SPARE)/verify
@@ -773,6 +790,67 @@ grade-picture: $(GRADE_FINAL)/$(TOP).odb flow/unit_picture.py flow/layout_pictur
 	@$(call run,FLOW_DIR=$(GRADE_FLOW) PICTURE_DEF=$(GRADE_FINAL)/$(TOP).def PICTURE=runs/$(RUN)_routed.png \
 	    PICTURE_WIDTH=800 $(VIEWER) flow/layout_picture.tcl,$(GRADE)/grade_picture.log)
 
+# Compact outline (release 1.6): release 1.4's function and 8.5 ns grade on a 3:2 outline of
+# at most four fifths of the area, with the 1P SRAMs flush with the north edge. The
+# outline runs the stages above with its own settings (flow/compact.tcl), release 1.4's
+# sources and its own build folder: synthesis to the ECO on the routed database, then the
+# spare stage on its routed layout. make compact-TARGET makes TARGET of the flow with the
+# outline's settings, such as compact-place, compact-final or compact-spare-final.
+COMPACT := build/compact
+COMPACT_OUTLINE := flow/compact.tcl
+COMPACT_CONFIG := signoff/crete_sll_compact.toml
+COMPACT_FLOW := $(COMPACT)/flow
+COMPACT_SPARE := $(COMPACT)/spare
+COMPACT_FINAL := $(COMPACT_SPARE)/flow/final
+COMPACT_POWER := signoff/crete_sll_compact.power.toml
+COMPACT_SIGNOFF_OUT := build/signoff/crete_sll_compact
+COMPACT_VARS = BUILD=$(COMPACT_FLOW) SDC=$(BLOCK_SDC) RTL_FILES="$(STRICT_RTL)" OUTLINE=$(COMPACT_OUTLINE) \
+    SPARE=$(COMPACT_SPARE) SPARE_BASE=$(COMPACT_FLOW)/final SPARE_NETLIST=$(COMPACT_FLOW)/$(TOP).v \
+    SPARE_SKIP_DRIVERS=sg13g2_buf_1 SPARE_CLOCK_LIMITS="0.20 0.25" SRAM_CLOCK_LATE_LIMIT=0.05 \
+    SIGNOFF_CONFIG=$(COMPACT_CONFIG) SIGNOFF_EARLY_OUT=build/signoff_early_compact
+
+.PHONY: signoff-compact compact-power-sources compact-outline-fault compact-record-pictures
+compact-%: $(STRICT_SRC)/applied
+	@$(MAKE) --no-print-directory $* $(COMPACT_VARS)
+
+# Supply feed points of the outline's final layout: both ends of each TopMetal1 strap
+compact-power-sources: $(COMPACT_POWER)
+$(COMPACT_POWER): $(COMPACT_FINAL)/$(TOP).odb scripts/power_sources.py
+	$(PYTHON) scripts/power_sources.py --def $(COMPACT_FINAL)/$(TOP).def --out $@ --ends
+
+# The floorplan check with the outline's settings on release 1.4's layout, whose die is a
+# quarter larger than the outline allows: the outline item must fail
+compact-outline-fault: $(STRICT_FINAL)/$(TOP).odb scripts/check_floorplan.py
+	@mkdir -p $(COMPACT)
+	@if $(PYTHON) scripts/check_floorplan.py --def $(STRICT_FINAL)/$(TOP).def --settings flow/settings.tcl \
+	    --settings $(COMPACT_OUTLINE) --pin-order flow/pin_order.txt --chains-simulated > $(COMPACT)/outline_fault.log 2>&1; then \
+	    echo "FAIL  the floorplan check passed release 1.4's die under the compact outline's settings"; exit 1; \
+	fi; grep -q "^FAIL  outline" $(COMPACT)/outline_fault.log || \
+	    { echo "FAIL  the floorplan check failed for another reason: see $(COMPACT)/outline_fault.log"; exit 1; }; \
+	grep "^FAIL  outline" $(COMPACT)/outline_fault.log; \
+	echo "PASS  the floorplan check fails release 1.4's die under the compact outline's settings"
+
+# Sign-off of the outline: the project's own checks on the final layout with spares, then
+# the command, whose frozen items and the outline's fault read release 1.4's layout
+.PHONY: compact-checks signoff-compact-run
+signoff-compact: compact-checks
+	@$(MAKE) --no-print-directory signoff-compact-run
+compact-checks: $(STRICT_SRC)/applied
+	@$(MAKE) --no-print-directory spare-checks $(COMPACT_VARS)
+	@$(MAKE) --no-print-directory $(COMPACT_POWER)
+signoff-compact-run: $(STRICT_SRC)/applied
+	@$(MAKE) --no-print-directory compact-outline-fault
+	@echo "sign-off of the compact outline"
+	$(SIGNOFF) $(COMPACT_CONFIG) --out $(COMPACT_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+# Pictures of the outline's layout for the run record, committed: the cells by unit with
+# the spare clusters, and the routed layout
+compact-record-pictures: $(COMPACT_FINAL)/$(TOP).odb flow/unit_picture.py flow/layout_picture.tcl
+	$(PYTHON) flow/unit_picture.py --def $(COMPACT_FINAL)/$(TOP).def --out runs/$(RUN)_units.png --width 640 \
+	    --title "Crete-SLL compact outline, cells by unit, run $(RUN)"
+	@$(call run,FLOW_DIR=$(COMPACT_FLOW) PICTURE_DEF=$(COMPACT_FINAL)/$(TOP).def PICTURE=runs/$(RUN)_routed.png \
+	    PICTURE_WIDTH=800 $(VIEWER) flow/layout_picture.tcl,$(COMPACT)/compact_picture.log)
+
 # Power of the last sign-off run by kind and by unit
 power-breakdown: $(SIGNOFF_FULL_OUT)/power/instances.tsv scripts/power_breakdown.py scripts/cell_count.py
 	$(PYTHON) scripts/power_breakdown.py --instances $< --run $(RUN)
@@ -817,6 +895,7 @@ handoff: strict-final
 	@$(PYTHON) scripts/spare_cells.py --def $(STRICT_FINAL)/$(TOP).def --lef $(CELL_LEF) \
 	    list --out $(HANDOFF)/$(TOP)_spares.tsv --used $(STRICT)/edits.txt
 	@$(MAKE) --no-print-directory handoff-grade
+	@$(MAKE) --no-print-directory handoff-compact
 
 # Hand-off of the 7.7 ns grade (release 1.5): its views on its own sign-off parasitics and
 # its spare list. Pins and pin order must equal release 1.4's, so that the chip takes either
@@ -832,6 +911,22 @@ handoff-grade: $(STRICT_SRC)/applied
 	    --new-layout "the grade has a placement and routing of its own"
 	@$(PYTHON) scripts/spare_cells.py --def $(GRADE_FINAL)/$(TOP).def --lef $(CELL_LEF) \
 	    list --out $(HANDOFF_GRADE)/$(TOP)_spares.tsv
+
+# Hand-off of the compact outline (release 1.6): its views on its own sign-off parasitics
+# and its spare list. Pin names, order, edges, layer and shapes and the pin order file
+# must equal release 1.4's; the size, pin positions, straps, obstructions, antenna
+# figures, netlist and arcs are listed.
+HANDOFF_COMPACT := build/handoff_compact
+.PHONY: handoff-compact
+handoff-compact: $(STRICT_SRC)/applied
+	@$(MAKE) --no-print-directory spare-final $(COMPACT_VARS)
+	@rm -rf $(HANDOFF_COMPACT)
+	@$(MAKE) --no-print-directory handoff-views $(COMPACT_VARS) HANDOFF=$(HANDOFF_COMPACT) HANDOFF_FINAL=$(COMPACT_FINAL) \
+	    SIGNOFF_FULL_OUT=$(COMPACT_SIGNOFF_OUT) -o $(COMPACT_FINAL)/$(TOP).odb -o $(COMPACT_FINAL)/$(TOP).gds
+	@$(PYTHON) scripts/handoff_compare.py --base $(HANDOFF) --new $(HANDOFF_COMPACT) --top $(TOP) \
+	    --new-outline "the compact outline has a floorplan, placement and routing of its own"
+	@$(PYTHON) scripts/spare_cells.py --def $(COMPACT_FINAL)/$(TOP).def --lef $(CELL_LEF) \
+	    list --out $(HANDOFF_COMPACT)/$(TOP)_spares.tsv
 
 handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
 	@echo "hand-off views in $(HANDOFF)"

@@ -94,20 +94,40 @@ lassign [master_size [lindex $banks 0]] bank_width bank_height
 lassign [master_size $event_buffer] event_buffer_width event_buffer_height
 lassign [master_size $chain_table] chain_table_width chain_table_height
 
-# Split the height that the macros leave between the controller band and the north band
+# Split the height that the macros leave between the controller band and the north band.
+# one_port_row above_banks: the 1P SRAMs stand on the upper banks, pins up, and the north
+# band lies above them. north_edge: the 1P SRAMs stand flush with the north edge, pins
+# down, and the north band lies between them and the upper banks.
 proc snap_up {value origin step} {
     expr {$origin + ceil(($value - $origin) / $step - 1e-9) * $step}
 }
-set free_height [expr {$core_height - 2 * $bank_height - $macro_halo - $event_buffer_height}]
-set bank_upper_y [snap_up [expr {$core_y0 + $bank_height + $controller_band_share * $free_height}] $core_y0 $row_height]
-set one_port_y [snap_up [expr {$bank_upper_y + $bank_height + $macro_halo}] $core_y0 $row_height]
-set north_band [expr {$core_y1 - $one_port_y - $event_buffer_height}]
+proc snap_down {value origin step} {
+    expr {$origin + floor(($value - $origin) / $step + 1e-9) * $step}
+}
+if {$one_port_row eq "above_banks"} {
+    set free_height [expr {$core_height - 2 * $bank_height - $macro_halo - $event_buffer_height}]
+    set bank_upper_y [snap_up [expr {$core_y0 + $bank_height + $controller_band_share * $free_height}] $core_y0 $row_height]
+    set one_port_y [snap_up [expr {$bank_upper_y + $bank_height + $macro_halo}] $core_y0 $row_height]
+    set chain_table_y $one_port_y
+    set north_band [expr {$core_y1 - $one_port_y - $event_buffer_height}]
+    set one_port_orientation MX
+} elseif {$one_port_row eq "north_edge"} {
+    set free_height [expr {$core_height - 2 * $bank_height - $event_buffer_height}]
+    set bank_upper_y [snap_up [expr {$core_y0 + $bank_height + $controller_band_share * $free_height}] $core_y0 $row_height]
+    set one_port_y [snap_down [expr {$core_y1 - $event_buffer_height}] $core_y0 $row_height]
+    set chain_table_y [snap_down [expr {$core_y1 - $chain_table_height}] $core_y0 $row_height]
+    set north_band [expr {$one_port_y - $bank_upper_y - $bank_height}]
+    set one_port_orientation R0
+} else {
+    error "one_port_row is $one_port_row: expected above_banks or north_edge"
+}
 if {$north_band < 100.0} {
-    error [format "only %.1f um left above the event buffer for ingress and egress" $north_band]
+    error [format "only %.1f um left for the north band of ingress and egress" $north_band]
 }
 
 # Place banks flush with the west and east edges, the lower pair flipped so all bank pins face the controllers.
-# The event buffer stands flush west and the chain table a fixed gap east of it, both back to back with the banks.
+# The event buffer stands flush west and the chain table a fixed gap east of it, or flush east if the core is
+# narrower; above the banks they stand back to back with them.
 set east_bank_x [expr {$core_x1 - $bank_width}]
 set chain_table_x [expr {min($core_x0 + $event_buffer_width + $one_port_gap, $core_x1 - $chain_table_width)}]
 set placements [list \
@@ -115,8 +135,8 @@ set placements [list \
     [lindex $banks 1] $east_bank_x $core_y0 MX \
     [lindex $banks 2] $core_x0 $bank_upper_y R0 \
     [lindex $banks 3] $east_bank_x $bank_upper_y R0 \
-    $event_buffer $core_x0 $one_port_y MX \
-    $chain_table $chain_table_x $one_port_y MX]
+    $event_buffer $core_x0 $one_port_y $one_port_orientation \
+    $chain_table $chain_table_x $chain_table_y $one_port_orientation]
 puts "Macro placement (x, y of the lower left corner in um)"
 foreach {inst x y orientation} $placements {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
@@ -126,6 +146,24 @@ foreach {inst x y orientation} $placements {
 puts [format "  1P macros %.2f um apart, chain table %.2f um from the east edge; controller band %.2f um, north band %.2f um" \
     [expr {$chain_table_x - $core_x0 - $event_buffer_width}] [expr {$core_x1 - $chain_table_x - $chain_table_width}] \
     [expr {$bank_upper_y - $core_y0 - $bank_height}] $north_band]
+if {$one_port_row eq "north_edge"} {
+    puts [format "  1P macros %.2f and %.2f um under the core's north edge" \
+        [expr {$core_y1 - $one_port_y - $event_buffer_height}] [expr {$core_y1 - $chain_table_y - $chain_table_height}]]
+}
+
+# Keep the router out of the east and west margins beside the core, where wires round the
+# banks would run along the block's edge. The 1.5 um next to the core stay open
+# (specification, section Compact outline).
+if {$side_margin_blockage} {
+    foreach layer_name {Metal2 Metal3 Metal4 Metal5} {
+        set layer [[ord::get_db_tech] findLayer $layer_name]
+        foreach {x0 x1} [list 0.0 [expr {$core_x0 - 1.5}] [expr {$core_x1 + 1.5}] $die_width] {
+            odb::dbObstruction_create $block $layer [expr {round($x0 * $dbu)}] 0 \
+                [expr {round($x1 * $dbu)}] [expr {round($die_height * $dbu)}]
+        }
+    }
+    puts [format "  routing blockages on Metal2 to Metal5 in the side margins, %.2f um wide" [expr {$core_x0 - 1.5}]]
+}
 
 # Give every SRAM its halo and keep rows out of it
 set halo [expr {round($macro_halo * $dbu)}]
@@ -174,7 +212,28 @@ proc place_edge_pins {pins layer track_pitch x0 x1 y} {
     }
     return $pitch
 }
-set north_pitch [place_edge_pins $north_pins $pin_layer $track_x_pitch $core_x0 $core_x1 $die_height]
+# Pins at a fixed pitch of whole tracks, centred on the span
+proc place_pitch_pins {pins layer track_pitch x0 x1 y} {
+    set pitch [expr {floor(($x1 - $x0) / [llength $pins] / $track_pitch + 1e-9) * $track_pitch}]
+    set first [expr {round((($x0 + $x1) / 2 - $pitch * ([llength $pins] - 1) / 2) / $track_pitch) * $track_pitch}]
+    set x $first
+    foreach pin $pins {
+        place_pin -pin_name $pin -layer $layer -location [list $x $y] -force_to_die_boundary
+        set x [expr {$x + $pitch}]
+    }
+    puts [format "  north pins from x %.2f to %.2f um" $first [expr {$x - $pitch}]]
+    return $pitch
+}
+# north_pin_span core: spread over the core's width. gap: at a pitch of whole tracks in the
+# gap between the 1P SRAMs, where the pins reach the north band without crossing a macro
+if {$north_pin_span eq "core"} {
+    set north_pitch [place_edge_pins $north_pins $pin_layer $track_x_pitch $core_x0 $core_x1 $die_height]
+} elseif {$north_pin_span eq "gap"} {
+    set north_pitch [place_pitch_pins $north_pins $pin_layer $track_x_pitch \
+        [expr {$core_x0 + $event_buffer_width}] $chain_table_x $die_height]
+} else {
+    error "north_pin_span is $north_pin_span: expected core or gap"
+}
 set south_pitch [place_edge_pins $south_pins $pin_layer $track_x_pitch \
     [expr {$core_x0 + $bank_width + $macro_halo}] [expr {$east_bank_x - $macro_halo}] 0]
 puts [format "Pins: %d north at %.2f um pitch, %d south at %.2f um pitch, on %s" \

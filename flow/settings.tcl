@@ -28,6 +28,9 @@ set pin_edge_strip 30.0
 set pin_edge_density 60
 set controller_band_share 0.55
 set one_port_gap 450.0
+set one_port_row above_banks
+set north_pin_span core
+set side_margin_blockage 0
 set pin_order_file [file dirname [info script]]/pin_order.txt
 set pin_layer Metal4
 
@@ -60,3 +63,9 @@ set topmetal1_pitch 50.0
 
 # Global route layer adjustments, also used for the congestion estimate at placement
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# An outline of its own (specification, section Compact outline) overrides the settings
+# above from the file that OUTLINE_SETTINGS names
+if {[info exists ::env(OUTLINE_SETTINGS)] && $::env(OUTLINE_SETTINGS) ne ""} {
+    source $::env(OUTLINE_SETTINGS)
+}

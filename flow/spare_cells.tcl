@@ -895,6 +895,7 @@ switch $step {
         puts "Spares: router violations [count_violations $spare_dir/spare_3_route_drc.rpt], antenna faults [check_antennas]"
 
         # Route again each net whose wiring the check still faults, such as a ring
+        set previous {}
         for {set round 1} {[set faults [mend_wiring]] > 0} {incr round} {
             if {$round > 3} {
                 error "Spares: $faults wiring faults after three rounds"
@@ -903,6 +904,13 @@ switch $step {
             # that the router meets them in another order: a tie net of a cluster routed
             # alone again came back with the same ring
             set faulted [wiring_fault_nets]
+
+            # Nets that fault again as they did in the round before are routed from
+            # Metal2 up, reaching their pins by vias: a flop group's tie net came back with
+            # the same ring on Metal1 in every round, and a flop group has no second tie
+            # of a value to take its inputs
+            set bottom_layer [expr {$faulted eq $previous ? "Metal2" : "Metal1"}]
+            set previous $faulted
 
             # A tie net of a cluster that faults gives the inputs of its cell with the
             # most pins on it to the cluster's other tie of that value, where one has room
@@ -951,9 +959,9 @@ switch $step {
                 dict set touched $name $net
             }
             global_route -end_incremental
-            detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+            detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer Metal5 \
                 -output_drc $spare_dir/spare_3_route_drc.rpt -verbose 1
-            puts "Spares: round $round, [llength $faulted] faulted nets routed again: $faulted, router violations [count_violations $spare_dir/spare_3_route_drc.rpt]"
+            puts "Spares: round $round, [llength $faulted] faulted nets routed again from $bottom_layer up: $faulted, router violations [count_violations $spare_dir/spare_3_route_drc.rpt]"
         }
         puts "Spares: wiring faults 0"
 

@@ -33,6 +33,23 @@ crete_sll_7p7,setup_slack_ns,0.139554
 crete_sll_7p7,synth_cells,32770
 crete_sll_7p7,timed_endpoints,30152
 crete_sll_7p7,wire_length_um,2.37928e+06
+crete_sll_compact,bench_cycles,45246
+crete_sll_compact,bench_cycles_per_event,24.64
+crete_sll_compact,bench_strong_cycles_per_event,40.08
+crete_sll_compact,bench_workload_end_ns,359087
+crete_sll_compact,bench_workload_start_ns,4500.8
+crete_sll_compact,cell_area_um2,683515
+crete_sll_compact,core_area_um2,2.12962e+06
+crete_sll_compact,die_area_um2,2.1947e+06
+crete_sll_compact,excepted_endpoints,0
+crete_sll_compact,exceptions,1
+crete_sll_compact,hold_slack_ns,0.088288
+crete_sll_compact,period_ns,8.5
+crete_sll_compact,power_mw,26.6546
+crete_sll_compact,setup_slack_ns,0.819165
+crete_sll_compact,synth_cells,32516
+crete_sll_compact,timed_endpoints,30152
+crete_sll_compact,wire_length_um,2.28705e+06
 crete_sll_spare_cells,bench_cycles,45246
 crete_sll_spare_cells,bench_cycles_per_event,24.64
 crete_sll_spare_cells,bench_strong_cycles_per_event,40.08

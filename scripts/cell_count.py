@@ -29,6 +29,7 @@ UNITS = [
 
 # Cells that the layout flow adds, by instance name or master
 KINDS = [
+    ("spare cells, ties and clock buffers", lambda name, master: name.startswith("spare_")),
     ("scan-out buffers", lambda name, master: name.startswith("scan_out_buffer_")),
     ("clock tree", lambda name, master: name.startswith(("clkbuf_", "clkload"))),
     ("port buffers", lambda name, master: re.match(r"(input|output)\d", name)),
@@ -102,10 +103,10 @@ def main():
 
     # Report
     print(f"\nsynthesized cells {len(synthesized)}, placed cells {len(placed)}")
-    print(f"\n{'kind':28s} {'cells':>7s}")
+    print(f"\n{'kind':36s} {'cells':>7s}")
     for label in ["from synthesis"] + [label for label, _ in KINDS] + ["other"]:
-        print(f"{label:28s} {kinds[label]:7d}")
-    print(f"{'synthesized, removed':28s} {-removed:7d}")
+        print(f"{label:36s} {kinds[label]:7d}")
+    print(f"{'synthesized, removed':36s} {-removed:7d}")
     print(f"\n{'unit':42s} {'synthesized':>11s} {'flops':>6s} {'placed':>7s} {'share':>6s}")
     for _, label in UNITS + [(None, "top level")]:
         print(f"{label:42s} {synthesized_units[label]:11d} {flops[label]:6d} {units[label]:7d} "

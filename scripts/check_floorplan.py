@@ -137,6 +137,24 @@ def read_def(path):
     return design
 
 
+def check_outline(design, settings, result):
+    """The die's shape against the core's width over height, and its area against a ceiling if one is set."""
+    dbu = design["dbu"]
+    x0, y0, x1, y1 = (value / dbu for value in design["die"])
+    width, height = x1 - x0, y1 - y0
+    aspect = float(settings["core_aspect"])
+    ratio = width / height
+    ok = abs(ratio - aspect) <= 0.005 * aspect
+    detail = f"die {width:.2f} x {height:.2f} um, width over height {ratio:.4f} (expected {aspect:g} within 0.5%)"
+    if "max_die_area" in settings:
+        ceiling = float(settings["max_die_area"])
+        ok = ok and width * height <= ceiling
+        detail += f", area {width * height:.0f} um2 (at most {ceiling:.0f})"
+    else:
+        detail += f", area {width * height:.0f} um2"
+    result.item(ok, "outline", detail)
+
+
 def check_utilization(design, sizes, blocks, settings, result):
     dbu = design["dbu"]
     margin_x, margin_y = (float(value) for value in settings["core_margin"].split())
@@ -385,7 +403,8 @@ def check_scan(design, directions, settings, result, unstitched_ok):
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed layout to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
-    parser.add_argument("--settings", required=True, help="the flow's settings.tcl")
+    parser.add_argument("--settings", required=True, action="append",
+                        help="the flow's settings.tcl, then any outline's own settings, which override it")
     parser.add_argument("--pin-order", required=True, help="the committed pin order file")
     parser.add_argument("--unstitched-ok", action="store_true", help="accept a layout whose chains are not stitched yet")
     parser.add_argument("--chains-simulated", action="store_true",
@@ -393,7 +412,9 @@ def main():
     args = parser.parse_args()
 
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
-    settings = read_settings(args.settings)
+    settings = {}
+    for path in args.settings:
+        settings.update(read_settings(path))
     masters = [settings[key] for key in ("bank_master", "event_buffer_master", "chain_table_master")]
     lefs = [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")]
     lefs += [os.path.join(kit, "sg13g2_sram", "lef", f"{master}.lef") for master in masters]
@@ -403,6 +424,7 @@ def main():
     print(f"Checking {args.def_file}")
     design = read_def(args.def_file)
     result = Result()
+    check_outline(design, settings, result)
     check_utilization(design, sizes, blocks, settings, result)
     check_macros(design, sizes, blocks, settings, result)
     check_pins(design, pin_order, settings, result)

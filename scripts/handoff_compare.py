@@ -399,7 +399,7 @@ def main(argv):
     elif args.new_layout:
         print("PASS  pins, pin order and timing-view pins equal to the earlier release, every arc in both views")
     else:
-        print("PASS  abstract, pin order, timing-view pins and arcs equal to the earlier release")
+        print("PASS  abstract, pin order and timing-view pins equal to the earlier release, every arc in both views")
     return 0
 
 

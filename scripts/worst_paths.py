@@ -107,10 +107,56 @@ def report(title, rows, grouping, order):
         print(f"{group:22s} {counts[group]:6d} {slack:9.3f}  {start} -> {end}")
 
 
+def endpoint_slacks(path, kind):
+    """Return the slack of each endpoint in a fill timing file"""
+    if not os.path.exists(path):
+        sys.exit(f"{path}: no fill timing file")
+    slacks = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) == 4 and fields[0] == "endpoint" and fields[1] == kind:
+                slacks[fields[3]] = float(fields[2])
+    if not slacks:
+        sys.exit(f"{path}: no endpoint {kind} rows")
+    return slacks
+
+
+def fill_groups(folder, slow, fast):
+    """Worst slack of each group without and with the fill, setup at the slow corner and
+    hold at the fast corner"""
+    for title, table, kind, grouping, corner, side in (
+            ("Setup, slow corner, mode func, without / with the fill", slow, "setup", setup_group,
+             "slow_1p08V_125C", "max"),
+            ("Hold, fast corner, mode func, without / with the fill", fast, "hold", hold_group,
+             "fast_1p32V_m40C", "min")):
+        group_of = {}
+        for slack, end, start in sorted(read_slacks(table, kind), reverse=True):
+            group_of[end] = grouping(end, start)
+        print(f"\n{title}")
+        worst = {}
+        for state in ("bare", "filled"):
+            slacks = endpoint_slacks(os.path.join(folder, f"{state}_{corner}_func.slack"), side)
+            for end, slack in slacks.items():
+                group = group_of.get(end, "not in sign-off's table")
+                key = (group, state)
+                if key not in worst or slack < worst[key][0]:
+                    worst[key] = (slack, end)
+        for group in sorted({group for group, _ in worst}):
+            bare = worst.get((group, "bare"), (float("nan"), ""))
+            filled = worst.get((group, "filled"), (float("nan"), ""))
+            print(f"{group:26s} {bare[0]:8.3f} {filled[0]:8.3f}  {filled[1]}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--timing", required=True, help="sign-off's timing folder")
     parser.add_argument("--ports", action="store_true", help="also the slack of each port group")
+    parser.add_argument("--fill", metavar="DIR",
+                        help="also the worst slack of each group with and without the fill, from the fill "
+                             "timing folder, each endpoint in the group of its worst path in sign-off")
+    parser.add_argument("--both-corners", action="store_true",
+                        help="also setup at the fast corner and hold at the slow corner, by group")
     args = parser.parse_args()
 
     # Setup at the slow corner and hold at the fast one, functional mode
@@ -122,6 +168,14 @@ def main():
             "clock-gate enables", "other logic"])
     report("Hold, fast corner, mode func", read_slacks(fast, "hold"), hold_group,
            ["into the SRAMs", "at the ports", "clock-gate enables", "between registers"])
+    if args.fill:
+        fill_groups(args.fill, slow, fast)
+    if args.both_corners:
+        report("Setup, fast corner, mode func", read_slacks(fast, "setup"), setup_group,
+               ["SRAM read data", "accumulate loop", "peak extractor", "linker", "port budgets", "BIST",
+                "clock-gate enables", "other logic"])
+        report("Hold, slow corner, mode func", read_slacks(slow, "hold"), hold_group,
+               ["into the SRAMs", "at the ports", "clock-gate enables", "between registers"])
 
     # Port groups: setup at the slow corner in both modes, hold at the fast corner
     if args.ports:

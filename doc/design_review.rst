@@ -661,3 +661,109 @@ analysis that holds ``scan_en`` low in mode func. SG-1 to SG-7 are its findings.
      - The integration notes have a section on the grade: what changes for the chip
        (clock, port budgets, timing views, power) and what stays.
      - ``make handoff`` (the grade's views and their comparison with release 1.4's)
+
+Release 1.6 compact outline
+---------------------------
+
+Release 1.6 places and routes release 1.4's function at 8.5 ns on a 3:2 outline of at most
+four fifths of the earlier die (specification, section Compact outline). The section's
+plan was reviewed apart from its writing, with the requirements, the architecture,
+release 1.4's sign-off layout M5 and its reports, the synthesized netlist of the outline
+and its first layouts K2 (largest outline) and K3 (derived outline) as the inputs. It ran
+after K3 and before K4, the release layout, which is built with its fixes. The review recomputed the area derivation, the rows, the 60%
+criterion and the next smaller outline, the arrangement's cut counts and every channel's
+tracks against its wires (also on K3's routed wires), the SRAM reads, the accumulate
+loop, the macro clock bounds, the pin escape, the grid's share of the IR drop and the
+spare bounds, at the slow and fast corners and with the fill where K2 had it. The area
+figures, the arrangement, the channel counts, the SRAM reads, the macro clock bounds, the
+pins and the IR estimate were found correct. CO-1 to CO-8 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - Item
+     - Finding
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - CO-1
+     - The spare stage stopped on K2, the largest outline, with a function-flop clock
+       spread of 0.208 ns against the bound of 0.20 ns that release 1.5 set, and the plan
+       did not design the tree for the bound. The derived outline had not run the spare
+       stage; from K3's routed arrivals its spread before the spares was about 0.18 ns,
+       leaving about 20 ps.
+     - serious
+     - The derived outline keeps the bounds, and every layout of it runs the spare
+       stage: K3 passed with 0.158 ns of spread and 0.111 ns of slew, and the release
+       layout K4 with 0.148 and 0.113 ns. K5, with the whole side margins blocked, stopped
+       at 0.238 ns (0.252 ns before the spares, one register 76 ps behind all others), and
+       a skew bound of 0.10 ns for the tree builder on the same placement (K6) gave
+       0.289 ns before the spares, so the release keeps K4. The text no longer calls K2 a
+       fallback.
+     - runs K3 to K6: spare timing step (``SPARE_CLOCK_LIMITS`` 0.20 / 0.25 ns); the
+       rebuild of K4 from the committed files equals K4
+   * - CO-2
+     - On K2 the grounded fill takes 1.00 ns from the BIST read-back
+       (``bist_bus.slice_q[1]`` to ``bist_bus.dout_q[0]``, +1.22 to +0.22 ns), the largest
+       fill loss seen so far, and the plan gave no figure with the fill.
+     - moderate
+     - The section gives the loss and relies on the ECO on the routed database, which
+       repairs setup to 0.05 ns on the extraction with the fill. On K5 that ECO found
+       ``dout_q[0]`` at -0.034 ns with the fill and upsized one cell (+0.058 ns). On K4
+       the fill takes 0.353 ns from the BIST group (+0.987 to +0.634 ns) and the most,
+       0.577 ns, from the vote sequencer (+0.932 to +0.355 ns, the worst with the fill).
+     - runs K4, K5: ECO stage log; fill timing of K4 in ``make signoff``
+   * - CO-3
+     - K3's placement did not follow the band table (the crossbar stood in the west
+       controller band), and 29 nets with 6.8 mm of wire, one a clock net, ran round the
+       banks in the 10 um east and west margins outside the core, along the block's edge.
+     - moderate
+     - The outline blocks Metal2 to Metal5 in the outer 8.58 um of both side margins
+       (``side_margin_blockage``), and the band table gives what is placed. In the release
+       layout K4, 5 nets (766 um) run in the 1.5 um left open next to the core, at least
+       8.58 um inside the die's edge, against 29 nets and 6.8 mm in K3. K5, with the whole
+       margin blocked, had none but failed the clock spread bound (CO-1).
+     - runs K3, K4, K5: wires outside the core in the routed DEF
+   * - CO-4
+     - The controller band had 156 um of rows against the plan's own need of 161 um,
+       K3's global-route overflow (10 edges) sat in it, and most of three controllers
+       stood beside, not over, their banks. The plan's reason for the arrangement (the
+       accumulate loop closes only along the pin edge) did not hold: the loop keeps more
+       than 2.4 ns.
+     - minor
+     - The controller band takes 36% of the free height (163.59 um of rows), and the
+       text gives the read-data registers at the pins as the reason. K4's accumulate loop
+       keeps +0.921 ns at sign-off (M5 +1.610 ns).
+     - run K4: accumulate-loop report of the tree step; sign-off slack
+   * - CO-5
+     - The worst path of K2 and K3 without the fill is the theta coefficients into the
+       lanes (+0.72 to +0.75 ns), which the plan did not budget.
+     - minor
+     - The section lists the group with its figure. In K4 the lanes keep +0.932 ns and
+       the vote sequencer +0.355 ns with the fill.
+     - run K4: sign-off slack and fill timing
+   * - CO-6
+     - K3's routed hold into bank0's ``B_DIN[10]`` was +0.037 ns at the fast corner,
+       below M5's +0.058 ns and the repair margin.
+     - minor
+     - The ECO repairs hold to 0.05 ns on the extraction with the fill; K3's ECO resized
+       two cells (+0.080 ns). K4's sign-off hold is +0.088 ns into the SRAMs
+       (bank0 ``B_ADDR[2]``), +0.105 ns with the fill.
+     - run K4: sign-off hold, fast corner, and fill timing
+   * - CO-7
+     - The committed outline settings still described K2.
+     - minor
+     - ``flow/compact.tcl`` holds the derived outline, the placer's density of 0.60 and
+       the controller band share.
+     - CI: the floorplan check on the placed outline (die 1,814.40 x 1,209.60 um)
+   * - CO-8
+     - Figures that did not reproduce: distances from the clock pin to the banks, unit
+       sets behind the counts of 686 and 1,240 nets, "at least half the tracks free"
+       against the plan's own 51%, and the track counts left out the grid's via stacks
+       (about a quarter of the vertical tracks).
+     - note
+     - The distances are gone, the unit sets are named, the routed counts are given
+       beside the placement's, and the via stacks are counted (the gap keeps about 410
+       tracks for 135 pin nets).
+     - reading of the section

@@ -774,6 +774,135 @@ the grade uses that list and its own layout, since the spares of the two grades 
 different places.
 
 
+Compact outline
+===============
+
+Release 1.6 delivers release 1.4's function at 8.5 ns on a compact outline for a chip
+with less room: a 3:2 die of 1,814.40 x 1,209.60 um, 2,194,698 um\ :sup:`2`, 76.9% of the
+die of releases 1.0 to 1.5 (specification, section Compact outline). It is a layout of
+its own (layout K4, Crete-SLL run record Release 1.6). ``make handoff`` writes its views
+into ``build/handoff_compact/``, beside release 1.4's in ``build/handoff/``, with the same
+files and checks, and compares the two.
+
+These stay as in release 1.4:
+
+* the ports, their names, directions, layer (Metal4) and shapes (0.20 x 0.72 um), their
+  edges and their order along each edge; the pin order file is the same.
+* the function, the interface, the reset of 4 edges, the scan chains (8 chains of 701 and
+  702 flops, 5,610 in all), mode ``shift`` at 50 ns, the workload's 24.64 cycles per
+  event, the period of 8.5 ns and every port budget.
+* the layers: signals on Metal1 to Metal5, supply pins on TopMetal1, TopMetal2 empty.
+
+Pins and straps
+---------------
+
+The abstract's size is 1,814.40 x 1,209.60 um. The pins follow one rule on each edge:
+
+* North: the 135 pins in the pin order, west to east, at a pitch of 1.44 um (three
+  Metal4 tracks), centred on the die's vertical centre line, x = 907.20 um: from
+  ``evt_valid`` at x = 810.72 um to ``res_data[0]`` at x = 1,003.68 um. ``clk`` is at
+  x = 907.20 um and ``rst_n`` at 905.76 um. The event buffer and the chain table stand
+  flush with the north edge beside the pins, so the chip reaches the pins from the north
+  across a 194 um window, with the block's SRAMs below on either side.
+* South: the 52 scan and BIST pins in their order, spread evenly between x = 715.57 and
+  1,098.83 um, about 7.37 um apart, each on the nearest Metal4 track: ``scan_en`` at
+  x = 719.04 um to ``bist_dout[0]`` at x = 1,095.36 um.
+
+The supply pins are 36 TopMetal1 straps of each net, 6 um wide at a 50 um pitch, running
+the core's height (y = 11.12 to 1,198.48 um), VDD from x = 44.58 um and VSS from
+x = 19.58 um. The chip feeds both ends of every strap, as for releases 1.0 to 1.5; sign-off's drop with that feed is 0.598 mV (0.050%) on VDD and
+0.539 mV on VSS, within the block's share of 6 mV.
+
+Clock pin
+---------
+
+The tree builder put no buffer at the clock's root. The ``clk`` pin drives the two
+first-level buffers of the tree, both ``sg13g2_buf_16``, over 1,398 um of clock wire with
+the root rule's double width and spacing: one at (492, 730) um for the west and north,
+one at (1,087, 412) um for the south and east. The pin sits in the gap between the
+single-port SRAMs, which clock no register, so the nearest registers are some 200 um
+below it. Release 1.4's pin drove one ``sg13g2_buf_8`` over 690 um. The pin's load in
+the timing views is 216 fF at the slow corner, 199 fF at the typical one and 183 fF
+at the fast one, against 86, 79 and 71 fF for release 1.4 and 181, 167 and 153 fF for
+the 7.7 ns grade. Drive ``clk`` with at least ``sg13g2_buf_8``, the driver of
+the constraints.
+
+Timing views
+------------
+
+Time the compact block with its own timing views, since every port arc moves. Against
+release 1.4's views, both on sign-off's parasitics and each table read at 0.1 ns of
+transition and 20 fF of load, all 293 arcs of the slow view change, by at most 0.75 ns:
+the clock-to-output of ``scan_out[7]`` rises from 2.65 to 3.41 ns, that of ``evt_ready``
+falls from 3.30 to 2.60 ns, and the hold time of ``bist_en`` rises from 0.34 to 0.86 ns.
+At the fast corner they move by at most 0.28 ns. The abstract's obstructions are new with
+the outline, and the antenna figures of 153 of the 187 signal pins differ. Sign-off of K4
+gives the block these slacks beyond the port budgets of release 1.4:
+
+.. list-table:: Port slack of the compact outline (K4)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports
+     - Setup slack in ``func``
+     - Setup slack in ``shift``
+     - Hold slack
+   * - ``evt_valid``, ``evt_data`` (in)
+     - 1.75 ns
+     - 26.65 ns
+     - 0.152 ns
+   * - ``evt_ready`` (out)
+     - 3.80 ns
+     - 28.70 ns
+     - 0.259 ns
+   * - ``res_ready`` (in)
+     - 1.46 ns
+     - 26.76 ns
+     - 0.202 ns
+   * - ``res_valid``, ``res_data``, ``res_last`` (out)
+     - 2.76 ns
+     - 28.06 ns
+     - 0.218 ns
+   * - ``rst_n`` (in)
+     - 2.94 ns
+     - 28.69 ns
+     - 0.149 ns
+   * - ``scan_en`` (in)
+     - held at 0
+     - 26.06 ns
+     - 0.184 ns
+   * - ``scan_in`` (in)
+     - 3.41 ns
+     - 28.31 ns
+     - 0.152 ns
+   * - ``scan_out`` (out)
+     - 2.96 ns
+     - 27.86 ns
+     - 0.216 ns
+   * - ``bist_*`` inputs
+     - 3.60 ns
+     - 28.50 ns
+     - 0.142 ns
+   * - ``bist_dout`` (out)
+     - 3.98 ns
+     - 28.88 ns
+     - 0.178 ns
+
+The table comes from sign-off's timing tables of K4 by ``scripts/worst_paths.py
+--ports``. The tree has 1,135 buffers and inverters and the same 72 clock gates. The mean
+register clock arrival is 1.705 ns at the slow corner (1.414 ns in M5), and the register
+clock slew at the typical corner is at most 71 ps.
+
+Power and cells
+---------------
+
+The workload draws 26.655 mW at the typical corner, against 25.167 mW for release 1.4,
+because the clock tree draws 6.47 mW against 5.12 mW. The block has 39,694 placed cells,
+of which 711 are spare cells, ties and clock buffers (486 spares that a change can use),
+listed in ``build/handoff_compact/crete_sll_spares.tsv``. A change in metal on the
+compact outline uses that list and its own layout.
+
+
 Not included
 ============
 

@@ -1256,6 +1256,302 @@ The largest fill loss of H2 is at ``A_BIST_DIN[60]`` of the chain table, which k
 (+0.051 ns with the fill) on the late branch that H2 no longer has.
 
 
+Compact outline
+===============
+
+Release 1.6 places and routes release 1.4's function at 8.5 ns on a new 3:2 outline of
+at most four fifths of the die of releases 1.0 to 1.5 (2,855,647 um\ :sup:`2`), which is
+2,284,517 um\ :sup:`2`. It keeps release 1.4's ports, its pin names, order, edges, layer
+and shapes, the grid's layers (Metal5 over the SRAMs, TopMetal1 straps as the supply pins,
+TopMetal2 left to the chip) and every target of release 1.4. It is synthesized from the
+release 1.4 RTL and laid out anew with spare cells of its own (section `Spare cells`_),
+by the stage scripts of releases 1.0 to 1.5 with the outline's settings in
+``flow/compact.tcl``. This section is the plan: it derives the outline and the
+arrangement from the sizes and the data flow before the layout. The run record Release
+1.6 gives the layouts and their figures.
+
+Area
+----
+
+The six SRAMs take 845,883 um\ :sup:`2`. The standard cells of release 1.4's sign-off
+(run M5) take 673,538 um\ :sup:`2`, of which 42,299 um\ :sup:`2` are 5,656 setup, slew
+and fanout repair cells, 11,431 um\ :sup:`2` are 898 hold cells, 13,672 um\ :sup:`2`
+the clock tree and 10,930 um\ :sup:`2` the spares with their ties and clock buffers.
+Shorter wires should remove part of the repair and hold cells, but the plan keeps the
+whole figure.
+
+The cells can only stand in the placement rows, which are the core less the SRAMs, their
+20 um halos on every side that faces logic and the rows cut short at the halos' edges.
+On this arrangement those take 157,807 um\ :sup:`2` beyond the SRAMs, measured on the
+rows of the floorplan, and the figure hardly changes with the outline, since the SRAMs
+keep their sizes.
+
+The outline is sized so that M5's cells fill at most 60% of the rows. Release 1.0 placed
+at a density of 0.62 and left 38 gcell edges over the adjusted capacity on Metal2 where
+the vote lanes met the bank controllers; 0.50 cut that to 5, and releases 1.0 to 1.5
+placed at 0.52 (run records First layout and RTL freeze). Their cells then filled 38% of
+the rows at sign-off, on a die that was sized for the first estimate and never for room.
+The 40% of the rows left free at 60% is room for pin access on Metal1 and Metal2 in the
+densest gcells, for the growth from placement to sign-off (the derived outline places 626,077
+um\ :sup:`2`, 7% less than M5's sign-off figure), and for the spare clusters, which the spare stage places
+on free sites within 200 um of every cell. The placer is given 0.60 as its density
+target.
+
+* Rows needed: 673,538 / 0.60 = 1,122,563 um\ :sup:`2`.
+* Core needed: 1,122,563 + 845,883 + 157,807 = 2,126,253 um\ :sup:`2`.
+* A 3:2 die with the margins of releases 1.0 to 1.5 (10.08 um east and west, 11.34 um
+  north and south), on the site grid (0.48 um) and the row grid (3.78 um): core
+  1,794.24 x 1,186.92 um (3,738 sites, 314 rows), die 1,814.40 x 1,209.60 um
+  (width over height 1.5000), 2,194,698 um\ :sup:`2`.
+
+That is 76.9% of the old die and 96.1% of the ceiling of four fifths. Its rows hold
+1,125,930 um\ :sup:`2`, so M5's cells fill 59.8% of them, the SRAMs and cells 71.3% of
+the core and 69.2% of the die. The next smaller 3:2 outline on the grids (313 rows,
+1,788.48 x 1,183.14 um of core) would hold 1,112,332 um\ :sup:`2` of rows, and M5's
+cells would fill 60.6% of them. The outline can't be smaller because the rows, not a
+channel, bind: routed, the channels and the north band below use at most about half
+their adjusted tracks at this size (51% at most, in the controller band's west, in the
+release layout). The largest 3:2 outline within four fifths (core
+1,828.32 x 1,209.60 um, 2,277,845 um\ :sup:`2`, 55.8% of its rows filled by M5's
+cells) was placed and routed first (runs K1 and K2 of the run record). Its spare stage
+stopped on the bound of 0.20 ns on the function flops' clock spread (0.208 ns), so it
+is no ready fallback.
+
+Arrangement
+-----------
+
+The four banks stay flush with the west and east core edges, the lower pair flipped so
+that every bank's pins face the controller band, as in release 1.4, so that each bank
+controller's read-data and write registers can stand along its own bank's pin edge
+(section `Memories`_). The core is 1,794.24 um wide, so the column between the banks is
+1,794.24 - 2 x 685.49 = 423.26 um wide.
+
+The single-port SRAMs are the decision. Side by side in release 1.4's place, on the upper
+banks with their pins up and the north band above them, they would leave a gap of
+1,794.24 - 2 x 784.48 = 225.28 um between them, and every wire between the north band and
+the rest of the block would pass through it: Metal1 to Metal4 are blocked over the
+macros, Metal5 runs east to west, and the banks stand flush with the core edges. The
+gap has 469 Metal2 and 469 Metal4 tracks, 563 at the route adjustments of 0.65 and 0.15,
+and the grid's via stacks under the TopMetal1 straps take about a quarter of them. By the
+synthesized netlist (``scripts/unit_nets.py``), 600 nets join the north pins, the
+ingress, the CORDIC, the event buffer's control and SRAM and the result queue with its
+SRAM and the egress to the rest of the block. With the lanes, the sequencer and the
+theta table in the north band too it is 686, and with the linker instead 1,240, since
+the linker exchanges 778 nets with the peak extractor. The gap can't carry them with
+its own cells.
+
+The outline therefore puts the event buffer and the chain table flush with the north
+edge, pins down (R0), the event buffer west and the chain table east, and places the
+north pins in the gap between them. Only the 135 pin nets then cross the row of the
+single-port SRAMs, on 563 adjusted tracks (24%). The north band lies between the
+single-port SRAMs and the upper banks over the whole core width, and opens into the
+column between the upper banks, whose 423.26 um carry 1,058 adjusted vertical tracks.
+In the placement of the derived outline (run K3), the bounding boxes of 329 nets cross
+the column at the upper banks' mid-height and those of 539 at the lower banks' (31% and
+51% of its tracks); routed, 287 and 269 nets cross there. The event
+buffer's control and the result queue stand along the pin edges of their SRAMs, the
+ingress under the ``evt_*`` pins, the egress under the ``res_*`` pins.
+
+The split of the height between the controller band and the north band follows from the
+controllers. Each side's two bank controllers, about 33,000 um\ :sup:`2` each with their
+repair, stand along 685 um of pin edge. At 60% they need 2 x 33,000 / (0.60 x 685) =
+161 um of rows, and with the two halos about 200 um of band. The plan gives the
+controller band 36% of the free height (203.59 um after snapping to rows, 163.59 um of
+rows) and the north band the rest (351.01 um), where the vote unit, the CORDIC, the
+linker and the egress need about 293,000 um\ :sup:`2` at placement. The placer still
+spreads each controller into the columns next to the banks; what binds is that the
+read-data registers stand at the pins (section `Memories`_), and the accumulate loop
+keeps more than 2 ns of slack wherever the rest of the controller stands.
+
+A first placement at an equal split (run K1 on the
+largest outline) left the controller band's wings half empty. The placer filled them
+with vote lanes west and the peak extractor east, split across bank2 and bank3, and their
+nets ran round the banks through the 10 um margins at the die's edges: 449 gcell edges
+over the adjusted capacity at placement, against 1 at 35% (run K2). On the derived
+outline the placer still took 29 nets round the banks through those margins (run K3),
+one of them a clock net, where they would run along the block's edge next to the chip's
+wires. The outline therefore blocks Metal2 to Metal5 in the outer 8.58 um of the east
+and west margins, and leaves the 1.5 um next to the core open. In the release layout
+K4, five nets run there (766 um of wire), at least 8.58 um inside the die's edge.
+Blocking the whole margin as well (run K5) left no wire there, but it changed the
+placement through the placer's routing estimate, and the clock tree built on it came
+out with one register 76 ps later than all others, a spread of 0.252 ns before the
+spares, over the spare stage's bound of 0.20 ns (section `Grid and clock tree`_). A
+tighter skew bound for the tree builder on the same placement (run K6) gave 0.289 ns.
+
+.. list-table:: Bands of the derived outline as placed in the release layout K4, south to north, core coordinates
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - y (um)
+     - West
+     - Centre column, 423.26 um
+     - East
+   * - 0 to 219.77
+     - bank0, MX, pins facing north
+     - scan and BIST pins, BIST bus, bank0 and bank1 controllers
+     - bank1, MX, pins facing north
+   * - 219.77 to 423.36
+     - bank0 and bank2 controllers, crossbar
+     - bank2 controller, peak extractor
+     - bank3 and bank1 controllers
+   * - 423.36 to 643.13
+     - bank2, R0, pins facing south
+     - linker, peak extractor
+     - bank3, R0, pins facing south
+   * - 643.13 to 994.14
+     - vote lanes, theta table, CORDIC, ingress, event buffer control
+     - linker, ingress
+     - peak extractor, result queue
+   * - 994.14 to 1,185.48
+     - event buffer, R0, pins facing south (the chain table from 1,065.96)
+     - north pins in the gap of 225.28 um
+     - chain table, R0, pins facing south
+
+Channels
+--------
+
+Tracks are counted at the route adjustments of the flow (Metal2 0.65, Metal3 0.5,
+Metal4 and Metal5 0.15), that is 2.50 vertical tracks a micron (Metal2 and Metal4 at a
+0.48 um pitch) and 3.21 horizontal tracks a micron (Metal3 and Metal5 at 0.42 um) where
+nothing blocks them.
+
+* The gap between the single-port SRAMs, 225.28 um: 563 vertical tracks for the 135 pin
+  nets.
+* The column between the upper banks, 423.26 um: 1,058 vertical tracks. It carries the
+  linker's nets to the event buffer's control (119), the result queue (68) and the
+  ingress (67), the crossbar's to the vote unit (129), and what the placer leaves of the
+  linker's 778 nets to the peak extractor.
+* The column between the lower banks, 423.26 um: 1,058 vertical tracks, for the south
+  pins (52), the BIST bus and the lower bank controllers' nets to the centre.
+* The controller band, 203.59 um: 654 horizontal tracks. Each side sends its two
+  controllers' nets to the peak extractor in the centre, 2 x 156, and the crossbar's to
+  the controllers, 2 x 19. Over the banks, Metal5 adds its tracks between the straps.
+* The north band, 351.01 um: 1,128 horizontal tracks for the flow from the ingress in
+  the west to the egress in the east.
+* The accumulate loop stays inside each controller's half of the band along its pin
+  edge, and the theta coefficients go from the theta table to both lanes beside it in the
+  north band's west.
+* The vertical tracks above exclude the grid's via stacks, which take about 13 Metal2
+  and 13 Metal4 tracks under each TopMetal1 strap, a quarter of the vertical tracks. The
+  gap then keeps about 410 tracks for its 135 pin nets.
+
+Grid and clock tree
+-------------------
+
+The grid keeps its pattern on the new outline: TopMetal1 straps of 6 um at a 50 um pitch
+for each net, 36 for each net over the core's 1,794.24 um and 1,186.92 um long, Metal5
+straps of 1.8 um at a 15.12 um pitch across every SRAM, joined to the TopMetal1 straps
+above, and Metal1 rails. The chip feeds both ends of every TopMetal1 strap, as for
+releases 1.0 to 1.5. The straps are 13% shorter than release 1.4's and the power is about
+the same on 77% of the area, so the drop, which grows with the current density and the
+square of the strap length, stays near M5's 0.585 mV, a tenth of the block's 6 mV share
+of the 3% limit (section `Power grid and IR drop`_).
+
+The clock pin stands in the middle of the north edge, in the gap, and the tree is built
+from it with the bounds of release 1.5: a skew target of 0.15 ns, every macro clock pin
+within 0.15 ns of the mean arrival of its read-data registers and at most 0.05 ns after
+the earliest of them (review item SG-1), and the spare stage bounded to 0.20 ns of
+spread and 0.25 ns of slew on the function flops' clocks with no flop group on a branch
+driven by ``sg13g2_buf_1`` (review item SG-2). The banks are 420 to 1,100 um from the
+clock pin, against 560 to 1,370 um in release 1.4.
+
+Pins
+----
+
+The pins keep release 1.4's names, order, edges, layer (Metal4) and shapes
+(0.20 x 0.72 um). The rule:
+
+* North edge: the 135 pins of ``flow/pin_order.txt`` west to east, at a pitch of 1.44 um
+  (three Metal4 tracks, the largest whole number of tracks at which they fit the gap),
+  centred on the die's vertical centre line, which is the middle of the gap between the
+  single-port SRAMs: from x = 810.72 um to x = 1,003.68 um in die coordinates.
+* South edge: the 52 scan and BIST pins in their order, spread evenly over the column
+  between the lower banks' halos (x = 715.57 to 1,098.83 um), about 7.37 um apart, each
+  on the nearest Metal4 track.
+
+The chip routes to the north pins from above the block's edge. At 1.44 um they take 194
+um of the edge, and the pin order keeps the event stream west of ``rst_n`` and ``clk``
+and the result stream east of them.
+
+Closing the path groups
+-----------------------
+
+The period, uncertainties and port budgets are release 1.4's, so each path group starts
+from M5's slack at 8.5 ns (run record Release 1.4), and only the wires change.
+
+* SRAM reads: the read-data registers stand beside the pins of their macros as in
+  release 1.4 (banks +0.917 ns in M5, event buffer +1.084 ns). The chain table's
+  registers are the placer's (+1.957 ns).
+* Accumulate loop: one cycle along each bank's pin edge (+1.610 ns in M5).
+* BIST read-back and write data: the BIST bus stands in the south column, and the
+  single-port SRAMs' pins are at about the same height as in release 1.4 (994 um against
+  1,031 um), so the wire to them is about as long (+0.909 and +3.509 ns in M5).
+* Ports: the event stream enters in the gap above the ingress and the result stream
+  leaves above the egress, at most about 400 um of wire each (+1.628 ns for all ports in
+  M5).
+* Linker, peak extractor, CORDIC and the clock-gate enables: synthesis at 8.5 ns as in
+  release 1.1 (+0.706, +0.813, +1.075 and +1.373 ns in M5).
+* Theta coefficients to the lanes: the theta table's coefficient registers drive both
+  lanes' multiplier logic, the worst path of the outline's first layouts (+0.72 to
+  +0.75 ns routed).
+* Hold into the SRAMs: M5's worst was +0.058 ns at the fast corner, into the event
+  buffer's address, repaired by delay cells as before. The ECO on the routed database
+  repairs hold to 0.05 ns on the extraction with the fill.
+* With the fill: the grounded fill of the GDS loads long nets with weak drivers most. On
+  the largest outline (run K2) it took 1.00 ns from the BIST read-back (+1.22 to
+  +0.22 ns). The ECO on the routed database repairs setup to 0.05 ns on the extraction
+  with the fill, and the fill timing of the release layout reports every path group
+  without and with it.
+
+Figures of the outline
+----------------------
+
+The release layout is K4 (run record Release 1.6), against the plan and against M5.
+Slack is in ns at sign-off, mode ``func``, and then with the grounded fill of the GDS.
+
+====================================  ===================  ===================  ========================
+Figure                                M5 (release 1.4)     Plan                 K4
+====================================  ===================  ===================  ========================
+die, um                               2,069.76 x 1,379.70  1,814.40 x 1,209.60  1,814.40 x 1,209.60
+standard cells, um2                   673,538              673,538 (M5's)       683,515
+share of the placement rows           38.0%                59.8%                60.7%
+SRAMs and cells over the core         54.6%                71.3%                71.8%
+overflow at placement, global route   40, 4 edges (F8's)   none lacking tracks  6, 7 edges (free tracks)
+repair cells, um2                     5,656, 42,299        fewer                4,995, 38,445
+hold cells, um2                       898, 11,431          fewer                1,308, 14,510
+clock tree cells, um2                 1,064, 13,672                             1,135, 20,755
+spare cells, ties and clock buffers   867                                       711
+wire length                           2.415 m                                   2.287 m
+setup, slow corner                    +0.706 / +0.403                           +0.819 / +0.355
+hold, fast corner                     +0.058 / +0.095                           +0.088 / +0.105
+function flops' clock spread, spares  0.156 ns (S3's)      0.20 ns bound        0.148 ns
+register clock slew, typical corner   97 ps                150 ps (sign-off)    71 ps
+workload power, typical corner        25.167 mW            32.0 mW limit        26.655 mW
+static IR drop, worst rail            0.585 mV (0.049%)    6 mV (0.5%)          0.598 mV (0.050%)
+====================================  ===================  ===================  ========================
+
+The rows hold 1.5% more cells than M5's, so they are 60.7% full against the plan's 59.8%:
+the hold cells (1,308 against 898, 3,079 um\ :sup:`2` more) and the clock tree (71 more
+cells, 7,083 um\ :sup:`2` more) grew more than the repair cells shrank (3,854
+um\ :sup:`2` less). The clock
+tree's share is also why the workload draws 1.49 mW more than M5: its clock power is
+6.47 mW against 5.12 mW. The wire is 5% shorter.
+
+Implementation of the outline
+-----------------------------
+
+``make compact-TARGET`` runs TARGET of the flow with the outline's settings, release
+1.4's sources under ``build/strict/src`` and the build folder ``build/compact``, a
+database for each stage: synthesis, the floorplan with the SRAMs found by master, pins,
+grid, placement with scan stitching, clock tree, global and detailed routing, fill, the
+ECO on the routed database with the fill's extraction, and the spare stage. The
+floorplan script takes the arrangement from two settings, ``one_port_row`` (above_banks
+or north_edge) and ``north_pin_span`` (core or gap), and the floorplan check holds the
+die to 3:2 within 0.5% and, for the outline, to its ceiling of area. A third setting,
+``side_margin_blockage``, blocks the router in the east and west margins.
+
+
 Implementation
 ==============
 

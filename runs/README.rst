@@ -420,6 +420,67 @@ capacity (all had free real tracks); area is standard-cell area without fill.
      - 0
      - 681,420
      - release_1_5.rst
+   * - K1
+     - release 1.4 RTL at 8.5 ns, largest 3:2 outline within four fifths, controller
+       band half the free height
+     - detailed placement, ideal clocks
+     - +0.952
+     - 0
+     - -0.666 (before repair)
+     - 449 (at placement)
+     - not routed
+     - 629,996 (placed)
+     - release_1_6.rst
+   * - K2
+     - as K1, controller band 35%
+     - final layout; spare stage stopped on the clock spread bound (0.208 ns)
+     - +0.720
+     - 0
+     - +0.058
+     - 1
+     - 0
+     - not counted
+     - release_1_6.rst
+   * - K3
+     - derived outline (die 1,814.40 x 1,209.60 um), band 35%, placer density 0.60
+     - final layout with spares
+     - +0.722
+     - 0
+     - +0.082
+     - 10
+     - 0
+     - not counted
+     - release_1_6.rst
+   * - K4
+     - as K3, band 36%, outer 8.58 um of the side margins blocked
+     - signed off (SIGNOFF PASS, 31 checks); rebuilt byte for byte
+     - +0.819
+     - 0
+     - +0.088
+     - 7
+     - 0
+     - 683,515
+     - release_1_6.rst
+   * - K5
+     - as K4, whole side margins blocked
+     - spare timing step stopped on the clock spread bound (0.238 ns)
+     - +0.674
+     - 0
+     - +0.075
+     - 8
+     - 0
+     - not counted
+     - release_1_6.rst
+   * - K6
+     - as K5, tree builder's skew bound 0.10 ns
+     - stopped after fill: tree spread 0.289 ns before the spares
+     - as K5
+     - 0
+     - not run
+     - not run
+     - not run
+     - not counted
+     - release_1_6.rst
    * - H3
      - H2 rebuilt from the clock tree with the late bound on macro clocks and the spare
        clock bounds
@@ -431,6 +492,67 @@ capacity (all had free real tracks); area is standard-cell area without fill.
      - 0
      - 681,420
      - release_1_5.rst
+   * - K1
+     - release 1.4 RTL at 8.5 ns, largest 3:2 outline within four fifths, controller
+       band half the free height
+     - detailed placement, ideal clocks
+     - +0.952
+     - 0
+     - -0.666 (before repair)
+     - 449 (at placement)
+     - not routed
+     - 629,996 (placed)
+     - release_1_6.rst
+   * - K2
+     - as K1, controller band 35%
+     - final layout; spare stage stopped on the clock spread bound (0.208 ns)
+     - +0.720
+     - 0
+     - +0.058
+     - 1
+     - 0
+     - not counted
+     - release_1_6.rst
+   * - K3
+     - derived outline (die 1,814.40 x 1,209.60 um), band 35%, placer density 0.60
+     - final layout with spares
+     - +0.722
+     - 0
+     - +0.082
+     - 10
+     - 0
+     - not counted
+     - release_1_6.rst
+   * - K4
+     - as K3, band 36%, outer 8.58 um of the side margins blocked
+     - signed off (SIGNOFF PASS, 31 checks); rebuilt byte for byte
+     - +0.819
+     - 0
+     - +0.088
+     - 7
+     - 0
+     - 683,515
+     - release_1_6.rst
+   * - K5
+     - as K4, whole side margins blocked
+     - spare timing step stopped on the clock spread bound (0.238 ns)
+     - +0.674
+     - 0
+     - +0.075
+     - 8
+     - 0
+     - not counted
+     - release_1_6.rst
+   * - K6
+     - as K5, tree builder's skew bound 0.10 ns
+     - stopped after fill: tree spread 0.289 ns before the spares
+     - as K5
+     - 0
+     - not run
+     - not run
+     - not run
+     - not counted
+     - release_1_6.rst
 
 The runs F6-100, F6-200, F6-400 and F6-ends of the chip's supply feed are in
 ir_feed.rst, and the routing check's run on a database with a marker in
@@ -440,6 +562,8 @@ by kind and unit in power.rst. Other records: lane_count.rst (the lane count),
 cordic_trial.rst (CORDIC trial synthesis). signoff.csv holds the main figures of F8
 (crete_sll), of the release 1.2 ECO (crete_sll_summary_eco), of the release 1.3 spare
 layout (crete_sll_spare_cells), of the release 1.4 change (crete_sll_strict_sequence) and
-of the 7.7 ns grade (crete_sll_7p7), which the sign-off's record check compares. E3_eco.png shows the cells that the ECO
+of the 7.7 ns grade (crete_sll_7p7) and of the compact outline (crete_sll_compact), which
+the sign-off's record check compares. E3_eco.png shows the cells that the ECO
 added, S3_spares.png the spare clusters of release 1.3, and M5_change.png the spares that
-release 1.4 uses. H2_routed.png and H2_units.png show the 7.7 ns grade's layout.
+release 1.4 uses. H2_routed.png and H2_units.png show the 7.7 ns grade's layout, K4_routed.png and
+K4_units.png the compact outline's.

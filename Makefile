@@ -278,12 +278,12 @@ SIGNOFF_FULL_OUT := build/signoff/$(TOP)
 SIGNOFF_FLAGS ?=
 # Three lanes that share no database run side by side, each at the pinned thread count,
 # and each lane's output shows when it ends: releases 1.1 to 1.4, each built on the one
-# before; the 7.7 ns grade; and the compact outline's layout with its own checks. The
-# compact outline's sign-off run follows, since its frozen items compare it with release
-# 1.4's layout.
+# before; the 7.7 ns grade's layout with its own checks; and the compact outline's. The
+# sign-off runs of the grade and the outline follow side by side, since their frozen
+# items compare them with release 1.4's layout.
 signoff: strict-source
-	$(MAKE) --no-print-directory -j 3 --output-sync=recurse signoff-releases signoff-grade compact-checks
-	$(MAKE) --no-print-directory signoff-compact-run
+	$(MAKE) --no-print-directory -j 3 --output-sync=recurse signoff-releases grade-checks compact-checks
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse signoff-grade-run signoff-compact-run
 
 .PHONY: signoff-releases signoff-main
 signoff-releases:
@@ -773,11 +773,15 @@ grade-clock-faults: $(STRICT_SRC)/applied
 	echo "PASS  the spare timing step stops with the clock spread bounded to 0.15 ns"
 
 # Sign-off of the grade: the project's own checks on the final layout with spares, then
-# the command
-signoff-grade: $(STRICT_SRC)/applied
+# the command, whose frozen items read release 1.4's layout
+.PHONY: grade-checks signoff-grade-run
+signoff-grade: grade-checks
+	@$(MAKE) --no-print-directory signoff-grade-run
+grade-checks: $(STRICT_SRC)/applied
 	@$(MAKE) --no-print-directory spare-checks $(GRADE_VARS)
 	@$(MAKE) --no-print-directory grade-clock-faults
 	@$(MAKE) --no-print-directory $(GRADE_POWER)
+signoff-grade-run: $(STRICT_SRC)/applied $(STRICT_FINAL)/$(TOP).odb
 	@echo "sign-off of the 7.7 ns grade"
 	$(SIGNOFF) $(GRADE_CONFIG) --out $(GRADE_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
@@ -838,7 +842,7 @@ signoff-compact: compact-checks
 compact-checks: $(STRICT_SRC)/applied
 	@$(MAKE) --no-print-directory spare-checks $(COMPACT_VARS)
 	@$(MAKE) --no-print-directory $(COMPACT_POWER)
-signoff-compact-run: $(STRICT_SRC)/applied
+signoff-compact-run: $(STRICT_SRC)/applied $(STRICT_FINAL)/$(TOP).odb
 	@$(MAKE) --no-print-directory compact-outline-fault
 	@echo "sign-off of the compact outline"
 	$(SIGNOFF) $(COMPACT_CONFIG) --out $(COMPACT_SIGNOFF_OUT) $(SIGNOFF_FLAGS)

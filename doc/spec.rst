@@ -1290,12 +1290,12 @@ The outline is sized so that M5's cells fill at most 60% of the rows. Release 1.
 at a density of 0.62 and left 38 gcell edges over the adjusted capacity on Metal2 where
 the vote lanes met the bank controllers; 0.50 cut that to 5, and releases 1.0 to 1.5
 placed at 0.52 (run records First layout and RTL freeze). Their cells then filled 38% of
-the rows at sign-off, on a die that was sized for the first estimate and never for room.
-The 40% of the rows left free at 60% is room for pin access on Metal1 and Metal2 in the
-densest gcells, for the growth from placement to sign-off (the derived outline places 626,077
-um\ :sup:`2`, 7% less than M5's sign-off figure), and for the spare clusters, which the spare stage places
-on free sites within 200 um of every cell. The placer is given 0.60 as its density
-target.
+the rows at sign-off, on a die sized at RTL freeze for 53% of the core. The 40% of the
+rows left free at 60% is room for pin access on Metal1 and Metal2 in the densest gcells,
+for the growth from placement to sign-off (the derived outline places 626,077
+um\ :sup:`2`, 7% less than M5's sign-off figure), and for the spare clusters, which the
+spare stage places on free sites within 200 um of every cell. The placer is given 0.60
+as its density target.
 
 * Rows needed: 673,538 / 0.60 = 1,122,563 um\ :sup:`2`.
 * Core needed: 1,122,563 + 845,883 + 157,807 = 2,126,253 um\ :sup:`2`.

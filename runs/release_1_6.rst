@@ -257,9 +257,31 @@ runs/signoff.csv.
 Release from a clean checkout
 -----------------------------
 
-The release commit is built and signed off from a clean clone with an empty home and
-build folder: ``.ci/run``, ``make signoff`` (six configurations, three lanes side by
-side), ``make handoff`` and ``signoff run signoff/crete_sll_compact.toml --release``.
+Release 1.6 is commit 0b99ca6, layout K4. Clean clones of the release commits, with an
+empty home and build folder, ran:
+
+* commit c666777: ``.ci/run`` passed 11 of 11 steps in 12 min 56 s (the new step
+  ``compact`` in 123 s), beside ``make signoff``. That ``make signoff`` failed after 76
+  min: the grade's sign-off ran in its lane before the lane of releases 1.1 to 1.4 had
+  built M5, whose DEF the grade's frozen items read (``error run: frozen.start: there is
+  no file build/strict/flow/final/crete_sll.def``), and the outline's run did not start.
+  Every other check of that run passed.
+* commit 0b99ca6 runs the grade's and the outline's own checks in the lanes, and their
+  sign-off runs after them, side by side, with M5's layout as a prerequisite. ``make
+  signoff`` gave SIGNOFF PASS at all six configurations in 96 min 44 s (crete_sll 31
+  checks; crete_sll_summary_eco, crete_sll_spare_cells, crete_sll_strict_sequence,
+  crete_sll_7p7 and crete_sll_compact 32 each), with every record compared and no
+  overriding-recipe warning. The project's own scripts passed on every layout; on K4 the
+  floorplan check, the scan shift through the 8 chains, the four-state run, the spread
+  check and its fault, the fill timing and the outline fault.
+* ``make handoff`` then passed in 84 s: every view check of release 1.4, the grade and
+  the outline, and the three comparisons, with the figures of the section Hand-off.
+* ``signoff run signoff/crete_sll_compact.toml --release``: SIGNOFF PASS, 32 checks,
+  nothing open, in 13 min 57 s.
+
+The final DEFs of F8, E3, S3, M5, H2 and K4 from the clean checkout equal the development
+tree's byte for byte. As in the earlier releases, the rtl check notes that 65 of its
+18,723 compare points (the CORDIC's rounding) rest on 20,000 random cycles.
 
 
 Hand-off

@@ -10,6 +10,9 @@ BLOCK_SDC := constraints/crete_sll.sdc
 SDC := $(BLOCK_SDC)
 SDC_FILES = $(sort $(SDC) $(BLOCK_SDC))
 BUILD ?= build/flow
+# The SRAM masters that every step reads: release 1.4's, or a derivative's
+SRAM_MASTERS ?= RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+export SRAM_MASTERS
 # An outline of its own: the file of settings that differ from flow/settings.tcl
 OUTLINE ?=
 FLOW_ENV = FLOW_DIR=$(BUILD) SDC_FILE=$(SDC) NETLIST=$(BUILD)/$(TOP).v \
@@ -994,3 +997,53 @@ doc-picture: $(PICTURE_FINAL)/$(TOP).odb flow/unit_picture.py flow/layout_pictur
 	    --title "Crete-SLL cells by unit, run $(RUN)"
 	@$(call run,$(FLOW_ENV) PICTURE_DEF=$(PICTURE_FINAL)/$(TOP).def PICTURE=runs/$(RUN)_routed.png PICTURE_WIDTH=800 \
 	    $(VIEWER) flow/layout_picture.tcl,$(BUILD)/doc_picture.log)
+
+# Deep event buffer derivative (release 1.7): release 1.4's function with a weak-event
+# buffer of 1024 words on RM_IHPSG13_1P_1024x64_c2_bm_bist, in release 1.4's outline, pins
+# and straps. Its patches in eco/deep_buffer go on top of release 1.4's, in a copy of the
+# sources under build/deep_buffer/src, where only the files whose content changes are
+# written again, so that a new testbench case does not start the layout again.
+DEEP := build/deep_buffer
+DEEP_SRC := $(DEEP)/src
+DEEP_PATCHES := $(STRICT_PATCHES) $(filter $(wildcard eco/deep_buffer/*.patch),$(addprefix eco/deep_buffer/,\
+    rtl.patch model.patch sram_model.patch bench.patch))
+DEEP_RTL := $(patsubst rtl/%,$(DEEP_SRC)/rtl/%,$(RTL_FILES))
+DEEP_EVENT_BUFFER := RM_IHPSG13_1P_1024x64_c2_bm_bist
+DEEP_BENCH_RUNS :=
+
+.PHONY: deep-source
+deep-source: $(DEEP_SRC)/applied
+$(DEEP_SRC)/applied: $(DEEP_PATCHES) $(ECO_SOURCES) scripts/eco_design.py
+	@echo "patched sources in $(DEEP_SRC)"
+	@rm -rf $(DEEP)/patched && mkdir -p $(DEEP)/patched $(DEEP_SRC)
+	@cp -r rtl model tb tests $(DEEP)/patched/
+	@for patch in $(DEEP_PATCHES); do \
+	    patch -d $(DEEP)/patched -p1 --quiet --no-backup-if-mismatch < $$patch || { echo "failed: $$patch"; exit 1; }; \
+	done
+	@rsync -r --checksum --delete --exclude applied --exclude design.json $(DEEP)/patched/ $(DEEP_SRC)/
+	@rm -rf $(DEEP)/patched
+	@$(PYTHON) scripts/eco_design.py --design design.json --source $(DEEP_SRC) --out $(DEEP_SRC)/design.json \
+	    --macro RM_IHPSG13_1P_512x64_c2_bm_bist=$(DEEP_EVENT_BUFFER) $(addprefix --plusargs ,$(DEEP_BENCH_RUNS))
+	@touch $@
+
+# The derivative runs the stages above with its own settings (flow/deep_buffer.tcl), its
+# patched sources, its SRAM masters and its own build folder: synthesis to the ECO on the
+# routed database, then the spare stage on its routed layout. make deep-TARGET makes
+# TARGET of the flow with the derivative's settings, such as deep-place, deep-final or
+# deep-spare-final.
+DEEP_OUTLINE := flow/deep_buffer.tcl
+DEEP_CONFIG := signoff/crete_sll_deep_buffer.toml
+DEEP_FLOW := $(DEEP)/flow
+DEEP_SPARE := $(DEEP)/spare
+DEEP_FINAL := $(DEEP_SPARE)/flow/final
+DEEP_POWER := signoff/crete_sll_deep_buffer.power.toml
+DEEP_SIGNOFF_OUT := build/signoff/crete_sll_deep_buffer
+DEEP_SRAM_MASTERS := RM_IHPSG13_2P_512x32_c2_bm_bist $(DEEP_EVENT_BUFFER) RM_IHPSG13_1P_256x64_c2_bm_bist
+DEEP_VARS = BUILD=$(DEEP_FLOW) SDC=$(BLOCK_SDC) RTL_FILES="$(DEEP_RTL)" OUTLINE=$(DEEP_OUTLINE) \
+    SRAM_MASTERS="$(DEEP_SRAM_MASTERS)" \
+    SPARE=$(DEEP_SPARE) SPARE_BASE=$(DEEP_FLOW)/final SPARE_NETLIST=$(DEEP_FLOW)/$(TOP).v \
+    SPARE_SKIP_DRIVERS=sg13g2_buf_1 SPARE_CLOCK_LIMITS="0.20 0.25" SRAM_CLOCK_LATE_LIMIT=0.05 \
+    SIGNOFF_CONFIG=$(DEEP_CONFIG) SIGNOFF_EARLY_OUT=build/signoff_early_deep_buffer
+
+deep-%: $(DEEP_SRC)/applied
+	@$(MAKE) --no-print-directory $* $(DEEP_VARS)

@@ -64,6 +64,34 @@ set_cts_config -sink_clustering_size $cts_cluster_size
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}[clock_tree_skew_options $cts_max_skew]
 report_cts
 
+# Drive the tree from a buffer beside the clk pin. The pin then sees one input and a
+# few microns of wire, and the buffer drives the wire to the tree's first level, which
+# keeps its non-default rule.
+if {$clock_root_buffer ne ""} {
+    set clock_port [$block findBTerm clk]
+    set port_net [$clock_port getNet]
+    set pin_box [$clock_port getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    set core_box [$block getCoreArea]
+    set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+    set root_y [expr {[$core_box yMax] / double($dbu) - 4.0}]
+    set rule [$port_net getNonDefaultRule]
+    set root [insert_buffer -buffer_cell $clock_root_buffer -net [get_nets clk] -location [list $root_x $root_y] \
+        -buffer_name clock_root -net_name clock_root]
+    set root_inst [$block findInst [get_full_name $root]]
+    set root_net [[$root_inst findITerm X] getNet]
+    $root_net setSigType CLOCK
+    if {$rule ne "NULL"} {
+        $root_net setNonDefaultRule $rule
+        $port_net setNonDefaultRule NULL
+    }
+    detailed_placement
+    lassign [$root_inst getLocation] placed_x placed_y
+    puts [format "Clock root: %s %s at %.2f %.2f um drives %d pins on net %s" [$root_inst getName] $clock_root_buffer \
+        [expr {$placed_x / double($dbu)}] [expr {$placed_y / double($dbu)}] [expr {[llength [$root_net getITerms]] - 1}] \
+        [$root_net getName]]
+}
+
 # Time the tree: port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $sdc_file

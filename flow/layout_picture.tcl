@@ -4,7 +4,7 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach master {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
+foreach master $::env(SRAM_MASTERS) {
     read_lef $kit/sg13g2_sram/lef/$master.lef
 }
 read_def $::env(PICTURE_DEF)

@@ -5,7 +5,7 @@ set flow_dir $::env(FLOW_DIR)
 
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach master {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
+foreach master $::env(SRAM_MASTERS) {
     read_lef $kit/sg13g2_sram/lef/$master.lef
 }
 read_def $flow_dir/3_place.def

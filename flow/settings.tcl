@@ -50,6 +50,9 @@ set place_density 0.52
 set place_seed 1
 set place_timing_driven 1
 
+# Clock tree: a buffer of this kind beside the clk pin drives the tree's root wire, or none
+set clock_root_buffer ""
+
 # Power grid: Metal1 rails, Metal5 straps over the SRAMs, TopMetal1 straps as pins.
 # TopMetal1 straps of 6 um every 50 um for each net leave each rail at most 25 um from
 # a via stack. At the 120 to 150 mW that the placement report estimates for the

@@ -10,7 +10,7 @@ kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2")
 final_dir = os.path.join(flow_dir, "final")
 def_file = os.environ.get("STREAM_DEF", os.path.join(final_dir, "crete_sll.def"))
 gds_file = os.environ.get("STREAM_GDS", os.path.join(final_dir, "crete_sll.gds"))
-srams = ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"]
+srams = os.environ["SRAM_MASTERS"].split()
 
 # Take the reader settings from the kit's technology. The LEF files and the layer
 # map are given as absolute paths, because the technology's own paths count from

@@ -2,7 +2,7 @@
 
 set corner $::env(CORNER)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set sram_masters {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set sram_masters $::env(SRAM_MASTERS)
 set sram_corner [string map {m40C m55C} $corner]
 
 # Read one corner: cells, SRAMs, netlist, sign-off's parasitics and the mode's constraints

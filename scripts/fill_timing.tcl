@@ -1,7 +1,7 @@
 # Crete-SLL timing with the metal fill
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set sram_masters {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set sram_masters $::env(SRAM_MASTERS)
 set step $::env(FILL_STEP)
 if {$step ni {extract time}} {
     error "FILL_STEP is $step: use extract or time"

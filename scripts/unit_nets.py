@@ -24,6 +24,7 @@ spec.loader.exec_module(unit_picture)
 SRAM_UNITS = {
     "RM_IHPSG13_2P_512x32_c2_bm_bist": None,
     "RM_IHPSG13_1P_512x64_c2_bm_bist": "event buffer SRAM",
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist": "event buffer SRAM",
     "RM_IHPSG13_1P_256x64_c2_bm_bist": "chain table SRAM",
 }
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)

@@ -1,0 +1,61 @@
+# Sign-off and release configuration of the deep event buffer derivative (release 1.7):
+# release 1.4's function with a weak-event buffer of 1024 words, at 8.5 ns, in a layout of
+# its own on release 1.4's outline, pins and supply straps. make deep-source writes the
+# derivative's patched sources and design description under build/deep_buffer/src; make
+# deep-final and make deep-spare-final build the layout under build/deep_buffer.
+include = ["signoff/crete_sll_deep_buffer.limits.toml", "signoff/crete_sll_deep_buffer.power.toml"]
+name = "crete_sll_deep_buffer"
+design = "build/deep_buffer/src/design.json"
+
+# The derivative's RTL synthesized at 8.5 ns, and its final layout with its spares
+[files]
+synth = "build/deep_buffer/flow/crete_sll.v"
+def = "build/deep_buffer/spare/flow/final/crete_sll.def"
+gds = "build/deep_buffer/spare/flow/final/crete_sll.gds"
+
+# The kit's main DRC deck, as for releases 1.1 to 1.6
+[decks]
+extra_rules = false
+
+# Functional mode: scan_en held low by the SDC's case analysis
+[[mode]]
+name = "func"
+sdc = ["constraints/crete_sll.sdc"]
+
+# Scan shift at 50 ns, scan_en timed as an input
+[[mode]]
+name = "shift"
+sdc = ["constraints/crete_sll.sdc"]
+
+# The testbench's SRAM models corrupt the read data of a same-address read and write
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["build/deep_buffer/src/tb/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+model = ["build/deep_buffer/src/tb/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["build/deep_buffer/src/tb/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after global placement"
+
+# The layout is built on the kit's own technology and cell LEF. The default platform
+# views lack the TopMetal1 via rule (viaTop1Array) that the power grid's via stacks use.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+# The derivative keeps release 1.4's ports, pin shapes and positions, pin order and
+# outline, and the TopMetal1 straps that the chip feeds, so that the chip takes it in
+# release 1.4's place without a change to its routing
+[frozen]
+start = "build/strict/flow/final/crete_sll.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+layers = ["TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 1.4's function with a 1024-word event buffer in a layout of its own, on release 1.4's outline, pins and supply straps"

@@ -10,7 +10,7 @@ kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 threads=${EQUIVALENCE_THREADS:-4}
 wall_s=${EQUIVALENCE_WALL_S:-900}
 libraries=("$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
-for macro in RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist; do
+for macro in ${SRAM_MASTERS:-RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}; do
     libraries+=("$kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib")
 done
 library_options=()

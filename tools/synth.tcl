@@ -6,6 +6,9 @@ set rtl_files $::env(RTL_FILES)
 set sdc_file $::env(SDC_FILE)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+if {[info exists ::env(SRAM_MASTERS)] && $::env(SRAM_MASTERS) ne ""} {
+    set macros $::env(SRAM_MASTERS)
+}
 
 set_thread_count 8
 

@@ -4,7 +4,6 @@
 VERIFY_THREADS ?= 4
 VERIFY_DIR = $(BUILD)/verify
 KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SRAM_MASTERS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 PLACED_NETLIST = $(VERIFY_DIR)/3_place.v
 
 # Simulation of a netlist: poppy in four states with the kit's cell and SRAM models, no delays

@@ -503,6 +503,48 @@ reaches the memories and closes when the reset ends. A test follows these steps.
 An access made outside these rules has an undefined effect on the macro.
 
 
+Deep event buffer derivative
+============================
+
+Release 1.7 is a derivative of release 1.4 whose event buffer holds 1,024 weak events
+instead of 512. Its ports, pins, outline, timing budgets and BIST test steps are release
+1.4's, and every rule above holds for it with the rows below in place of the ones they
+name. A zone of at most 512 weak events (and fewer than 32,768 strong events) returns
+exactly release 1.4's words.
+
+.. list-table:: Rows of the derivative
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Row
+     - Derivative
+   * - Summary word, bits 29:20 and 45
+     - Weak events stored, 0 to 1,024. Bits 29:20 hold bits 9:0 of the count and bit 45
+       holds bit 10, which is 1 only for a zone that stores 1,024.
+   * - Summary word, bits 44:30
+     - Strong events of the zone, saturating at 32,767.
+   * - Chain word A, bits 43:34 and 15
+     - Members, 0 to 1,024. Bits 43:34 hold bits 9:0 of the count and bit 15 holds bit 10.
+   * - Chain word A, bits 33:17 and 14
+     - amp_sum, up to 1,024 x 255. Bits 33:17 hold bits 16:0 of the sum and bit 14 holds
+       bit 17. Bits 13:0 are 0.
+   * - More than 1,024 weak events in one zone
+     - The first 1,024 are stored and linked. Later ones are dropped and counted in summary
+       bits 19:4, and bit 1 is set. A zone of exactly 1,024 drops none and leaves bit 1 at 0.
+   * - ``bist_sel`` 4
+     - Event buffer words 0 to 511, with ``bist_addr[8:0]`` as the word address.
+   * - ``bist_sel`` 6
+     - Event buffer words 512 to 1,023, with ``bist_addr[8:0]`` as the word address less
+       512. A read returns its byte as for select 4.
+   * - ``bist_sel`` 7
+     - No macro. ``bist_dout`` reads 0.
+
+To decode a summary word of the derivative, take the stored count as bits 29:20 plus
+1,024 times bit 45, and the strong count from bits 44:30. To test the whole event
+buffer, run the BIST steps once with ``bist_sel`` 4 and once with ``bist_sel`` 6 over
+addresses 0 to 511.
+
+
 Scan
 ====
 

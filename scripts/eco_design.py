@@ -20,8 +20,6 @@ def main(argv):
     parser.add_argument("--out", required=True)
     parser.add_argument("--macro", action="append", default=[], metavar="OLD=NEW",
                         help="a memory master that the patched copy uses in place of another")
-    parser.add_argument("--plusargs", action="append", default=[], metavar="ARGS",
-                        help="a further testbench run that the patched copy adds")
     args = parser.parse_args(argv)
 
     # Point the sources, the bench, its data and the model at the patched copy
@@ -31,16 +29,12 @@ def main(argv):
     design["bench"]["data"] = [moved(path, args.source) for path in design["bench"]["data"]]
     design["model"] = moved(design["model"], args.source)
 
-    # Swap memory masters and add the patched copy's testbench runs
+    # Swap memory masters
     for swap in args.macro:
         old, new = swap.split("=")
         if old not in design["macros"]:
             sys.exit(f"error: {old} is not a memory of the design")
         design["macros"] = [new if macro == old else macro for macro in design["macros"]]
-    for plusargs in args.plusargs:
-        if plusargs in design["bench"]["plusargs"]:
-            sys.exit(f"error: the testbench already runs {plusargs}")
-        design["bench"]["plusargs"].append(plusargs)
     for path in design["files"] + design["bench"]["files"] + design["bench"]["data"] + [design["model"]]:
         if not Path(path).exists():
             sys.exit(f"error: {path} is missing from the patched copy")

@@ -59,3 +59,80 @@ start = "build/strict/flow/final/crete_sll.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopVia2", "TopMetal2"]
 reason = "release 1.4's function with a 1024-word event buffer in a layout of its own, on release 1.4's outline, pins and supply straps"
+
+# The faults of release 1.1, planted in the derivative's patched copy
+[[fault]]
+patch = "tests/faults/eviction_drops_update.patch"
+build = "make deep-source"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bank_gate_test_enable.patch"
+build = "make deep-source"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/entry_gate_misses_update.patch"
+build = "make deep-source"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ingress_gate_test_enable.patch"
+build = "make deep-source"
+fails = "bench"
+
+# The faults of releases 1.2 and 1.4. The release 1.2 fault of the summary word no longer
+# applies under the derivative's patch, which changes the same line, and has a form of its
+# own.
+[[fault]]
+patch = "eco/faults/flag_kept_after_zone_end.patch"
+build = "make deep-source"
+fails = "bench"
+
+[[fault]]
+patch = "eco/strict_sequence/faults/flag_set_by_config.patch"
+build = "make deep-source"
+fails = "bench"
+
+[[fault]]
+patch = "eco/deep_buffer/faults/summary_reads_live_flag.patch"
+build = "make deep-source"
+fails = "bench"
+
+[[fault]]
+patch = "eco/strict_sequence/faults/strict_flag_reads_live_register.patch"
+build = "make deep-source"
+fails = "bench"
+
+[[fault]]
+patch = "eco/strict_sequence/faults/strict_flag_outside_zone.patch"
+build = "make deep-source"
+fails = "bench"
+
+[[fault]]
+patch = "eco/strict_sequence/faults/strict_register_kept_by_reset.patch"
+build = "make deep-source"
+fails = "bench"
+
+[[fault]]
+patch = "eco/strict_sequence/faults/strict_copy_takes_zone_start_bit.patch"
+build = "make deep-source"
+fails = "bench"
+
+# The derivative's own: the drop threshold left at 512 weak events
+[[fault]]
+patch = "eco/deep_buffer/faults/drop_threshold_at_512.patch"
+build = "make deep-source"
+fails = "bench"
+
+# bist_sel 6 reaching words 0 to 511 instead of 512 to 1023
+[[fault]]
+patch = "eco/deep_buffer/faults/upper_half_select_misses_address_bit.patch"
+build = "make deep-source"
+fails = "bench"
+
+# The linker's replay stopping at word 511
+[[fault]]
+patch = "eco/deep_buffer/faults/replay_ends_at_word_511.patch"
+build = "make deep-source"
+fails = "bench"

@@ -314,15 +314,17 @@
  
  `ifndef SYNTHESIS
    // Hold the checks off until the region has been in reset for 4 edges, the minimum. A
-@@ -220,7 +220,7 @@
+@@ -220,8 +220,8 @@
    count_clock_when_enabled: assert property (@(posedge count_clk) disable iff (!reset_seen) count_enable || scan_en)
      else $error("engine count clock pulsed with its gate enable and scan_en low");
  
 -  members_fit: assert property (@(posedge clk) disable iff (rst || !reset_seen) valid_m && member_m |-> members != 10'd1023)
-+  members_fit: assert property (@(posedge clk) disable iff (rst || !reset_seen) valid_m && member_m |-> members != 11'd2047)
-     else $error("member count overflow");
+-    else $error("member count overflow");
++  members_fit: assert property (@(posedge clk) disable iff (rst || !reset_seen) valid_m && member_m |-> members < 11'd1024)
++    else $error("member count beyond the 1024 events of a zone");
  
  `endif
+ 
 --- a/rtl/crete_sll_linker.sv
 +++ b/rtl/crete_sll_linker.sv
 @@ -34,7 +34,7 @@

@@ -279,14 +279,15 @@ include tools/verify.mk
 SIGNOFF_FULL_OUT := build/signoff/$(TOP)
 # Give SIGNOFF_FLAGS=--record after a change that moves the main figures
 SIGNOFF_FLAGS ?=
-# Three lanes that share no database run side by side, each at the pinned thread count,
+# Four lanes that share no database run side by side, each at the pinned thread count,
 # and each lane's output shows when it ends: releases 1.1 to 1.4, each built on the one
-# before; the 7.7 ns grade's layout with its own checks; and the compact outline's. The
-# sign-off runs of the grade and the outline follow side by side, since their frozen
-# items compare them with release 1.4's layout.
-signoff: strict-source
-	$(MAKE) --no-print-directory -j 3 --output-sync=recurse signoff-releases grade-checks compact-checks
-	$(MAKE) --no-print-directory -j 2 --output-sync=recurse signoff-grade-run signoff-compact-run
+# before; the 7.7 ns grade's layout with its own checks; the compact outline's; and the
+# deep event buffer derivative's. The sign-off runs of the grade, the outline and the
+# derivative follow side by side, since their frozen items compare them with release
+# 1.4's layout.
+signoff: strict-source deep-source
+	$(MAKE) --no-print-directory -j 4 --output-sync=recurse signoff-releases grade-checks compact-checks deep-checks
+	$(MAKE) --no-print-directory -j 3 --output-sync=recurse signoff-grade-run signoff-compact-run signoff-deep-run
 
 .PHONY: signoff-releases signoff-main
 signoff-releases:
@@ -903,6 +904,7 @@ handoff: strict-final
 	    list --out $(HANDOFF)/$(TOP)_spares.tsv --used $(STRICT)/edits.txt
 	@$(MAKE) --no-print-directory handoff-grade
 	@$(MAKE) --no-print-directory handoff-compact
+	@$(MAKE) --no-print-directory handoff-deep
 
 # Hand-off of the 7.7 ns grade (release 1.5): its views on its own sign-off parasitics and
 # its spare list. Pins and pin order must equal release 1.4's, so that the chip takes either
@@ -1005,11 +1007,9 @@ doc-picture: $(PICTURE_FINAL)/$(TOP).odb flow/unit_picture.py flow/layout_pictur
 # written again, so that a new testbench case does not start the layout again.
 DEEP := build/deep_buffer
 DEEP_SRC := $(DEEP)/src
-DEEP_PATCHES := $(STRICT_PATCHES) $(filter $(wildcard eco/deep_buffer/*.patch),$(addprefix eco/deep_buffer/,\
-    rtl.patch model.patch sram_model.patch bench.patch))
+DEEP_PATCHES := $(STRICT_PATCHES) $(addprefix eco/deep_buffer/,rtl.patch model.patch sram_model.patch bench.patch)
 DEEP_RTL := $(patsubst rtl/%,$(DEEP_SRC)/rtl/%,$(RTL_FILES))
 DEEP_EVENT_BUFFER := RM_IHPSG13_1P_1024x64_c2_bm_bist
-DEEP_BENCH_RUNS :=
 
 .PHONY: deep-source
 deep-source: $(DEEP_SRC)/applied
@@ -1023,7 +1023,7 @@ $(DEEP_SRC)/applied: $(DEEP_PATCHES) $(ECO_SOURCES) scripts/eco_design.py
 	@rsync -r --checksum --delete --exclude applied --exclude design.json $(DEEP)/patched/ $(DEEP_SRC)/
 	@rm -rf $(DEEP)/patched
 	@$(PYTHON) scripts/eco_design.py --design design.json --source $(DEEP_SRC) --out $(DEEP_SRC)/design.json \
-	    --macro RM_IHPSG13_1P_512x64_c2_bm_bist=$(DEEP_EVENT_BUFFER) $(addprefix --plusargs ,$(DEEP_BENCH_RUNS))
+	    --macro RM_IHPSG13_1P_512x64_c2_bm_bist=$(DEEP_EVENT_BUFFER)
 	@touch $@
 
 # The derivative runs the stages above with its own settings (flow/deep_buffer.tcl), its
@@ -1047,3 +1047,79 @@ DEEP_VARS = BUILD=$(DEEP_FLOW) SDC=$(BLOCK_SDC) RTL_FILES="$(DEEP_RTL)" OUTLINE=
 
 deep-%: $(DEEP_SRC)/applied
 	@$(MAKE) --no-print-directory $* $(DEEP_VARS)
+
+# Supply feed points of the derivative's final layout: both ends of each TopMetal1 strap,
+# which stand where release 1.4's do
+.PHONY: deep-power-sources deep-clock-faults deep-checks signoff-deep signoff-deep-run deep-record-pictures
+deep-power-sources: $(DEEP_POWER)
+$(DEEP_POWER): $(DEEP_FINAL)/$(TOP).odb scripts/power_sources.py
+	$(PYTHON) scripts/power_sources.py --def $(DEEP_FINAL)/$(TOP).def --out $@ --ends
+
+# The derivative's bounds on the clock tree seen to fail: the tree step on a copy of the
+# placed database with the event buffer's clock allowed 0 to 0.05 ns ahead of its read-data
+# registers, and then required 0.25 to 0.30 ns ahead, and the spare timing step on a copy
+# of the routed spares with the function flops' clock spread bounded to 0.15 ns. All three
+# must stop.
+DEEP_FAULT := $(DEEP)/fault
+deep-clock-faults: $(DEEP_SRC)/applied
+	@$(MAKE) --no-print-directory spare-final $(DEEP_VARS)
+	@rm -rf $(DEEP_FAULT) && mkdir -p $(DEEP_FAULT)/flow $(DEEP_FAULT)/spare
+	@cp $(DEEP_FLOW)/3_place.odb $(DEEP_FAULT)/flow/
+	@cp $(DEEP_SPARE)/flow/spare_3_route.odb $(DEEP_SPARE)/flow/clusters.txt $(DEEP_FAULT)/spare/
+	@{ echo "source $(DEEP_OUTLINE)"; echo "set early_clock_window {0.00 0.05}"; } > $(DEEP_FAULT)/early_limit.tcl
+	@if FLOW_DIR=$(DEEP_FAULT)/flow SDC_FILE=$(BLOCK_SDC) SRAM_CLOCK_LATE_LIMIT=0.05 OUTLINE_SETTINGS=$(DEEP_FAULT)/early_limit.tcl \
+	    $(PLACE_AND_ROUTE) flow/cts.tcl > $(DEEP_FAULT)/cts.log 2>&1; then \
+	    echo "FAIL  the tree step passed with the event buffer's early clock bounded to 0.05 ns"; exit 1; \
+	fi; grep -q "before its earliest read-data register, outside" $(DEEP_FAULT)/cts.log || \
+	    { echo "FAIL  the tree step stopped for another reason: see $(DEEP_FAULT)/cts.log"; exit 1; }; \
+	echo "PASS  the tree step stops with the event buffer's clock allowed 0 to 0.05 ns ahead"
+	@{ echo "source $(DEEP_OUTLINE)"; echo "set early_clock_window {0.25 0.30}"; } > $(DEEP_FAULT)/early_least.tcl
+	@if FLOW_DIR=$(DEEP_FAULT)/flow SDC_FILE=$(BLOCK_SDC) SRAM_CLOCK_LATE_LIMIT=0.05 OUTLINE_SETTINGS=$(DEEP_FAULT)/early_least.tcl \
+	    $(PLACE_AND_ROUTE) flow/cts.tcl > $(DEEP_FAULT)/cts_least.log 2>&1; then \
+	    echo "FAIL  the tree step passed with the event buffer's clock required 0.25 to 0.30 ns ahead"; exit 1; \
+	fi; grep -q "before its earliest read-data register, outside" $(DEEP_FAULT)/cts_least.log || \
+	    { echo "FAIL  the tree step stopped for another reason: see $(DEEP_FAULT)/cts_least.log"; exit 1; }; \
+	echo "PASS  the tree step stops with the event buffer's clock required 0.25 to 0.30 ns ahead"
+	@if FLOW_DIR=$(DEEP_FAULT)/spare SDC_FILE=$(BLOCK_SDC) SPARE_DIR=$(DEEP_FAULT)/spare SPARE_STEP=timing \
+	    OUTLINE_SETTINGS=$(DEEP_OUTLINE) SPARE_CLOCK_SPREAD_LIMIT=0.15 \
+	    $(PLACE_AND_ROUTE) flow/spare_cells.tcl > $(DEEP_FAULT)/spare_timing.log 2>&1; then \
+	    echo "FAIL  the spare timing step passed with the clock spread bounded to 0.15 ns"; exit 1; \
+	fi; grep -q "over the limit SPARE_CLOCK_SPREAD_LIMIT" $(DEEP_FAULT)/spare_timing.log || \
+	    { echo "FAIL  the spare timing step stopped for another reason: see $(DEEP_FAULT)/spare_timing.log"; exit 1; }; \
+	echo "PASS  the spare timing step stops with the clock spread bounded to 0.15 ns"
+
+# Sign-off of the derivative: the project's own checks on the final layout with spares,
+# then the command, whose frozen items read release 1.4's layout
+signoff-deep: deep-checks
+	@$(MAKE) --no-print-directory signoff-deep-run
+deep-checks: $(DEEP_SRC)/applied
+	@$(MAKE) --no-print-directory spare-checks $(DEEP_VARS)
+	@$(MAKE) --no-print-directory deep-clock-faults
+	@$(MAKE) --no-print-directory $(DEEP_POWER)
+signoff-deep-run: $(DEEP_SRC)/applied $(STRICT_FINAL)/$(TOP).odb
+	@echo "sign-off of the deep event buffer derivative"
+	$(SIGNOFF) $(DEEP_CONFIG) --out $(DEEP_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+# Pictures of the derivative's layout for the run record, committed: the cells by unit
+# with the spare clusters, and the routed layout
+deep-record-pictures: $(DEEP_FINAL)/$(TOP).odb flow/unit_picture.py flow/layout_picture.tcl
+	$(PYTHON) flow/unit_picture.py --def $(DEEP_FINAL)/$(TOP).def --out runs/$(RUN)_units.png --width 640 \
+	    --title "Crete-SLL deep event buffer, cells by unit, run $(RUN)"
+	@$(call run,FLOW_DIR=$(DEEP_FLOW) PICTURE_DEF=$(DEEP_FINAL)/$(TOP).def PICTURE=runs/$(RUN)_routed.png \
+	    PICTURE_WIDTH=800 SRAM_MASTERS="$(DEEP_SRAM_MASTERS)" $(VIEWER) flow/layout_picture.tcl,$(DEEP)/deep_picture.log)
+
+# Hand-off of the derivative (release 1.7): its views on its own sign-off parasitics and
+# its spare list. Pins, pin order and size must equal release 1.4's, so that the chip
+# takes it in release 1.4's place; the obstructions, antenna figures, netlist and arcs
+# are listed.
+HANDOFF_DEEP := build/handoff_deep_buffer
+.PHONY: handoff-deep
+handoff-deep: $(DEEP_SRC)/applied
+	@$(MAKE) --no-print-directory spare-final $(DEEP_VARS)
+	@rm -rf $(HANDOFF_DEEP)
+	@$(MAKE) --no-print-directory handoff-views $(DEEP_VARS) HANDOFF=$(HANDOFF_DEEP) HANDOFF_FINAL=$(DEEP_FINAL) \
+	    SIGNOFF_FULL_OUT=$(DEEP_SIGNOFF_OUT) -o $(DEEP_FINAL)/$(TOP).odb -o $(DEEP_FINAL)/$(TOP).gds
+	@$(PYTHON) scripts/handoff_compare.py --base $(HANDOFF) --new $(HANDOFF_DEEP) --top $(TOP) \
+	    --new-layout "the derivative has a taller event buffer and a placement and routing of its own"
+	@$(PYTHON) scripts/spare_cells.py --def $(DEEP_FINAL)/$(TOP).def --lef $(CELL_LEF) \
+	    list --out $(HANDOFF_DEEP)/$(TOP)_spares.tsv

@@ -92,6 +92,39 @@ if {$clock_root_buffer ne ""} {
         [$root_net getName]]
 }
 
+# Clock the named macros one level early: each clock pin moves from its leaf buffer onto
+# that buffer's input net, and a leaf left without loads goes
+if {[llength $early_clock_macros] && ![info exists ::env(SRAM_CLOCK_LATE_LIMIT)]} {
+    error "early_clock_macros needs SRAM_CLOCK_LATE_LIMIT, which bounds the macros' clocks on both sides"
+}
+foreach sram_name $early_clock_macros {
+    set sram [$block findInst $sram_name]
+    if {$sram eq "NULL"} {
+        error "early_clock_macros names $sram_name, which is not in the design"
+    }
+    foreach pin_name {A_CLK A_BIST_CLK} {
+        set pin [$sram findITerm $pin_name]
+        set leaf_net [$pin getNet]
+        set leaf NULL
+        foreach iterm [$leaf_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set leaf [$iterm getInst]
+            }
+        }
+        if {$leaf eq "NULL" || ![string match sg13g2_buf_* [[$leaf getMaster] getName]]} {
+            error "$sram_name/$pin_name is not driven by a clock buffer"
+        }
+        set parent_net [[$leaf findITerm A] getNet]
+        $pin disconnect
+        $pin connect $parent_net
+        if {[llength [$leaf_net getITerms]] == 1} {
+            odb::dbInst_destroy $leaf
+            odb::dbNet_destroy $leaf_net
+        }
+        puts "Early clock: $sram_name/$pin_name moved onto [$parent_net getName]"
+    }
+}
+
 # Time the tree: port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -108,6 +141,7 @@ set sram_clock_limit 0.15
 foreach offset [sram_clock_offsets] {
     lassign $offset sram pin arrival mean difference
     puts [format "  SRAM clock %s/%s: %.3f ns, registers %.3f ns" $sram $pin $arrival $mean]
+    if {$sram in $early_clock_macros} continue
     if {abs($difference) > $sram_clock_limit} {
         error [format "%s/%s is clocked %.3f ns from its read-data registers" $sram $pin $difference]
     }
@@ -133,11 +167,19 @@ if {[info exists ::env(SRAM_CLOCK_LATE_LIMIT)]} {
             set earliest [lindex [lsort -real $arrivals] 0]
             foreach pin [get_pins -quiet [list $sram/${port}_CLK $sram/${port}_BIST_CLK]] {
                 set late [expr {[clock_arrival [get_full_name $pin]] - $earliest}]
-                puts [format "  SRAM clock %s/%s: %+.3f ns from its earliest read-data register, limit %+.3f ns" \
-                    $sram [get_property $pin lib_pin_name] $late $late_limit]
+                set window [expr {$sram in $early_clock_macros ? "[join $early_clock_window { to }] ns early" : "late limit"}]
+                puts [format "  SRAM clock %s/%s: %+.3f ns from its earliest read-data register, %s, %+.3f ns" \
+                    $sram [get_property $pin lib_pin_name] $late $window $late_limit]
                 if {$late > $late_limit} {
                     error [format "%s/%s is clocked %.3f ns after its earliest read-data register" \
                         $sram [get_property $pin lib_pin_name] $late]
+                }
+                if {$sram in $early_clock_macros} {
+                    lassign $early_clock_window least most
+                    if {-$late < $least || -$late > $most} {
+                        error [format "%s/%s is clocked %.3f ns before its earliest read-data register, outside %.3f to %.3f ns" \
+                            $sram [get_property $pin lib_pin_name] [expr {-$late}] $least $most]
+                    }
                 }
             }
         }

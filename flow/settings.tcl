@@ -52,6 +52,10 @@ set place_timing_driven 1
 
 # Clock tree: a buffer of this kind beside the clk pin drives the tree's root wire, or none
 set clock_root_buffer ""
+# SRAMs clocked one tree level early for their read data, and how far ahead of their
+# earliest read-data register their clock must arrive, least and most, in ns
+set early_clock_macros {}
+set early_clock_window {0.0 0.0}
 
 # Power grid: Metal1 rails, Metal5 straps over the SRAMs, TopMetal1 straps as pins.
 # TopMetal1 straps of 6 um every 50 um for each net leave each rail at most 25 um from

@@ -489,12 +489,16 @@ spare-spread: $(SPARE_FINAL)/$(TOP).odb scripts/spare_cells.py
 	    spread --gate-bound $(SPARE_GATE_BOUND) --flop-bound $(SPARE_FLOP_BOUND)
 
 # The spread check on a copy of the layout without the first gate cluster that the stage
-# added to meet the bound, which it must fail
+# added to meet the bound, which it must fail. Where the lattice alone met the gate bound,
+# the last flop group that the stage added to meet the flop bound is left out instead: the
+# cells that it was added for have no other spare flop within the bound.
 SPARE_FAULT_DEF := $(SPARE)/fault/without_cover_cluster.def
 spare-spread-fault: $(SPARE_FINAL)/$(TOP).odb scripts/spare_cells.py
 	@mkdir -p $(dir $(SPARE_FAULT_DEF))
 	@cluster=$$(awk '$$2 == "cover" && $$1 !~ /^spare_g/ { print $$1; exit }' $(SPARE_FLOW)/clusters.txt); \
-	[ -n "$$cluster" ] || { echo "FAIL  no gate cluster was added to cover"; exit 1; }; \
+	[ -n "$$cluster" ] || cluster=$$(awk '$$2 == "cover" && $$1 ~ /^spare_g/ { last = $$1 } END { print last }' \
+	    $(SPARE_FLOW)/clusters.txt); \
+	[ -n "$$cluster" ] || { echo "FAIL  no cluster or flop group was added to cover"; exit 1; }; \
 	grep -v -E "^ *- $${cluster}_" $(SPARE_FINAL)/$(TOP).def > $(SPARE_FAULT_DEF); \
 	echo "spread check without cluster $$cluster, which must fail"; \
 	if $(PYTHON) scripts/spare_cells.py --def $(SPARE_FAULT_DEF) --lef $(CELL_LEF) \

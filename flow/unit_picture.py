@@ -158,7 +158,7 @@ def classify(name, master):
         return UNIT_ROWS.get(unit)
     if name.startswith("spare_"):
         return "spare"
-    if name.startswith("clkbuf_") or name.startswith("clkload"):
+    if name.startswith(("clkbuf_", "clkload", "clock_root")):
         return "clock"
     if "tie" in master:
         return "tie"

@@ -31,7 +31,7 @@ UNITS = [
 KINDS = [
     ("spare cells, ties and clock buffers", lambda name, master: name.startswith("spare_")),
     ("scan-out buffers", lambda name, master: name.startswith("scan_out_buffer_")),
-    ("clock tree", lambda name, master: name.startswith(("clkbuf_", "clkload"))),
+    ("clock tree", lambda name, master: name.startswith(("clkbuf_", "clkload", "clock_root"))),
     ("port buffers", lambda name, master: re.match(r"(input|output)\d", name)),
     ("hold delay cells", lambda name, master: name.startswith("hold")),
     ("ties", lambda name, master: master.startswith("sg13g2_tie")),

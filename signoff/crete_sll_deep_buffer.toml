@@ -48,16 +48,21 @@ reason = "the scan chains are stitched by location after global placement"
 
 # The layout is built on the kit's own technology and cell LEF. The default platform
 # views lack the TopMetal1 via rule (viaTop1Array) that the power grid's via stacks use.
+# The 512-word event buffer's LEF is read too, since the frozen items read release 1.4's
+# layout, which holds it.
 [platform]
-lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef"]
 
 # The derivative keeps release 1.4's ports, pin shapes and positions, pin order and
-# outline, and the TopMetal1 straps that the chip feeds, so that the chip takes it in
-# release 1.4's place without a change to its routing
+# outline, so that the chip takes it in release 1.4's place without a change to its
+# routing, and leaves TopVia2 and TopMetal2 to the chip as release 1.4 does. TopMetal1 is
+# not held: its straps stand where release 1.4's do (the hand-off compares them as the
+# abstract's supply pins), but two of its via stacks are new where the Metal5 straps over
+# the taller event buffer meet them.
 [frozen]
 start = "build/strict/flow/final/crete_sll.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-layers = ["TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["TopVia2", "TopMetal2"]
 reason = "release 1.4's function with a 1024-word event buffer in a layout of its own, on release 1.4's outline, pins and supply straps"
 
 # The faults of release 1.1, planted in the derivative's patched copy

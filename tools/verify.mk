@@ -64,6 +64,7 @@ check-place: $(BUILD)/3_place.odb scripts/check_place.tcl | $(VERIFY_DIR)
 	@for mode in func shift; do \
 	    echo "placement and constraint check, mode $$mode"; \
 	    $(call verify_run,FLOW_DIR=$(BUILD) SDC_FILE=$(SDC) SIGNOFF_MODE=$$mode REPORT_DIR=$(VERIFY_DIR) \
+	        $(if $(OUTLINE),OUTLINE_SETTINGS=$(OUTLINE)) \
 	        $(PLACE_AND_ROUTE) scripts/check_place.tcl,$(VERIFY_DIR)/check_place_$$mode.log); \
 	    grep -E "^(PASS|FAIL)  " $(VERIFY_DIR)/check_place_$$mode.log; \
 	done

@@ -141,3 +141,10 @@ fails = "bench"
 patch = "eco/deep_buffer/faults/replay_ends_at_word_511.patch"
 build = "make deep-source"
 fails = "bench"
+
+# A replay started for a linked zone with no weak events, which reads up to 2,048 stale
+# words: the mutant that survived the derivative's first sign-off run
+[[fault]]
+patch = "eco/deep_buffer/faults/replay_of_an_empty_zone.patch"
+build = "make deep-source"
+fails = "bench"

@@ -767,3 +767,128 @@ pins and the IR estimate were found correct. CO-1 to CO-8 are its findings.
        beside the placement's, and the via stacks are counted (the gap keeps about 410
        tracks for 135 pin nets).
      - reading of the section
+
+Release 1.7 deep event buffer
+-----------------------------
+
+Release 1.7 is release 1.4's function with a weak-event buffer of 1,024 words, in release
+1.4's outline, pins and straps (specification, section Deep event buffer). The section's
+function change and plan were reviewed apart from their writing, with the requirements,
+the RTL patch and the patched RTL, the interface rows, the flow's settings for the
+derivative, release 1.4's sign-off layout M5 and its reports as the inputs. It ran after
+the first routed layouts D1 and D2 and before the release layout D4, which is built with
+its fixes. The review timed M5's netlist and parasitics with the event buffer swapped to
+the 1024-word macro, then clocked one level early, then with the root buffer, at the
+slow and fast corners; counted M5's routed wires across the north band over the event
+buffer; and read the function at its limits. DB-1 to DB-11 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - Item
+     - Finding
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - DB-1
+     - The flow did not hold the event buffer's early clock to any least amount: the
+       tree step took any clock up to 0.05 ns after the earliest read-data register, as
+       for every macro, where the read would keep about +0.09 ns, and the only fault run
+       tried the upper bound.
+     - serious
+     - The tree step holds each early-clocked macro within ``early_clock_window``, 0.10
+       to 0.30 ns ahead of its earliest read-data register, and ``make
+       deep-clock-faults`` shows it stopping with the window at 0 to 0.05 ns and at 0.25
+       to 0.30 ns. D4's tree step measured 0.156 ns on placement parasitics; on
+       sign-off's parasitics the lead is 0.119 ns at the slow corner, and the read keeps
+       +0.264 ns (+0.257 ns with the fill).
+     - run D4: tree step log, sign-off timing; ``make deep-clock-faults``
+   * - DB-2
+     - The flow's comment and the plan gave different leads (0.14 and 0.215 ns) and
+       upper bounds (0.30 and 0.35 ns).
+     - minor
+     - The window is stated once, 0.10 to 0.30 ns, in the settings and the
+       specification. 0.215 ns was estimated on M5's tree; D4's tree gives 0.156 ns at
+       the tree step and 0.119 ns at sign-off.
+     - run D4: sign-off timing (run record Release 1.7)
+   * - DB-3
+     - The early-clock step stopped unless each macro clock pin was the only load of its
+       leaf buffer, and M5's leaf stood where the taller macro now stands, so the
+       derivative's tree might not give that form.
+     - moderate
+     - The step moves the pin to the leaf's input net in any case and removes the leaf
+       only when it drives nothing else; it stops only if the pin's driver is not a
+       buffer. D4's tree had the pin alone on a leaf, which went.
+     - run D4: tree step log ("Early clock: ... moved onto clknet_6_4__f_clk")
+   * - DB-4
+     - The read and the macro's input checks with the early clock, at both corners, on
+       M5's netlist: read +0.362 ns, tightest input hold the address at +0.132 ns (M5
+       +0.058 ns), tightest input setup the BIST write data at +3.34 ns.
+     - note
+     - None. On D4's sign-off the tightest input hold is ``A_DIN[27]`` at +0.077 ns,
+       the tightest input setup the BIST write data at +4.21 ns, and both address bits 9
+       are timed.
+     - run D4: sign-off timing
+   * - DB-5
+     - The plan did not size the east-west channel of the north band over the event
+       buffer, 170.06 um high: M5 carried 205 nets across it on Metal3, more than the
+       157 to 180 adjusted Metal3 tracks that the narrower band keeps.
+     - moderate
+     - Measured on the derivative before routing in detail: global route of D2 and D4
+       left 12 edges over, one vertical edge by one track in that window and one over the
+       event buffer, no horizontal edge. Routed, 201 nets cross on Metal3 (105% of its
+       192 adjusted tracks after the via stacks) and 151 on Metal5 (51%), with no router
+       violation and sign-off's routing and DRC checks passing.
+     - runs D2 and D4: global route congestion report, routed DEF
+   * - DB-6
+     - The controller band share of 0.6923 lay 0.0007 below the share at which a row
+       moves from the north band to the controller band.
+     - minor
+     - The share is 0.689, near the middle of the range 0.6856 to 0.6930 that gives
+       release 1.4's rows; the floorplan log gives 388.81 and 170.06 um.
+     - CI: the floorplan check on the placed derivative; run D4's floorplan log
+   * - DB-7
+     - No case held 1,023 weak events, the only count whose new top bits differ, and
+       every full zone was stored from address 0, so the replay never wrapped the 10-bit
+       address in a full zone.
+     - minor
+     - Cases deep_1023 (1,023 at amplitude 255: count bit 10 low, amp_sum bit 17 high)
+       and deep_wrap (300, then 1,024 stored from address 300) run in the drops run.
+       Both fail under the replay and drop-threshold faults.
+     - sign-off bench and faults of the derivative
+   * - DB-8
+     - The member-count assertion checked against 2,047 and could no longer fire, and the
+       specification gave ``replay_index`` the range 0 to 1,023, though it reaches 1,024
+       on the last read.
+     - minor
+     - The assertion now fails a member counted beyond 1,024, and the range is corrected.
+       No planted fault counts a member twice.
+     - reading of the RTL patch and the section
+   * - DB-9
+     - The specification said that a reader of release 1.4's fields reads every zone of
+       release 1.4's range correctly, but the strong count now saturates at 32,767.
+     - minor
+     - The section and the integration notes say what a reader of release 1.4's fields
+       misreads: a zone of 1,024 stored events reads 0 stored and a strong count 32,768
+       too high, and a zone of 32,768 or more strong events reads 32,767.
+     - model test of the counters' saturation; no bench case reaches 32,768 strong
+       events
+   * - DB-10
+     - The root buffer timed on M5's tree: the ``clk`` pin load falls from 85.5 to about
+       16 fF at the slow corner and from 70.2 to 18 fF at the fast one, and the tree's
+       first level is 0.080 and 0.038 ns later. The plan's 0.08 to 0.12 ns at every
+       register overstated the slow corner and gave no fast figure.
+     - note
+     - The section gives the measured figures. On D4's sign-off parasitics the pin load
+       is 18 fF at the slow corner and 20 fF at the fast one, and the port budgets are
+       met with the same margins as M5's within 0.3 ns.
+     - run D4: hand-off timing views, sign-off port checks
+   * - DB-11
+     - The function at its limits, read in the RTL: zones of 1,023, 1,024 and 1,025 weak
+       events, a zone start or reset during the link of 1,024, the wait at a full buffer,
+       the address wrap, BIST selects 6 and 7, and the word formats. No field is cut and
+       a zone of up to 512 weak events gives release 1.4's words.
+     - note
+     - None.
+     - the derivative's cases and faults in the sign-off run

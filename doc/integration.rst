@@ -903,6 +903,116 @@ listed in ``build/handoff_compact/crete_sll_spares.tsv``. A change in metal on t
 compact outline uses that list and its own layout.
 
 
+Deep event buffer derivative
+============================
+
+Release 1.7 delivers release 1.4's function with a weak-event buffer of 1,024 events
+instead of 512, for a scanner with denser zones, in release 1.4's outline, pins and
+supply straps (specification, section Deep event buffer). It is a layout of its own
+(layout D4, Crete-SLL run record Release 1.7), and the chip takes it in release 1.4's
+place without a change to its routing. ``make handoff`` writes its views into
+``build/handoff_deep_buffer/``, beside release 1.4's in ``build/handoff/``, with the same
+files and checks, and compares the two.
+
+These stay as in release 1.4:
+
+* the abstract's size (2,069.76 x 1,379.70 um), the ports, their names, directions,
+  layer (Metal4), shapes and positions, and the pin order file. The abstract equals
+  release 1.4's but for the antenna figures of 41 of the 187 signal pins.
+* the supply pins: 41 TopMetal1 straps of each net at release 1.4's positions, fed at
+  both ends as before. Sign-off's static drop with that feed is 1.03 mV (0.086%) on the
+  worst rail, within the block's share of 6 mV.
+* the layers: signals on Metal1 to Metal5, TopMetal2 empty.
+* the interface outside the event buffer's rows, the reset of 4 edges, mode ``shift`` at
+  50 ns, the period of 8.5 ns, every port budget and the workload's 24.64 cycles per
+  event. The scan chains are 8 of 702 and 703 flops, 5,620 in all (release 1.4: 5,610).
+
+What changes for the chip
+-------------------------
+
+* Result words. A zone of up to 512 weak events and fewer than 32,768 strong events
+  returns release 1.4's words. For larger zones read the stored count from summary bits
+  29:20 and bit 45, the members from chain word A bits 43:34 and bit 15 and amp_sum from
+  bits 33:17 and bit 14 (interface specification, section Deep event buffer derivative).
+  Software that reads release 1.4's fields alone reads a zone of 1,024 stored events as 0
+  stored with a strong count 32,768 too high, and the strong count of a zone of 32,768
+  or more strong events saturates at 32,767.
+* BIST program. Words 0 to 511 of the event buffer are reached with ``bist_sel`` 4, as
+  before, and words 512 to 1,023 with ``bist_sel`` 6 at addresses 0 to 511. A memory
+  test of the whole buffer runs the release 1.4 steps once with each select. Select 7
+  still reads 0.
+* Linking time. A zone of 1,024 weak events takes about 33,000 cycles to link, twice a
+  zone of 512, and a weak event of the next zone waits that long at most.
+* The ``clk`` pin drives a ``sg13g2_buf_16`` 15 um inside the north edge under the pin,
+  which drives the tree's first level over the root wire. The pin's load in the timing
+  views is 19.5 fF at the slow corner, 20.5 fF at the typical one and 21.8 fF at the fast
+  one, against release 1.4's 86.3, 78.6 and 71.1 fF.
+* Timing views. Against release 1.4's views, both on sign-off's parasitics and each table
+  read at 0.1 ns of transition and 20 fF of load, all 293 arcs of the slow view change,
+  by at most 0.72 ns: the clock-to-output of ``scan_out[7]`` rises from 2.65 to 3.37 ns,
+  the setup time of ``evt_valid`` from 1.70 to 2.34 ns, and the setup time of
+  ``bist_slice[2]`` from -0.53 to 0.14 ns. At the fast corner they move by at most
+  0.25 ns. Time the derivative with its own views.
+* Power. The workload draws 25.769 mW at the typical corner against 25.167 mW for
+  release 1.4: the 1024-word macro and a clock tree of 5.36 mW against 5.12 mW.
+
+Sign-off of D4 gives the block these slacks beyond the port budgets of release 1.4:
+
+.. list-table:: Port slack of the deep event buffer derivative (D4)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports
+     - Setup slack in ``func``
+     - Setup slack in ``shift``
+     - Hold slack
+   * - ``evt_valid``, ``evt_data`` (in)
+     - 2.91 ns
+     - 26.14 ns
+     - 0.142 ns
+   * - ``evt_ready`` (out)
+     - 2.60 ns
+     - 27.50 ns
+     - 0.324 ns
+   * - ``res_ready`` (in)
+     - 1.35 ns
+     - 26.65 ns
+     - 0.215 ns
+   * - ``res_valid``, ``res_data``, ``res_last`` (out)
+     - 2.55 ns
+     - 27.85 ns
+     - 0.192 ns
+   * - ``rst_n`` (in)
+     - 2.81 ns
+     - 28.56 ns
+     - 0.231 ns
+   * - ``scan_en`` (in)
+     - held at 0
+     - 25.94 ns
+     - 0.192 ns
+   * - ``scan_in`` (in)
+     - 3.52 ns
+     - 28.42 ns
+     - 0.127 ns
+   * - ``scan_out`` (out)
+     - 2.78 ns
+     - 27.68 ns
+     - 0.211 ns
+   * - ``bist_*`` inputs
+     - 3.32 ns
+     - 28.22 ns
+     - 0.135 ns
+   * - ``bist_dout`` (out)
+     - 3.70 ns
+     - 28.60 ns
+     - 0.206 ns
+
+The table comes from sign-off's timing tables of D4 by ``scripts/worst_paths.py
+--ports``. The block has 39,736 placed cells, of which 835 are spare cells, ties and
+clock buffers (574 spares that a change can use), listed in
+``build/handoff_deep_buffer/crete_sll_spares.tsv``.
+
+
 Not included
 ============
 

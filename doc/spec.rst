@@ -1552,6 +1552,299 @@ die to 3:2 within 0.5% and, for the outline, to its ceiling of area. A third set
 ``side_margin_blockage``, blocks the router in the east and west margins.
 
 
+Deep event buffer
+=================
+
+Release 1.7 is a derivative for scanners whose zones carry more weak events: release
+1.4's function with a weak-event buffer of 1,024 events on the kit's
+``RM_IHPSG13_1P_1024x64_c2_bm_bist`` (784.48 x 336.46 um) in place of the 512-word
+macro (784.48 x 191.34 um). It keeps release 1.4's ports, pins, pin order, outline and
+TopMetal1 straps, so that the chip takes it in release 1.4's place with no change to its
+routing, and every target of release 1.4: 8.5 ns, the port budgets, 36 cycles per event
+on the workload and 32.0 mW. Its RTL, model, testbench, cases and SRAM model are patches
+in ``eco/deep_buffer`` applied after release 1.4's, and its layout is its own, built by
+the stage scripts with the settings in ``flow/deep_buffer.tcl``. This section is the
+plan. Its figures are worked from release 1.4's layout M5 and the kit's views, beside the
+derivative's first placement; the run record Release 1.7 gives the layouts.
+
+Function change
+---------------
+
+The buffer keeps its scheme. The zone being filled and the zone being linked share the
+macro as one circular buffer, a zone stores its first 1,024 weak events and counts the
+later ones as dropped, and a weak event of the next zone waits while the space is still
+held. The counts need one bit more.
+
+.. list-table:: Registers and counters of the event buffer and linker
+   :header-rows: 1
+   :widths: 34 14 14 38
+
+   * - Register
+     - Release 1.4
+     - Derivative
+     - Range
+   * - ``write_addr``, ``current_base``, ``linked_base``, macro address
+     - 9
+     - 10
+     - 0 to 1,023, wrapping
+   * - ``current_count``, ``linked_count``, ``used``
+     - 10
+     - 11
+     - 0 to 1,024; bit 10 of ``current_count`` marks a full zone
+   * - ``replay_index``
+     - 10
+     - 11
+     - 0 to 1,024, which it reaches on the last read
+   * - ``current_dropped``, ``linked_dropped``
+     - 16
+     - 16
+     - saturating at 65,535
+   * - each engine's ``members``
+     - 10
+     - 11
+     - 0 to 1,024
+   * - each engine's ``amp_sum``
+     - 17
+     - 18
+     - 0 to 261,120
+   * - BIST address to the event buffer
+     - 9
+     - 10
+     - bit 9 is 1 with ``bist_sel`` 6
+
+The stored count of 1,024 and a chain of 1,024 members do not fit the 10-bit fields of
+the summary word and chain word A, and the summary word has no free bit. The derivative
+keeps every field of release 1.4 in place and puts the extra bits where a zone of up to
+512 weak events has a 0: bit 10 of the stored count in summary bit 45, which leaves the
+strong-event count 15 bits (44:30, saturating at 32,767), and bit 10 of the members and
+bit 17 of amp_sum in chain word A bits 15 and 14. A zone of up to 512 weak events and fewer than
+32,768 strong events therefore returns release 1.4's words. A reader of release 1.4's
+fields alone reads a zone of 1,024 stored events as 0 stored and its strong count
+32,768 too high, and a zone of 32,768 or more strong events as 32,767. Widening the fields
+in place would have moved the strong count or amp_sum in every word. The interface
+specification, section Deep event buffer derivative, gives the rows.
+
+The BIST bus reaches words 0 to 511 of the event buffer with ``bist_sel`` 4, as before,
+and words 512 to 1,023 with ``bist_sel`` 6, which read 0 in release 1.4. The bus
+registers stay as they are: the macro's address bit 9 is decoded from the registered
+select, and select 6 enables the event buffer's ``MEN`` and returns its read data.
+Select 7 reaches no macro and reads 0.
+
+The block has one link engine, so the linker replays the whole zone once for each
+candidate, about 32 cycles for each weak event of a zone with 32 candidates, and a zone
+of 1,024 weak events takes twice as long to link as one of 512. The workload's zones hold
+fewer than 512 weak events, so its cycles per event do not change.
+
+Event buffer read
+-----------------
+
+The slow-corner Liberty gives the 1024-word macro a clock-to-output 0.855 to 0.870 ns
+longer than the 512-word macro's at every point of its tables (7.219 to 7.416 ns against
+6.354 to 6.548 ns over the clock slews and loads that M5 uses), 0.909 ns with
+sign-off's 5% late derate, and 0.322 ns longer at the fast corner. Its setup and hold
+tables equal the 512-word macro's within 4 ps. In M5 the event buffer's worst read bit
+has +1.084 ns at sign-off:
+
+=============================================================  =========
+Stage, slow corner, M5's sign-off parasitics                   ns
+=============================================================  =========
+macro clock arrival (7 buffers, the last a ``sg13g2_buf_1``    1.476
+driving only the macro)
+clock-to-output, derated (clock slew 0.127 ns, 10.2 fF)        6.809
+wire from ``A_DOUT[63]`` to the register                       0.000
+data arrival                                                   8.286
+period and the register's clock arrival (early)                8.500 + 1.381
+clock uncertainty                                              -0.250
+clock reconvergence pessimism                                  +0.055
+register setup (``sg13g2_sdfrbpq_1``)                          -0.315
+required                                                       9.370
+slack                                                          +1.084
+=============================================================  =========
+
+With the 1024-word macro on the same clocks the slack is 1.084 - 0.909 = +0.175 ns, and
+timing M5's netlist and parasitics with the master swapped gives the same. That figure
+rests on M5's tree clocking the macro 0.035 ns before its earliest read-data register,
+which nothing holds: at release 1.5's bound of 0.05 ns after that register the slack is
++0.090 ns, and the fill takes up to 18 ps more. The read-data registers already stand at
+the pins, so the plan clocks the macro earlier instead. In M5 the macro is the only load
+of a ``sg13g2_buf_1`` leaf buffer (0.180 ns at the slow corner, 0.069 ns at the fast
+one). The tree step removes that buffer and drives the macro's ``A_CLK`` and
+``A_BIST_CLK`` from the net one level up, which moves the macro clock about 0.14 to
+0.22 ns ahead of its read-data registers and gives the read +0.29 to +0.36 ns.
+
+The early clock takes its amount from the setup of every path into the macro and gives it
+to their hold. On M5's worst path of each group the tightest setup is the BIST write
+data, +3.509 ns, and the functional inputs keep more than 6 ns. The tightest hold is the
+event buffer's address at the fast corner, +0.058 ns, which gains 0.04 to 0.08 ns. The
+tree step therefore holds the event buffer's clock between 0.10 and 0.30 ns ahead of its
+earliest read-data register, measured at the slow corner on the placement's parasitics.
+At 0.10 ns the read keeps about +0.24 ns, and at 0.30 ns the BIST write data keeps
++3.2 ns. The other five macros keep release 1.5's checks, at most 0.05 ns after their
+earliest read-data register and within 0.15 ns of the registers' mean.
+
+Bands of the derivative
+-----------------------
+
+The macro stands where the 512-word one does, flush with the west core edge on bank2's
+halo, mirrored so that its pins face north, and grows north by 145.12 um, to 1,198.30 um.
+The banks, the controller band, the chain table and the 450 um gap between the
+single-port SRAMs keep M5's coordinates, so only the north band over the event buffer
+gives up the height.
+
+.. list-table:: Bands against M5, heights in um and M5's cells over each band's rows
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Band
+     - M5
+     - Derivative
+     - Fill by M5's cells
+   * - controller band
+     - 388.81
+     - 388.81
+     - 0.37 (centre 0.52)
+   * - north band over the event buffer
+     - 315.18
+     - 170.06
+     - 0.38, then 0.76 if no cell moved
+   * - north band over the gap and the chain table
+     - 506.52 and 387.74
+     - 506.52 and 387.74
+     - 0.36
+   * - north band as a whole
+     -
+     -
+     - 0.36, then 0.43
+   * - column between the upper banks
+     - 423.26 wide
+     - 423.26 wide
+     - 0.52
+
+The controller band can't give the height: its centre, where the peak extractor stands,
+is already the block's densest region at 0.52 of its rows, and every gcell edge over the
+adjusted capacity in M5's global route lies there. Taking the whole 145 um from it would
+fill its centre to 0.83, and taking half to 0.64. The north band over the event buffer
+would reach 0.76 if its cells stayed, but it is one band with the rest of the north band,
+which stays at 0.36, so about 19,000 um\ :sup:`2` of CORDIC and vote lanes moves east
+and the band as a whole is 0.43 full. The ingress and the CORDIC keep 150 um of rows
+under the ``evt_*`` pins.
+
+The nets do not change their channels. Every net that crosses the row of the
+single-port SRAMs goes through the 450 um gap, as in M5: 686 to 1,316 nets, depending on
+where the linker stands, on 1,125 adjusted vertical tracks, about 845 after the via
+stacks under the TopMetal1 straps. The gap is 145 um longer on its west side, which is
+wire, not tracks. The taller macro takes 113,844 um\ :sup:`2` of Metal2 to Metal4 in the
+north-west, about 6% of each layer's adjusted capacity; M5 routed Metal2 to 42% of its
+adjusted capacity and Metal3 to 38%. The rows shrink from 1,774,262 to about 1,656,000
+um\ :sup:`2`, and M5's cells would fill 40.7% of them against 38.0%, while the SRAMs
+and cells fill 58.7% of the core against 54.6%.
+
+Clock root
+----------
+
+In M5 the ``clk`` pin drives the tree's first buffer (``sg13g2_buf_8``) 690 um away at
+the die's centre: 86 fF at the slow corner. In release 1.6's compact outline the tree
+builder put two ``sg13g2_buf_16`` at the end of 1,398 um of root wire (216 fF), built
+2.2 more stages to every register with 32 fanout-1 chains to balance the near branches,
+and kept the clock gates' subtrees to buffers, where M5's have inverters. Of K4's 6.47
+mW of clock power against M5's 5.12 mW, 0.73 mW is those buffers' internal power and
+0.66 mW the deeper main tree. The wire is the same (19.4 against 19.5 pF), and the hold
+cells have no clock pins.
+
+The derivative drives the tree from a ``sg13g2_buf_16`` placed 4 um inside the core
+under the ``clk`` pin, found from the pin's position in the database. The pin then sees
+the buffer's input and a few microns of wire, about 16 fF at the slow corner and 18 fF at
+the fast one against M5's 86 and 70 fF, and the buffer drives the root wire, which keeps
+its non-default rule. Timed on M5's tree, the buffer delays the tree's first level by
+0.080 ns at the slow corner and 0.038 ns at the fast one, and the registers by less,
+since it sharpens the slew there (0.062 and 0.034 ns at the event buffer). The delay is
+on the common path, so no register-to-register path changes, and the port budgets count
+from the tree's mean arrival, so the ports move by a few picoseconds. It adds about
+0.03 mW. The rest of the tree is built as M5's, so the clock power should stay near M5's
+5.12 mW.
+
+Pins, straps and layers
+-----------------------
+
+The die, the core and the pin order file are M5's, and the grid script places the
+TopMetal1 straps from the core, so the pins (135 north, 52 south, Metal4, 0.20 x 0.72
+um) and the 41 TopMetal1 straps of each net come out at M5's positions, and the chip
+feeds both ends of each strap as before. Over the event buffer the Metal5 straps
+continue their lattice of 15.12 um: 45 straps instead of 25, about 3,060 Metal4 to
+Metal5 vias instead of 1,636 and 698 Metal5 to TopMetal1 vias instead of 388. The
+highest VSS strap lands on the macro's pin edge, inside the grid's 1 um halo, where the
+macro's pins are on Metal4. The rows that the taller macro and its halo take lose 624 of
+the 9,507 rail via stacks. Signals stay on Metal1 to Metal5 and TopMetal2 stays empty.
+The layers whose shapes stay M5's are TopMetal1 and TopMetal2 and the via between them;
+TopVia1 under the straps changes where the Metal5 straps over the event buffer do.
+
+Path groups of the derivative
+-----------------------------
+
+The period, uncertainties and port budgets are release 1.4's, and so is the placement
+of every unit but those that leave the north band's west end, so each path group starts
+from M5's slack at 8.5 ns.
+
+* Event buffer read: the read-data registers stay at the pins, and the early clock of
+  section `Event buffer read`_ gives +0.24 to +0.45 ns.
+* Bank and chain table reads, accumulate loop: as in M5 (+0.917, +1.957 and +1.610 ns).
+* BIST: the event buffer's pins stand 145 um further north than in M5, so its BIST
+  address, data and read-back wires grow by that. Its read-back from the read-data
+  registers to the bus keeps about +4.26 ns (M5's netlist with the 1024-word macro), and
+  the group's worst stays on the banks (+0.909 ns in M5).
+* Ports, linker, peak extractor, CORDIC and the clock-gate enables: as in M5 (+1.628,
+  +0.706, +0.813, +1.075 and +1.373 ns), since the synthesis and the constraints are
+  release 1.4's and only the CORDIC and the lanes move east.
+* Hold into the SRAMs: the event buffer's address gains what its clock moves ahead
+  (about +0.13 ns on M5's netlist against +0.058 ns), and the ECO on the routed database
+  repairs hold to 0.05 ns on the extraction with the fill.
+* With the fill: the ECO on the routed database repairs setup to 0.05 ns on the
+  extraction with the fill, as for releases 1.5 and 1.6.
+
+Figures of the derivative
+-------------------------
+
+The release layout is D4 (run record Release 1.7), against the plan and against M5. Slack
+is in ns at sign-off, mode ``func``, and then with the grounded fill of the GDS.
+
+====================================  ===================  ===================  ========================
+Figure                                M5 (release 1.4)     Plan                 D4
+====================================  ===================  ===================  ========================
+die, um                               2,069.76 x 1,379.70  the same             2,069.76 x 1,379.70
+controller band, north band over EB   388.81, 315.18 um    388.81, 170.06 um    388.81, 170.06 um
+standard cells, um2                   673,538              673,538 (M5's)       675,615
+share of the placement rows           38.0%                40.7%                40.8%
+SRAMs and cells over the core         54.6%                58.7%                58.8%
+event buffer read, slow corner        +1.084               +0.24 to +0.45       +0.264 / +0.257
+its clock ahead of its registers      0.035 ns             0.10 to 0.30 ns      0.156 (tree), 0.119
+setup, slow corner                    +0.706 / +0.403                           +0.264 / +0.257
+hold, fast corner                     +0.058 / +0.095                           +0.057 / +0.070
+``clk`` pin load, slow corner         86 fF                about 16 fF          18 fF
+clock power, typical corner           5.12 mW              near 5.12 mW         5.36 mW
+workload power, typical corner        25.167 mW            32.0 mW limit        25.769 mW
+static IR drop, worst rail            0.585 mV (0.049%)    6 mV (0.5%)          1.03 mV (0.086%)
+====================================  ===================  ===================  ========================
+
+The clock power is 0.23 mW above the plan's figure. The root buffer drives 1,387 um of
+trunk to three first-level buffers where M5's pin drove 690 um to one, and the tree builder
+spent 6 more level buffers and 0.64 pF more wire on that trunk; the gated subtrees end in
+inverters as in M5. The drop grows with the 624 rail via stacks that the taller macro
+covers, and stays a sixth of the block's share.
+
+Implementation of the derivative
+--------------------------------
+
+``make deep-source`` applies the derivative's patches after release 1.4's in
+``build/deep_buffer/src`` and writes again only the files whose content changes, and
+``make deep-TARGET`` runs TARGET of the flow with the settings in
+``flow/deep_buffer.tcl``, the patched sources, the SRAM masters with the 1024-word event
+buffer and the build folder ``build/deep_buffer``, a database for each stage: synthesis,
+the floorplan with the SRAMs found by master, pins, grid, placement with scan stitching,
+clock tree with the root buffer and the early event-buffer clock, global and detailed
+routing, fill, the ECO on the routed database with the fill's extraction, and the spare
+stage. Every step reads its SRAM masters from ``SRAM_MASTERS``.
+
+
 Implementation
 ==============
 

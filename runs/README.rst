@@ -553,6 +553,47 @@ capacity (all had free real tracks); area is standard-cell area without fill.
      - not run
      - not counted
      - release_1_6.rst
+   * - D1
+     - derivative RTL (1024-word event buffer), 32,853 cells; release 1.4's arrangement
+       and clocking, root buffer
+     - final layout (ECO done), no spares
+     - +0.105 (after fill cells)
+     - 0
+     - +0.084
+     - 18
+     - 0
+     - not counted
+     - release_1_7.rst
+   * - D2
+     - as D1, event buffer clocked one tree level early
+     - final layout (ECO done), no spares
+     - +0.257 (after fill cells)
+     - 0
+     - +0.068
+     - 12
+     - 0
+     - not counted
+     - release_1_7.rst
+   * - D3
+     - D2's settings in the committed files
+     - detailed route, equal to D2's; stopped
+     - as D2
+     - 0
+     - as D2
+     - 12
+     - 0
+     - not counted
+     - release_1_7.rst
+   * - D4
+     - as D2, early clock window 0.10 to 0.30 ns, band share 0.689
+     - signed off; final DEF equal to D2's
+     - +0.264
+     - 0
+     - +0.057
+     - 12
+     - 0
+     - 675,615
+     - release_1_7.rst
 
 The runs F6-100, F6-200, F6-400 and F6-ends of the chip's supply feed are in
 ir_feed.rst, and the routing check's run on a database with a marker in
@@ -562,8 +603,10 @@ by kind and unit in power.rst. Other records: lane_count.rst (the lane count),
 cordic_trial.rst (CORDIC trial synthesis). signoff.csv holds the main figures of F8
 (crete_sll), of the release 1.2 ECO (crete_sll_summary_eco), of the release 1.3 spare
 layout (crete_sll_spare_cells), of the release 1.4 change (crete_sll_strict_sequence) and
-of the 7.7 ns grade (crete_sll_7p7) and of the compact outline (crete_sll_compact), which
-the sign-off's record check compares. E3_eco.png shows the cells that the ECO
+of the 7.7 ns grade (crete_sll_7p7), of the compact outline (crete_sll_compact) and of the
+deep event buffer derivative (crete_sll_deep_buffer), which the sign-off's record check
+compares. E3_eco.png shows the cells that the ECO
 added, S3_spares.png the spare clusters of release 1.3, and M5_change.png the spares that
 release 1.4 uses. H2_routed.png and H2_units.png show the 7.7 ns grade's layout, K4_routed.png and
-K4_units.png the compact outline's.
+K4_units.png the compact outline's, and D4_routed.png and D4_units.png the deep event
+buffer derivative's.

@@ -50,6 +50,24 @@ crete_sll_compact,setup_slack_ns,0.819165
 crete_sll_compact,synth_cells,32516
 crete_sll_compact,timed_endpoints,30152
 crete_sll_compact,wire_length_um,2.28705e+06
+crete_sll_deep_buffer,bench_cycles,45246
+crete_sll_deep_buffer,bench_cycles_per_event,24.64
+crete_sll_deep_buffer,bench_link_cycles_per_event,32.29
+crete_sll_deep_buffer,bench_strong_cycles_per_event,40.08
+crete_sll_deep_buffer,bench_workload_end_ns,359087
+crete_sll_deep_buffer,bench_workload_start_ns,4500.8
+crete_sll_deep_buffer,cell_area_um2,675615
+crete_sll_deep_buffer,core_area_um2,2.78135e+06
+crete_sll_deep_buffer,die_area_um2,2.85565e+06
+crete_sll_deep_buffer,excepted_endpoints,0
+crete_sll_deep_buffer,exceptions,1
+crete_sll_deep_buffer,hold_slack_ns,0.056802
+crete_sll_deep_buffer,period_ns,8.5
+crete_sll_deep_buffer,power_mw,25.7692
+crete_sll_deep_buffer,setup_slack_ns,0.263784
+crete_sll_deep_buffer,synth_cells,32853
+crete_sll_deep_buffer,timed_endpoints,30206
+crete_sll_deep_buffer,wire_length_um,2.42073e+06
 crete_sll_spare_cells,bench_cycles,45246
 crete_sll_spare_cells,bench_cycles_per_event,24.64
 crete_sll_spare_cells,bench_strong_cycles_per_event,40.08

@@ -302,6 +302,24 @@ The workload draws 25.769 mW at the typical corner (M5 25.167 mW): 19.656 mW int
 (1.03 mV), against M5's 0.049% (0.585 mV); the taller macro takes 624 of the rails' 9,507
 via stacks. The wire is 2.421 m long (M5 2.415 m).
 
+Verdicts from a clean checkout
+------------------------------
+
+A clean clone of the release commit 2a7a99a, with an empty home and build folder:
+
+* ``make signoff``: SIGNOFF PASS at all seven configurations in 88 min 7 s. crete_sll has
+  31 checks, crete_sll_summary_eco, crete_sll_spare_cells, crete_sll_strict_sequence,
+  crete_sll_7p7, crete_sll_compact and crete_sll_deep_buffer 32 each, and every record
+  check passed. The project's own checks passed on every layout, the derivative's clock
+  faults and spread fault among them. make printed no overriding-recipe warning.
+* ``make handoff``: every view check and all four comparisons passed in 80 s.
+* ``signoff run signoff/crete_sll_deep_buffer.toml --release``: SIGNOFF PASS, 32 checks,
+  nothing open, 13 min 7 s.
+* The final DEFs of F8, E3, S3, M5, H2, K4 and D4 equal the development tree's byte for
+  byte, and the generated supply-feed files equal the committed ones.
+* ``.ci/run``, beside ``make signoff``: 12 of 12 steps in 14 min 47 s; the new step
+  ``deep`` took 92 s.
+
 Not checked
 -----------
 

@@ -279,15 +279,17 @@ include tools/verify.mk
 SIGNOFF_FULL_OUT := build/signoff/$(TOP)
 # Give SIGNOFF_FLAGS=--record after a change that moves the main figures
 SIGNOFF_FLAGS ?=
-# Four lanes that share no database run side by side, each at the pinned thread count,
+# Five lanes that share no database run side by side, each at the pinned thread count,
 # and each lane's output shows when it ends: releases 1.1 to 1.4, each built on the one
-# before; the 7.7 ns grade's layout with its own checks; the compact outline's; and the
-# deep event buffer derivative's. The sign-off runs of the grade, the outline and the
-# derivative follow side by side, since their frozen items compare them with release
-# 1.4's layout.
-signoff: strict-source deep-source
-	$(MAKE) --no-print-directory -j 4 --output-sync=recurse signoff-releases grade-checks compact-checks deep-checks
-	$(MAKE) --no-print-directory -j 3 --output-sync=recurse signoff-grade-run signoff-compact-run signoff-deep-run
+# before; the 7.7 ns grade's layout with its own checks; the compact outline's; the deep
+# event buffer derivative's; and the four-lane derivative's. The sign-off runs of the
+# grade, the outline and the two derivatives follow side by side, since their frozen
+# items compare them with release 1.4's layout.
+signoff: strict-source deep-source four-source
+	$(MAKE) --no-print-directory -j 5 --output-sync=recurse signoff-releases grade-checks compact-checks deep-checks \
+	    four-checks
+	$(MAKE) --no-print-directory -j 4 --output-sync=recurse signoff-grade-run signoff-compact-run signoff-deep-run \
+	    signoff-four-run
 
 .PHONY: signoff-releases signoff-main
 signoff-releases:
@@ -909,6 +911,7 @@ handoff: strict-final
 	@$(MAKE) --no-print-directory handoff-grade
 	@$(MAKE) --no-print-directory handoff-compact
 	@$(MAKE) --no-print-directory handoff-deep
+	@$(MAKE) --no-print-directory handoff-four
 
 # Hand-off of the 7.7 ns grade (release 1.5): its views on its own sign-off parasitics and
 # its spare list. Pins and pin order must equal release 1.4's, so that the chip takes either
@@ -1127,3 +1130,132 @@ handoff-deep: $(DEEP_SRC)/applied
 	    --new-layout "the derivative has a taller event buffer and a placement and routing of its own"
 	@$(PYTHON) scripts/spare_cells.py --def $(DEEP_FINAL)/$(TOP).def --lef $(CELL_LEF) \
 	    list --out $(HANDOFF_DEEP)/$(TOP)_spares.tsv
+
+# Four-lane derivative (release 1.8): release 1.4's function with four vote lanes instead
+# of two, at about twice the event rate, in release 1.4's outline, pins and straps. Its
+# patches in eco/four_lanes go on top of release 1.4's, in a copy of the sources under
+# build/four_lanes/src, where only the files whose content changes are written again.
+FOUR := build/four_lanes
+FOUR_SRC := $(FOUR)/src
+FOUR_PATCHES := $(STRICT_PATCHES) $(addprefix eco/four_lanes/,rtl.patch bench.patch)
+FOUR_RTL := $(patsubst rtl/%,$(FOUR_SRC)/rtl/%,$(RTL_FILES))
+
+.PHONY: four-source
+four-source: $(FOUR_SRC)/applied
+$(FOUR_SRC)/applied: $(FOUR_PATCHES) $(ECO_SOURCES) scripts/eco_design.py
+	@echo "patched sources in $(FOUR_SRC)"
+	@rm -rf $(FOUR)/patched && mkdir -p $(FOUR)/patched $(FOUR_SRC)
+	@cp -r rtl model tb tests $(FOUR)/patched/
+	@for patch in $(FOUR_PATCHES); do \
+	    patch -d $(FOUR)/patched -p1 --quiet --no-backup-if-mismatch < $$patch || { echo "failed: $$patch"; exit 1; }; \
+	done
+	@rsync -r --checksum --delete --exclude applied --exclude design.json $(FOUR)/patched/ $(FOUR_SRC)/
+	@rm -rf $(FOUR)/patched
+	@$(PYTHON) scripts/eco_design.py --design design.json --source $(FOUR_SRC) --out $(FOUR_SRC)/design.json
+	@touch $@
+
+# The derivative runs the stages above with its own settings (flow/four_lanes.tcl), its
+# patched sources and its own build folder: synthesis to the ECO on the routed database,
+# then the spare stage on its routed layout. make four-TARGET makes TARGET of the flow
+# with the derivative's settings, such as four-place, four-final or four-spare-final.
+FOUR_OUTLINE := flow/four_lanes.tcl
+FOUR_CONFIG := signoff/crete_sll_four_lanes.toml
+FOUR_FLOW := $(FOUR)/flow
+FOUR_SPARE := $(FOUR)/spare
+FOUR_FINAL := $(FOUR_SPARE)/flow/final
+FOUR_POWER := signoff/crete_sll_four_lanes.power.toml
+FOUR_SIGNOFF_OUT := build/signoff/crete_sll_four_lanes
+FOUR_VARS = BUILD=$(FOUR_FLOW) SDC=$(BLOCK_SDC) RTL_FILES="$(FOUR_RTL)" OUTLINE=$(FOUR_OUTLINE) \
+    SPARE=$(FOUR_SPARE) SPARE_BASE=$(FOUR_FLOW)/final SPARE_NETLIST=$(FOUR_FLOW)/$(TOP).v \
+    SPARE_SKIP_DRIVERS=sg13g2_buf_1 SPARE_CLOCK_LIMITS="0.20 0.25" SRAM_CLOCK_LATE_LIMIT=0.05 \
+    SIGNOFF_CONFIG=$(FOUR_CONFIG) SIGNOFF_EARLY_OUT=build/signoff_early_four_lanes
+
+four-%: $(FOUR_SRC)/applied
+	@$(MAKE) --no-print-directory $* $(FOUR_VARS)
+
+# Supply feed points of the derivative's final layout: both ends of each TopMetal1 strap,
+# which stand where release 1.4's do
+.PHONY: four-power-sources four-clock-faults four-checks signoff-four signoff-four-run four-record-pictures
+four-power-sources: $(FOUR_POWER)
+$(FOUR_POWER): $(FOUR_FINAL)/$(TOP).odb scripts/power_sources.py
+	$(PYTHON) scripts/power_sources.py --def $(FOUR_FINAL)/$(TOP).def --out $@ --ends
+
+# The derivative's bounds on the clock tree seen to fail, as for the 7.7 ns grade: the tree
+# step on a copy of the placed database with the macro clocks allowed to arrive 0.05 ns
+# before their earliest read-data register at the latest, and the spare timing step on a
+# copy of the routed spares with the function flops' clock spread bounded to 0.15 ns.
+# Both must stop.
+FOUR_FAULT := $(FOUR)/fault
+four-clock-faults: $(FOUR_SRC)/applied
+	@$(MAKE) --no-print-directory spare-final $(FOUR_VARS)
+	@rm -rf $(FOUR_FAULT) && mkdir -p $(FOUR_FAULT)/flow $(FOUR_FAULT)/spare
+	@cp $(FOUR_FLOW)/3_place.odb $(FOUR_FAULT)/flow/
+	@cp $(FOUR_SPARE)/flow/spare_3_route.odb $(FOUR_SPARE)/flow/clusters.txt $(FOUR_FAULT)/spare/
+	@if FLOW_DIR=$(FOUR_FAULT)/flow SDC_FILE=$(BLOCK_SDC) SRAM_CLOCK_LATE_LIMIT=-0.05 OUTLINE_SETTINGS=$(FOUR_OUTLINE) \
+	    $(PLACE_AND_ROUTE) flow/cts.tcl > $(FOUR_FAULT)/cts.log 2>&1; then \
+	    echo "FAIL  the tree step passed with the macro clocks bounded to -0.05 ns"; exit 1; \
+	fi; grep -q "after its earliest read-data register" $(FOUR_FAULT)/cts.log || \
+	    { echo "FAIL  the tree step stopped for another reason: see $(FOUR_FAULT)/cts.log"; exit 1; }; \
+	echo "PASS  the tree step stops with the macro clocks bounded to -0.05 ns"
+	@if FLOW_DIR=$(FOUR_FAULT)/spare SDC_FILE=$(BLOCK_SDC) SPARE_DIR=$(FOUR_FAULT)/spare SPARE_STEP=timing \
+	    OUTLINE_SETTINGS=$(FOUR_OUTLINE) SPARE_CLOCK_SPREAD_LIMIT=0.15 \
+	    $(PLACE_AND_ROUTE) flow/spare_cells.tcl > $(FOUR_FAULT)/spare_timing.log 2>&1; then \
+	    echo "FAIL  the spare timing step passed with the clock spread bounded to 0.15 ns"; exit 1; \
+	fi; grep -q "over the limit SPARE_CLOCK_SPREAD_LIMIT" $(FOUR_FAULT)/spare_timing.log || \
+	    { echo "FAIL  the spare timing step stopped for another reason: see $(FOUR_FAULT)/spare_timing.log"; exit 1; }; \
+	echo "PASS  the spare timing step stops with the clock spread bounded to 0.15 ns"
+
+# The derivative's cover points (specification, section Four-lane derivative): the bench's
+# runs on the patched sources must hit each of them, and the same check must fail on the
+# runs of release 1.4's two lanes, which cannot hit them
+FOUR_COVERS := $(FOUR)/covers
+.PHONY: four-covers
+four-covers: $(FOUR_SRC)/applied $(STRICT_SRC)/applied scripts/lane_covers.py
+	@rm -rf $(FOUR_COVERS)
+	@signoff run $(FOUR_CONFIG) --only bench --out $(FOUR_COVERS)/four -j $(THREADS) > $(FOUR)/covers_four.log 2>&1 || \
+	    { tail -5 $(FOUR)/covers_four.log; echo "FAIL  the derivative's bench"; exit 1; }
+	$(PYTHON) scripts/lane_covers.py --logs $(FOUR_COVERS)/four/bench
+	@signoff run signoff/crete_sll_strict_sequence.toml --only bench --out $(FOUR_COVERS)/two -j $(THREADS) \
+	    > $(FOUR)/covers_two.log 2>&1 || { tail -5 $(FOUR)/covers_two.log; echo "FAIL  release 1.4's bench"; exit 1; }
+	@if $(PYTHON) scripts/lane_covers.py --logs $(FOUR_COVERS)/two/bench > $(FOUR)/covers_two_check.log 2>&1; then \
+	    echo "FAIL  the cover check passed release 1.4's two-lane runs"; exit 1; \
+	fi; grep -q "^FAIL  lane3_wins: hit in no run" $(FOUR)/covers_two_check.log || \
+	    { echo "FAIL  the cover check failed release 1.4's runs for another reason: see $(FOUR)/covers_two_check.log"; exit 1; }; \
+	echo "PASS  the cover check fails release 1.4's two-lane runs"
+
+# Sign-off of the derivative: the project's own checks on the final layout with spares,
+# then the command, whose frozen items read release 1.4's layout
+signoff-four: four-checks
+	@$(MAKE) --no-print-directory signoff-four-run
+four-checks: $(FOUR_SRC)/applied
+	@$(MAKE) --no-print-directory four-covers
+	@$(MAKE) --no-print-directory spare-checks $(FOUR_VARS)
+	@$(MAKE) --no-print-directory four-clock-faults
+	@$(MAKE) --no-print-directory $(FOUR_POWER)
+signoff-four-run: $(FOUR_SRC)/applied $(STRICT_FINAL)/$(TOP).odb
+	@echo "sign-off of the four-lane derivative"
+	$(SIGNOFF) $(FOUR_CONFIG) --out $(FOUR_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+# Pictures of the derivative's layout for the run record, committed: the cells by unit
+# with the spare clusters, and the routed layout
+four-record-pictures: $(FOUR_FINAL)/$(TOP).odb flow/unit_picture.py flow/layout_picture.tcl
+	$(PYTHON) flow/unit_picture.py --def $(FOUR_FINAL)/$(TOP).def --out runs/$(RUN)_units.png --width 640 \
+	    --title "Crete-SLL four-lane derivative, cells by unit, run $(RUN)"
+	@$(call run,FLOW_DIR=$(FOUR_FLOW) PICTURE_DEF=$(FOUR_FINAL)/$(TOP).def PICTURE=runs/$(RUN)_routed.png \
+	    PICTURE_WIDTH=800 $(VIEWER) flow/layout_picture.tcl,$(FOUR)/four_picture.log)
+
+# Hand-off of the derivative (release 1.8): its views on its own sign-off parasitics and
+# its spare list. Pins, pin order and size must equal release 1.4's, so that the chip
+# takes it in release 1.4's place; the obstructions, antenna figures, netlist and arcs
+# are listed.
+HANDOFF_FOUR := build/handoff_four_lanes
+.PHONY: handoff-four
+handoff-four: $(FOUR_SRC)/applied
+	@$(MAKE) --no-print-directory spare-final $(FOUR_VARS)
+	@rm -rf $(HANDOFF_FOUR)
+	@$(MAKE) --no-print-directory handoff-views $(FOUR_VARS) HANDOFF=$(HANDOFF_FOUR) HANDOFF_FINAL=$(FOUR_FINAL) \
+	    SIGNOFF_FULL_OUT=$(FOUR_SIGNOFF_OUT) -o $(FOUR_FINAL)/$(TOP).odb -o $(FOUR_FINAL)/$(TOP).gds
+	@$(PYTHON) scripts/handoff_compare.py --base $(HANDOFF) --new $(HANDOFF_FOUR) --top $(TOP) \
+	    --new-layout "the derivative has two more vote lanes and a placement and routing of its own"
+	@$(PYTHON) scripts/spare_cells.py --def $(FOUR_FINAL)/$(TOP).def --lef $(CELL_LEF) \
+	    list --out $(HANDOFF_FOUR)/$(TOP)_spares.tsv

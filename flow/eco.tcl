@@ -90,12 +90,137 @@ lassign [misses $setup_margin $hold_margin] setup_miss hold_miss limit_misses
 puts [format "ECO before: setup %.3f ns, hold %.3f ns under margin, %d limit violations" \
     $setup_miss $hold_miss $limit_misses]
 
-if {$setup_miss < 0.0 || $hold_miss < 0.0 || $limit_misses > 0} {
-    # Record every cell with its master, so that only new and resized cells move
-    set before {}
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [[$inst getMaster] getName]
+# Record every cell with its master, so that only new and resized cells move
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Trace each register's clock path back to the root: the buffers, inverters and gates
+# that it passes, nearest first
+proc clock_path {inst} {
+    set path {}
+    set iterm [$inst findITerm CLK]
+    while {$iterm ne "NULL"} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} break
+        set driver NULL
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq "NULL"} break
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv)_\d+$} $master]} {
+            lappend path $cell
+            set iterm [$cell findITerm A]
+        } elseif {[string match sg13g2_slgcp_* $master]} {
+            lappend path $cell
+            set iterm [$cell findITerm CLK]
+        } else {
+            break
+        }
     }
+    return $path
+}
+
+# Clock arrival of every function register at the slow corner
+proc register_arrivals {} {
+    global block
+    set arrivals {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] findMTerm SCD] eq "NULL" || [string match spare_* [$inst getName]]} {
+            continue
+        }
+        dict set arrivals $inst [arrival $inst]
+    }
+    return $arrivals
+}
+proc arrival {inst} {
+    get_property [get_pins [$inst getName]/CLK] arrival_max
+}
+
+# Earliest arrival and spread of a set of arrivals
+proc spread_of {arrivals} {
+    set sorted [lsort -real [dict values $arrivals]]
+    list [lindex $sorted 0] [expr {[lindex $sorted end] - [lindex $sorted 0]}]
+}
+
+# Where an outline bounds the spread of the registers' clocks, size up the clock buffers
+# and inverters that only late registers hang on. The tree builder balances the gated
+# subtrees on placement estimates, and their routed wire can leave them up to 0.1 ns
+# later than the free branches. A step is kept only if none of the cell's registers
+# then comes earlier than the earliest register, and a round that leaves the spread
+# wider is undone. A cell that also clocks an SRAM keeps its size.
+set clock_changes 0
+if {[info exists clock_spread_target]} {
+    set registers {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+            foreach cell [clock_path $inst] {
+                dict lappend registers $cell $inst
+            }
+        }
+    }
+    set arrivals [register_arrivals]
+    lassign [spread_of $arrivals] earliest spread
+    for {set round 1} {$round <= 8 && $spread > $clock_spread_target} {incr round} {
+        puts [format "ECO clock round %d: register clock spread %.3f ns, target %.3f ns" $round $spread $clock_spread_target]
+
+        # Candidates, latest first: cells whose earliest register leaves room
+        set candidates {}
+        dict for {cell cell_registers} $registers {
+            if {![regexp {^sg13g2_(buf|inv)_(\d+)$} [[$cell getMaster] getName] -> family size] || $size >= 16} continue
+            set times [lsort -real [lmap inst $cell_registers {dict get $arrivals $inst}]]
+            if {[lindex $times end] <= $earliest + $clock_spread_target || [lindex $times 0] < $earliest + 0.04} continue
+            set output [$cell findITerm [expr {$family eq "buf" ? "X" : "Y"}]]
+            if {[lsearch -exact [lmap iterm [[$output getNet] getITerms] {[[$iterm getInst] getMaster] getType}] BLOCK] >= 0} continue
+            lappend candidates [list [lindex $times end] $cell $family $size]
+        }
+        set round_changes {}
+        foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+            lassign $candidate latest cell family size
+            set old_master [[$cell getMaster] getName]
+            replace_cell [$cell getName] sg13g2_${family}_[dict get {1 2 2 4 4 8 8 16} $size]
+            set times [lsort -real [lmap inst [dict get $registers $cell] {arrival $inst}]]
+            if {[lindex $times 0] < $earliest || [lindex $times end] >= $latest} {
+                replace_cell [$cell getName] $old_master
+            } else {
+                lappend round_changes [list $cell $old_master]
+            }
+        }
+        if {![llength $round_changes]} {
+            puts "ECO clock round $round: no clock cell to size up"
+            break
+        }
+        set arrivals [register_arrivals]
+        lassign [spread_of $arrivals] new_earliest new_spread
+        if {$new_spread >= $spread} {
+            foreach change $round_changes {
+                lassign $change cell old_master
+                replace_cell [$cell getName] $old_master
+            }
+            puts [format "ECO clock round %d: spread %.3f ns with %d cells sized up, undone" $round $new_spread \
+                [llength $round_changes]]
+            set arrivals [register_arrivals]
+            break
+        }
+        puts "ECO clock round $round: [llength $round_changes] clock cells sized up"
+        incr clock_changes [llength $round_changes]
+        set earliest $new_earliest
+        set spread $new_spread
+    }
+    puts [format "ECO clock: register clock spread %.3f ns, %d cells sized up" $spread $clock_changes]
+    if {$clock_changes > 0} {
+        lassign [misses $setup_margin $hold_margin] setup_miss hold_miss limit_misses
+        puts [format "ECO after the clock rounds: setup %.3f ns, hold %.3f ns under margin, %d limit violations" \
+            $setup_miss $hold_miss $limit_misses]
+    }
+}
+
+if {$setup_miss < 0.0 || $hold_miss < 0.0 || $limit_misses > 0 || $clock_changes > 0} {
     remove_fillers
     global_route -start_incremental
 

@@ -23,7 +23,7 @@ SIGNOFF_EARLY_OUT ?= build/signoff_early
 # Run a step into its log, and show the log's end if it fails
 verify_run = $(1) > $(2) 2>&1 || { tail -30 $(2); echo "failed: see $(2)"; exit 1; }
 
-.PHONY: eqcheck scan-check xcheck early check-place ci ci-model ci-signoff ci-eco ci-spare ci-strict ci-grade ci-compact ci-deep ci-place ci-eqcheck ci-early ci-check-floorplan
+.PHONY: eqcheck scan-check xcheck early check-place ci ci-model ci-signoff ci-eco ci-spare ci-strict ci-grade ci-compact ci-deep ci-four ci-place ci-eqcheck ci-early ci-check-floorplan
 
 $(VERIFY_DIR):
 	mkdir -p $@
@@ -75,7 +75,7 @@ check-place: $(BUILD)/3_place.odb scripts/check_place.tcl | $(VERIFY_DIR)
 	echo "PASS  every constraint names existing objects (checked in $$(echo $$logs | wc -w) logs)"
 
 # Continuous integration: each step in turn, stopping at the first failure
-CI_STEPS := model signoff eco spare strict place eqcheck early check-floorplan grade compact deep
+CI_STEPS := model signoff eco spare strict place eqcheck early check-floorplan grade compact deep four
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -155,6 +155,20 @@ ci-deep: deep-source
 	@$(MAKE) --no-print-directory deep-eqcheck
 	@$(MAKE) --no-print-directory deep-early
 	@$(MAKE) --no-print-directory deep-check-floorplan
+
+# The four-lane derivative: its patched sources' model tests, sign-off's lock, design and
+# bench checks on its configuration with the lane cover points read from the bench's
+# logs, then its flow through placement with the placement check, equivalence of its
+# placed netlist with its RTL, sign-off's early check and the floorplan check
+ci-four: four-source
+	$(PYTHON) -m pytest -q $(FOUR_SRC)/tests
+	signoff run $(FOUR_CONFIG) --only lock,design,bench --out $(SIGNOFF_CI_OUT)_four_lanes -j $(VERIFY_THREADS)
+	$(PYTHON) scripts/lane_covers.py --logs $(SIGNOFF_CI_OUT)_four_lanes/bench
+	@$(MAKE) --no-print-directory four-place
+	@$(MAKE) --no-print-directory four-check-place
+	@$(MAKE) --no-print-directory four-eqcheck
+	@$(MAKE) --no-print-directory four-early
+	@$(MAKE) --no-print-directory four-check-floorplan
 
 ci-place:
 	@$(MAKE) --no-print-directory place

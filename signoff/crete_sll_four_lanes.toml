@@ -143,3 +143,10 @@ fails = "bench"
 patch = "eco/four_lanes/faults/upper_lanes_wait_for_lower.patch"
 build = "make four-source"
 fails = "bench"
+
+# The extractor queue entries' clock gates taking the inverted scan_en as their test
+# enable, which loses only clock power
+[[fault]]
+patch = "eco/four_lanes/faults/entry_gate_test_enable.patch"
+build = "make four-source"
+fails = "bench"

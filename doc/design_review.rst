@@ -892,3 +892,131 @@ buffer; and read the function at its limits. DB-1 to DB-11 are its findings.
      - note
      - None.
      - the derivative's cases and faults in the sign-off run
+
+Release 1.8 four-lane derivative
+--------------------------------
+
+Release 1.8 is release 1.4's function with four vote lanes, in release 1.4's outline,
+pins and straps (specification, section Four-lane derivative). The section's plan was
+reviewed apart from its writing, with the requirements, the plan, the RTL and bench
+patches, the flow's settings, release 1.4's sign-off layout M5 with its reports, and the
+first layout L1 with its sign-off reports as the inputs. It ran after L1 and while the
+release layout L2 was built, and read L2's figures where they existed. The review timed
+L1's sign-off netlist and parasitics at the slow and fast corners (its worst setup and
+hold equalled sign-off's), split L1's and M5's power by unit and kind, read the event
+buffer's pin activity, ran the patched RTL on the workload's events with more of them
+weak and with one and two link engines, counted routed wires across the channels of M5,
+L1 and L2, and read the clock rounds of the routed ECO. FL-1 to FL-11 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - Item
+     - Finding
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - FL-1
+     - The power estimate of 31.6 mW kept the clock power of gated flops and subtrees
+       per cycle, though their enables follow the event rate, and scaled by 1.616 where
+       the power run's window shrinks by 1.542. L1 read 33.53 mW, 1.95 mW over the
+       estimate (flops 1.36, clock 0.69 and SRAMs 0.77 mW under, logic 0.85 mW over).
+     - moderate
+     - The plan's remedy, clock gates on the registers that hold while their unit works,
+       was applied: L2 reads 30.481 mW (extractor queue entries 1.81 to 0.47 mW, lane
+       slot and event registers 0.94 to 0.06 mW, clock tree 5.76 to 4.92 mW). The
+       section gives the miss and its causes.
+     - sign-off power and goals of L2; the run record's power by unit, L1 against L2
+   * - FL-2
+     - The section gave the event buffer's power rise (1.06 to 2.49 mW) to more reads,
+       but its enabled cycles are the same (16,230 against 16,236). The power analysis
+       multiplies the macro's pin probabilities as if independent, so its figure grows
+       faster than the linker's busy share.
+     - moderate
+     - The section gives the cause. Two link engines would halve the reads per weak
+       event; not done, since the limit is met and one engine meets the rate (FL-3).
+     - reading of sign-off's activity and power of L1, L2 and M5
+   * - FL-3
+     - One link engine holds the rate only for zones with few weak events: with the
+       workload's events given more weak ones, one engine measured 17.70 cycles per event
+       at 45% weak events and 20.81 at 55% (two engines 12.36 and 11.70). The plan's
+       least voting time (2,318 cycles) lies below its longest link (2,432 cycles).
+     - moderate
+     - The limit of 18 is set on the scratch-dense workload (29% weak), where one engine
+       gives 15.25, so ``ENGINES`` stays 1 as the rule for the derivative asks. The
+       section and the integration notes give the mix at which one engine binds.
+     - the review's simulator runs of the patched RTL on re-mixed workload events (not
+       in the repository); the bench's workload run
+   * - FL-4
+     - The random strong-event bound of 31 lay 1.4% above the measured 30.58, and its
+       reason (25% over the queue model) gave 30.75, not 31. The model does not have the
+       vote unit's common stall.
+     - minor
+     - The bound is 33.5, 9.5% above the measured rate as release 1.4's 44 lies 9.8%
+       above its 40.08, and it still fails the fault of lanes 2 and 3 never served
+       (39.93).
+     - bench run strong; fault upper_lanes_wait_for_lower
+   * - FL-5
+     - The crossbar closes in one cycle with wide margin (L1 at sign-off: +2.749 ns into
+       the queue entries through the banks' ready, +2.078 ns inside, +5.516 ns to the far
+       banks, hold at least +0.113 ns), but the section quoted ideal-clock placement
+       figures and referred to a section that did not exist.
+     - minor
+     - The section gives sign-off's figures of L2 against M5 and the missing section.
+     - sign-off slack of L2 at both corners
+   * - FL-6
+     - No fence holds the vote unit: L1 put the lanes in the controller band's west half,
+       L2 (the same flow with the new gates) in the north band's centre as M5 does, and
+       the busiest channel moved from bank 2's east edge to bank 3's west edge (85% of
+       Metal3). 11 of L2's 17 global-route overflow edges lie beside the chain table, on
+       no measured cut.
+     - moderate
+     - The section gives the arrangement as placed in L1 and L2 with the cut and overflow
+       figures of each. Both routed with no violation. The flow is repeatable from the
+       committed files, so the release rebuilds L2.
+     - routed DEFs and global-route congestion reports of L1 and L2; the clean-checkout
+       rebuild of L2
+   * - FL-7
+     - The cut table counted one layer per direction (86% Metal3 at bank 2's east edge is
+       50% with Metal5) and measured no north-south cut in the controller band's west
+       half, where L1's lanes went (568 crossings against M5's 169).
+     - minor
+     - The table gives both layers of each direction and the west-half cut.
+     - routed DEFs of M5, L1 and L2
+   * - FL-8
+     - The ECO's clock rounds stop at their target or when no cell qualifies, without
+       failing; the spread reads 0.192, 0.165 or 0.152 ns on one layout by the
+       extraction used; the fast corner is not bounded; and sizing up a late gated branch
+       makes its registers launch earlier, which cuts hold into SRAM data pins.
+     - moderate
+     - The spare stage's bound of 0.20 ns stops the flow, and the tree and spare steps'
+       bounds are seen to fail (``four-clock-faults``). The ECO's hold repair runs after
+       the rounds at both corners. On L2 the rounds sized 9 cells; sign-off hold into the
+       SRAMs is +0.054 ns, and +0.075 ns with the fill. Not changed: leaving out cells
+       whose registers drive SRAM pins.
+     - spare stage and sign-off hold of L2; ``make four-clock-faults``
+   * - FL-9
+     - The new gates make transfers with no logic between two gated branches (slot to
+       event registers, bank update to queue entry); met on L2 at the fast corner by
+       +0.151 and +0.187 ns. The plan gave 68 bits a lane (84) and 272 registers (336),
+       and no fault covered the new gates' test enable.
+     - minor
+     - The section gives 84 and 336 and says that the gates take the free clock. The
+       fault ``entry_gate_test_enable`` fails the bench on the entries' assertion.
+     - sign-off hold of L2; the derivative's faults
+   * - FL-10
+     - The cover check's negative half runs on release 1.4, which has no cover code, so
+       it fails by construction.
+     - minor
+     - The section says that the negative half shows only that the check fails where the
+       lines are missing. No four-lane build with a lost hit is run.
+     - ``make four-covers``
+   * - FL-11
+     - Smaller errors: 3,690 cycles a zone (about 3,390 fits the measured span), the
+       margin stated the wrong way round, the trunk length given as reaching the sinks'
+       centre, and the bench's comment on ``BackupCycles`` assuming 16 cycles per weak
+       event.
+     - note
+     - The section is corrected, and the derivative's bench patch corrects the comment.
+     - reading of the section and the bench patch

@@ -1013,6 +1013,112 @@ clock buffers (574 spares that a change can use), listed in
 ``build/handoff_deep_buffer/crete_sll_spares.tsv``.
 
 
+Four-lane derivative
+====================
+
+Release 1.8 delivers release 1.4's function with four vote lanes instead of two, for a
+faster scanner, in release 1.4's outline, pins, SRAM places and supply straps
+(specification, section Four-lane derivative). It is a layout of its own (layout L2,
+Crete-SLL run record Release 1.8), and the chip takes it in release 1.4's place without
+a change to its routing. ``make handoff`` writes its views into
+``build/handoff_four_lanes/``, beside release 1.4's in ``build/handoff/``, with the same
+files and checks, and compares the two.
+
+These stay as in release 1.4:
+
+* the abstract's size (2,069.76 x 1,379.70 um), the ports, their names, directions,
+  layer (Metal4), shapes and positions, and the pin order file.
+* the supply pins: 41 TopMetal1 straps of each net at release 1.4's positions, with the
+  same vias under them and nothing on TopMetal2, fed at both ends as before. Sign-off's
+  static drop with that feed is 0.722 mV (0.060%) on the worst rail, within the block's
+  share of 6 mV.
+* the layers: signals on Metal1 to Metal5, TopMetal2 empty.
+* the interface, every result word, the reset of 4 edges, mode ``shift`` at 50 ns, the
+  period of 8.5 ns and every port budget. The scan chains are 8 of 747 and 748 flops,
+  5,978 in all (release 1.4: 5,610), so a chain takes 748 shift cycles.
+
+What changes for the chip
+-------------------------
+
+* Event rate. The block takes the scratch-dense workload at 15.25 cycles per event
+  against 24.64, and random strong events at 30.58 against 40.08. The rate rests on the
+  share of weak events in a zone: one link engine links 32 cycles for each weak event
+  beside the next zone's voting, and with the workload's events given more weak ones it
+  measured 17.70 cycles per event at 45% weak events and 20.81 at 55%. Above about half
+  weak events per zone, expect the block to stall ``evt_ready`` for the linker.
+* Power and supply current. The workload draws 30.481 mW at the typical corner against
+  25.167 mW for release 1.4, about 25.4 mA at 1.20 V against 21.0 mA: the banks' SRAMs
+  and controllers and the lanes work 1.6 times as often. The clock tree draws 5.30 mW
+  against 5.09 mW.
+* The ``clk`` pin drives a ``sg13g2_buf_16`` under the pin, as in release 1.7, which
+  drives the tree's first level over the root wire. The pin's load in the timing views is
+  19.7 fF at the slow corner, 20.6 fF at the typical one and 21.9 fF at the fast one,
+  against release 1.4's 86.3, 78.6 and 71.1 fF.
+* Timing views. Against release 1.4's views, both on sign-off's parasitics and each table
+  read at 0.1 ns of transition and 20 fF of load, all 293 arcs of the slow view change,
+  by at most 0.68 ns: the clock-to-output of ``bist_dout[4]`` rises from 2.17 to 2.85 ns,
+  that of ``res_last`` from 2.73 to 3.29 ns, the setup time of ``scan_en`` falls from 2.46
+  to 1.79 ns, and the setup time of ``bist_en`` from -0.01 to -0.64 ns while its hold
+  time rises from 0.34 to 0.93 ns. At the fast corner they move by at most 0.27 ns. Time
+  the derivative with its own views.
+* The abstract equals release 1.4's but for the antenna figures of 34 of the 187 signal
+  pins.
+
+Sign-off of L2 gives the block these slacks beyond the port budgets of release 1.4:
+
+.. list-table:: Port slack of the four-lane derivative (L2)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports
+     - Setup slack in ``func``
+     - Setup slack in ``shift``
+     - Hold slack
+   * - ``evt_valid``, ``evt_data`` (in)
+     - 2.33 ns
+     - 26.76 ns
+     - 0.138 ns
+   * - ``evt_ready`` (out)
+     - 2.83 ns
+     - 27.73 ns
+     - 0.285 ns
+   * - ``res_ready`` (in)
+     - 1.73 ns
+     - 27.03 ns
+     - 0.199 ns
+   * - ``res_valid``, ``res_data``, ``res_last`` (out)
+     - 2.40 ns
+     - 27.70 ns
+     - 0.213 ns
+   * - ``rst_n`` (in)
+     - 3.05 ns
+     - 28.80 ns
+     - 0.140 ns
+   * - ``scan_en`` (in)
+     - held at 0
+     - 26.43 ns
+     - 0.161 ns
+   * - ``scan_in`` (in)
+     - 3.33 ns
+     - 28.23 ns
+     - 0.115 ns
+   * - ``scan_out`` (out)
+     - 3.26 ns
+     - 28.16 ns
+     - 0.201 ns
+   * - ``bist_*`` inputs
+     - 3.69 ns
+     - 28.59 ns
+     - 0.105 ns
+   * - ``bist_dout`` (out)
+     - 3.43 ns
+     - 28.33 ns
+     - 0.203 ns
+
+The table comes from sign-off's timing tables of L2 by ``scripts/worst_paths.py
+--ports``. The block has 43,600 placed cells, of which 873 are spare cells, ties and
+clock buffers, listed in ``build/handoff_four_lanes/crete_sll_spares.tsv``.
+
 Not included
 ============
 

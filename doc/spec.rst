@@ -1845,6 +1845,343 @@ routing, fill, the ECO on the routed database with the fill's extraction, and th
 stage. Every step reads its SRAM masters from ``SRAM_MASTERS``.
 
 
+Four-lane derivative
+====================
+
+Release 1.8 is a derivative for faster scanners: release 1.4's function with four vote
+lanes instead of two, the count that the architecture first planned, so that the block
+takes events at about twice the rate. It keeps release 1.4's ports, pins, pin order,
+outline, SRAM places and TopMetal1 straps, so that the chip takes it in release 1.4's
+place with no change to its routing, and release 1.4's 8.5 ns, port budgets and
+32.0 mW. Its limit on the scratch-dense workload is 18 cycles per event, twice release
+1.4's rate, and its cell ceiling is 94,000. The RTL and testbench changes are patches
+in ``eco/four_lanes`` applied after release 1.4's, and its layout is its own, built by
+the stage scripts with the settings in ``flow/four_lanes.tcl``. This section is the
+plan, worked from a trial synthesis and placement of the patched RTL and from M5's
+reports. The run record Release 1.8 gives the layouts.
+
+Lanes, engines and rate
+-----------------------
+
+``LANES`` is 4. The vote unit, the theta table and the crossbar are written for any lane
+count, so the patch changes one parameter of the top level. The theta table then loads
+two coefficient pairs, the load pointer runs over four slots, and the crossbar keeps
+four vote queues and compares four queue heads for each bank. The merge weight is 4 bits
+wide and runs 1 to 4. The result words do not depend on the lane count: a bin's count is
+the sum of its votes whatever their order, and the specification leaves the stall cycles
+free. Every case of release 1.4's testbench passes on the patched RTL with its expected
+output unchanged.
+
+The workload has 7 zones with 152 to 192 strong events (1,201 in all) and 57 to 76 weak
+events (492). Four lanes cast a strong event's 61 votes in 15.25 cycles when no two lanes
+need one bank, so a zone's voting takes at least 152 x 15.25 = 2,318 cycles, and with bank
+conflicts the trial measured about 3,390 cycles a zone once the last zone's linking is
+taken out. One link engine replays the zone once for each of up to 32 candidates, 32
+cycles for each weak event: at most 76 x 32 = 2,432 cycles, which runs beside the next
+zone's voting. Only the last zone's linking is exposed, about 2,400 cycles or 1.4 cycles
+per event. So one engine does not hold the workload above 18 / 1.1 = 16.4 cycles per
+event, and ``ENGINES`` stays 1. The trial measured 15.25 cycles per event; the lane
+trial's figure for four lanes and two engines was 14.48 (runs/lane_count.rst). A second
+engine would add about 3,200 synthesized cells (the link engine is 3,214) for about 0.8
+cycles per event on the workload.
+
+The margin holds for the workload's mix, 29% weak events. A zone whose weak events take
+longer to link than the next zone takes to vote exposes the difference. With the
+workload's events given more weak ones per zone, one engine measured 17.70 cycles per
+event at 45% weak events and 20.81 at 55%, where two engines measured 12.36 and 11.70
+(Crete-SLL design review, FL-3). The limit of 18 is set on the workload, so the block
+meets it, and the integration notes give the mix at which one engine binds.
+
+On random strong events (bench run ``strong``) the patched RTL takes 30.58 cycles per
+event against the queue model's 24.6 (section `Throughput`_). The model lets each lane
+run ahead of a busy bank on its own, while the vote unit stalls all lanes when any queue
+is short of room, so a lane that waits on a busy bank holds the other three. This rate is
+not a target. The derivative's testbench patch bounds it at 33.5 cycles per event, about
+10% over the measured 30.58, as release 1.4's bound of 44 lies about 10% over its two
+lanes' 40.08, so that lanes that stop being served fail the run (FL-4). The run is
+deterministic.
+
+Four cover points in the crossbar show the four-lane cases at their first hit: a
+four-way merge (weight 4), all four queue heads waiting on one bank at four different
+bins, and lanes 2 and 3 each winning a bank. ``make four-covers`` checks that the bench
+runs reach each of them. The same check fails on release 1.4's two-lane runs, which
+shows only that it fails where the lines are missing, since release 1.4 has no cover
+code. Four faults of the derivative's own are planted by its sign-off configuration, and
+each fails the bench: lane 3's head counted into a merge but not popped (the results
+differ), the merge weight summed in 2 bits (a four-way merge adds 0), lanes 2 and 3
+never served while lane 0 or 1 holds a vote (the strong run takes 39.93 cycles per
+event, over its bound), and the extractor queue entries' clock gates taking the
+inverted ``scan_en`` as their test enable (an assertion fails).
+
+Size
+----
+
+The table compares the trial synthesis of the patched RTL with the synthesis of release
+1.4's RTL at 8.5 ns (run K4, whose netlist is release 1.4's sources at the same period),
+and M5's placed cells, counted by ``scripts/cell_count.py``. The lanes double, the
+crossbar's four queues and head comparisons almost double it, and the theta table gains
+a second coefficient pair. The clock gates of section `Power of the derivative`_ take
+the hold multiplexers out of 576 bank registers and 336 lane registers, about 2,100
+cells.
+
+.. list-table:: Size by unit, synthesized
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.4 (K4's synthesis)
+     - Four lanes, without the new gates
+     - Four lanes, with them
+   * - vote lanes (with their gates)
+     - 4,219
+     - 8,660
+     - 7,861
+   * - crossbar
+     - 1,021
+     - 1,915
+     - 1,946
+   * - theta table
+     - 376
+     - 408
+     - 403
+   * - vote sequencer
+     - 617
+     - 1,006
+     - 1,061
+   * - bank controllers (4)
+     - 5,614
+     - 5,629
+     - 4,307
+   * - all other units
+     - 20,669
+     - 20,701
+     - 20,630
+   * - all units
+     - 32,516
+     - 38,319
+     - 36,208
+
+The lock's estimate of 47,000 placed cells is release 1.4's 39,497 and about 7,000 for
+the lanes and the crossbar. The layout adds to the synthesized netlist what it adds to
+M5's, about 20% for repair, hold, the clock tree, ties and the spares, so the plan is
+about 44,000 placed cells, under the estimate and under half the ceiling. In release 1.4's
+outline the standard cells grow from M5's 673,538 um\ :sup:`2` by about 50,000 um\ :sup:`2`,
+which fills about 41% of the placement rows (M5 38.0%) and puts SRAMs and cells at about
+56% of the core (M5 54.6%). The trial placement read 55.7% by the floorplan check. The
+floorplan's planned utilization is therefore 0.56 for the derivative, within the check's
+3 points of it.
+
+Floorplan
+---------
+
+In M5 the lanes and the theta table stand in the north band's centre and down the column
+between the event buffer and the chain table, the crossbar at that column's foot beside
+bank 2, and the bank controllers in the controller band around the peak extractor. The
+vote unit's nets are mostly its own: by ``scripts/unit_nets.py`` on the trial netlist,
+the lanes, sequencer, theta table and crossbar share 927 nets among themselves against
+545 in release 1.4, and reach the rest of the block with 19 nets to each bank controller
+(the registered requests and the ready), 110 from the ingress and CORDIC and 45 from the
+event buffer. The theta coefficients fan out to every lane's multipliers each cycle, 150
+nets from the theta table against 90. So the four lanes can stand wherever about
+55,000 um\ :sup:`2` of free rows lie together, and the crossbar between them and the
+banks. Two places in M5 have that room: the north band's centre with the column below
+it, where the lanes already are, and the controller band's west half, under bank 2 and
+over bank 0. No fence holds either, and the timing-driven placer chooses from release
+1.4's floorplan.
+
+The first layout L1 put the four lanes and the theta table in the controller band's west
+half. The release layout L2, whose netlist differs by the clock gates of section `Power
+of the derivative`_, put them where M5 has its lanes, in the north band's centre and down
+the column, with the crossbar at the column's foot beside bank 2, the peak extractor in
+the centre and the controller band's east, and the linker in the north band's east. Both
+routed with no violation. The table gives the routed nets across the channels, on both
+layers of each direction, against the adjusted tracks (0.65 of Metal2, 0.5 of Metal3 and
+0.15 of Metal4 and Metal5 kept back, before the grid's via stacks).
+
+====================================================  =======  ==========  ==========  ==========
+Cut, layer                                            Tracks   M5          L1          L2
+====================================================  =======  ==========  ==========  ==========
+column between the upper banks, y = 729.8
+  Metal2                                              495      338 (68%)   204 (41%)   241 (49%)
+  Metal4                                              1,202    385 (32%)   224 (19%)   213 (18%)
+gap between event buffer and chain table, y = 920
+  Metal2                                              328      139 (42%)   206 (63%)   236 (72%)
+  Metal4                                              797      148 (19%)   268 (34%)   402 (50%)
+controller band at bank 2's east edge, x = 695.57
+  Metal3                                              463      247 (53%)   398 (86%)   245 (53%)
+  Metal5                                              787      96 (12%)    229 (29%)   107 (14%)
+controller band at bank 3's west edge, x = 1,374.19
+  Metal3                                              463      280 (60%)   286 (62%)   395 (85%)
+  Metal5                                              787      119 (15%)   126 (16%)   223 (28%)
+controller band's west half, y = 425.5
+  Metal2                                              500      123 (25%)   300 (60%)   126 (25%)
+  Metal4                                              1,214    69 (6%)     267 (22%)   82 (7%)
+controller band west, x = 350
+  Metal3                                              463      214 (46%)   204 (44%)   198 (43%)
+  Metal5                                              787      55 (7%)     102 (13%)   64 (8%)
+north band over the event buffer, x = 794.56
+  Metal3                                              375      205 (55%)   297 (79%)   275 (73%)
+  Metal5                                              638      143 (22%)   164 (26%)   171 (27%)
+north band over the chain table, x = 1,244.56
+  Metal3                                              462      221 (48%)   301 (65%)   205 (44%)
+  Metal5                                              785      117 (15%)   151 (19%)   84 (11%)
+====================================================  =======  ==========  ==========  ==========
+
+The busiest channel moves with the placement: the controller band at bank 2's east edge
+in L1 (86% of Metal3), at bank 3's west edge in L2 (85%), each with Metal5 under a third
+used. Global routing left 17 edges over the adjusted capacity in each of L1 and L2 (M5 4,
+D4 12). In L2, 11 of them lie west of the chain table at y = 950 to 980 um, where the
+lanes' column meets the linker, each over by one or two tracks, and the detailed router
+left no violation.
+
+Crossbar path
+-------------
+
+The crossbar registers its bank requests (``upd_valid``, ``upd_bin``, ``upd_weight``), and
+each bank controller registers them again (``request_*``), so the wire to the far banks is
+a path of its own from register to register. The crossbar's logic stays in one cycle:
+each lane's head is compared with the heads of the lower lanes on its bank (up to three
+12-bit comparisons), the bank's winner is the lowest such lane, the merge weight is the
+count of up to four matching heads, and a head pops when its bank's request register is
+free, which the bank's ready decides. The pop then selects each queue's shift. At the slow
+corner with placement parasitics, ideal clocks and 0.25 ns of uncertainty, the trial
+placement gave +0.909 ns into the queue entries (release 1.1's placement F8: +1.539 ns),
++2.124 ns within the crossbar (+2.413 ns) and +5.645 ns from the crossbar's request
+registers to the bank controllers'. Its worst path was the bank read (+0.998 ns); the
+lanes' own multiply-add into their rho registers read +0.284 ns (+0.313 ns). Every
+crossbar path lay well within 5% of the period, so no register stage is added and the
+rate stays as measured. The table gives sign-off's figures of the release layout, with
+OCV, propagated clocks and both uncertainties, against M5's.
+
+===========================================  ====================  ====================
+Path, mode func                              M5: slow / fast       L2: slow / fast
+                                             setup, fast hold      setup, fast hold
+===========================================  ====================  ====================
+into the crossbar's queue entries            +1.898 / +5.858,      +1.432 / +5.774,
+                                             +0.147                +0.126
+crossbar's request and count registers       +3.568 / +6.483,      +3.496 / +6.398,
+                                             +0.141                +0.135
+crossbar to the bank request registers       +5.224 / +7.103,      +4.242 / +6.809,
+                                             +0.157                +0.143
+lanes' registers                             +1.129 / +5.391,      +1.028 / +5.395,
+                                             +0.118                +0.128
+===========================================  ====================  ====================
+
+Power of the derivative
+-----------------------
+
+At four lanes the workload runs in 15.25 instead of 24.64 cycles per event, so the same
+votes, SRAM accesses and links come 1.616 times as often, while the clock reaches every
+register that its gate lets through each cycle. From M5's sign-off breakdown (25.167 mW:
+flops 11.98, clock tree 4.77, SRAMs 4.69, logic and repair 3.56, gates 0.17), the
+estimate keeps the flops' clock-pin power and the clock tree per cycle, adds the 368 new
+registers (0.76 mW) and 6.6% more clock sinks (0.32 mW), and scales switching, logic
+and SRAM power by the rate (8.66 mW to 13.99 mW). That gives about 31.6 mW against the
+limit of 32.0 mW, within 1.3%, so the plan also names the remedy if the layout reads
+more: clock gates of their own on registers that hold while their unit works. In M5 the
+largest such group is the bank controllers' extractor queue entries (576 flops,
+1.74 mW, switching under 1% of it), which load one entry at a time; next are the lanes'
+slot and event registers (84 bits a lane), which load once per event and hold it for its
+61 steps.
+
+The first layout L1 read 33.53 mW: the flops 14.33 mW, the SRAMs 8.36 mW and the clock
+tree 5.76 mW. The estimate missed by 1.95 mW because it kept the gated units' clock power
+per cycle, while at four lanes their gates stay open for more of the cycles, and because
+the power run's window shrank by 1.542, not 1.616 (design review, FL-1). The event
+buffer's SRAM reads 2.49 mW against M5's 1.06 mW for the same 16,230 enabled cycles: the
+power analysis takes the macro's pins as independent, so its figure grows faster than
+the linker's busy share (FL-2). The patch then gave each bank's six queue entries and each lane's
+slot and event registers a clock gate of their own (24 and 8 gates on the free clock,
+enabled by the entry's write and by the lane's load and step load), with assertions that
+each gated clock pulses only when its register loads or in scan. The gates take out the
+hold multiplexers, so the slot registers feed the event registers, and the bank's update
+registers the queue entries, with no logic between two gated branches. Their hold rests
+on the balance of the two subtrees, and sign-off times it (FL-9). Section `Figures of the four-lane derivative`_
+gives the power of the release layout.
+
+Clock root
+----------
+
+As in release 1.7, a ``sg13g2_buf_16`` under the ``clk`` pin, 4 um inside the north edge,
+drives the tree's root wire, so the pin sees the buffer's input and a few microns of wire.
+In D4 the root buffer drove 1,387 um of trunk to three first-level buffers and the main
+tree grew by 6 level buffers, 0.23 mW over the plan. The plan keeps one first-level
+buffer near the registers' centre, so that the trunk runs once from the pin to the middle
+of the sinks, as M5's 690 um do. In L2 the tree builder put one first-level
+``sg13g2_buf_16`` at (1,220.6, 782.5) um, 269 um from the centre of the 5,978 function
+registers at (1,055.8, 678.0) um, and the trunk from the root buffer to it is 768 um
+long (L1: 886 um to a buffer 177 um from the centre). The clock power is accounted by
+level against M5's and D4's in section `Figures of the four-lane derivative`_.
+
+The tree builder balances the gated subtrees on placement estimates. In L1 the routed
+wire of the peak extractor's entry subtrees, in the north band's east, left them up to
+0.24 ns after the earliest free branch, over the spare stage's bound of 0.20 ns on the
+spread of the function registers' clocks (section `Flop groups`_). The routed ECO
+therefore sizes up, for this outline, clock buffers and inverters that only late
+registers hang on (``clock_spread_target`` of 0.17 ns in ``flow/four_lanes.tcl``): a
+step is kept only when none of the cell's registers then comes earlier than the earliest
+register and its latest register comes earlier, and a round that widens the spread is
+undone. On L1 it took the spread from 0.239 to 0.192 ns on the fill's extraction with 94
+cells and the spare stage read 0.165 ns; on L2 from 0.175 to 0.163 ns with 9 cells, and
+the spare stage read 0.157 ns. The rounds stop at their target or when no cell qualifies,
+without failing: the bound that stops the flow is the spare stage's 0.20 ns on its own
+extraction, which reads a few picoseconds apart from the fill's. They bound the slow
+corner only. The ECO's hold repair runs after them at both corners with a 0.05 ns margin
+on the fill's extraction, and sign-off's hold decides (FL-8).
+
+Pins, straps and layers
+-----------------------
+
+The die, the core, the SRAM places and the pin order file are M5's, and the grid script
+places the TopMetal1 straps from the core, so the pins (135 north, 52 south, Metal4) and
+the 41 TopMetal1 straps of each net come out at M5's positions, with the same Metal5
+straps over the same SRAMs. The layers whose shapes stay M5's are TopVia1, TopMetal1,
+TopVia2 and TopMetal2, which the sign-off configuration holds. Signals stay on Metal1 to
+Metal5.
+
+
+Figures of the four-lane derivative
+-----------------------------------
+
+The release layout is L2 (run record Release 1.8), against the plan and against M5.
+Slack is in ns at sign-off, mode ``func``, and then with the grounded fill of the GDS.
+
+====================================  ===================  ===================  ========================
+Figure                                M5 (release 1.4)     Plan                 L2
+====================================  ===================  ===================  ========================
+die, um                               2,069.76 x 1,379.70  the same             2,069.76 x 1,379.70
+synthesized cells                     32,516               38,319 (trial)       36,208
+placed cells                          39,497               about 44,000         43,600
+SRAMs and cells over the core         54.6%                about 56%            56.9%
+workload, cycles per event            24.64                15.25 (trial)        15.25
+random strong events                  40.08                24.6 (queue model)   30.58
+setup, slow corner                    +0.706 / +0.403      crossbar in a cycle  +0.646 / +0.214
+hold, fast corner                     +0.058 / +0.095                           +0.054 / +0.075
+register clock spread, spare stage    0.156 ns (S3)        at most 0.20 ns      0.157 ns
+``clk`` pin load, slow corner         86 fF                as D4, about 20 fF   19.7 fF
+clock power, typical corner           5.09 mW              near M5's            5.30 mW
+workload power, typical corner        25.167 mW            31.6 mW, 32.0 limit  30.481 mW
+static IR drop, worst rail            0.585 mV (0.049%)    6 mV (0.5%)          0.722 mV (0.060%)
+====================================  ===================  ===================  ========================
+
+The clock power counts the root buffer, the tree, the gates and the spares' clock
+buffers, by instance name, from sign-off's power table. L2's tree has 59 level buffers on
+its main branches against M5's 29 and 36 more leaves, for the 32 new gates and the lanes'
+registers in the north band and the column, and its gated subtrees draw 0.45 mW less than
+M5's, since the held registers now load only when written.
+
+Implementation of the four-lane derivative
+------------------------------------------
+
+``make four-source`` applies the derivative's patches after release 1.4's in
+``build/four_lanes/src`` and writes again only the files whose content changes, and
+``make four-TARGET`` runs TARGET of the flow with the settings in ``flow/four_lanes.tcl``,
+the patched sources and the build folder ``build/four_lanes``, a database for each stage:
+synthesis, the floorplan with the SRAMs found by master, pins, grid, placement with scan
+stitching, clock tree with the root buffer, global and detailed routing, fill, the ECO on
+the routed database with the fill's extraction and the clock rounds, and the spare
+stage. ``make four-checks`` runs the cover check, the project's checks of the layout with
+spares and the clock-bound faults.
+
 Implementation
 ==============
 

@@ -594,6 +594,28 @@ capacity (all had free real tracks); area is standard-cell area without fill.
      - 0
      - 675,615
      - release_1_7.rst
+   * - L1
+     - four-lane RTL, 38,319 cells; release 1.4's floorplan, root buffer, ECO clock rounds
+     - sign-off without DRC: workload power 33.53 mW over 32.0 mW (the first spare stage
+       stopped at a clock spread of 0.240 ns)
+     - +0.940
+     - 0
+     - +0.045
+     - 17
+     - not run
+     - not counted
+     - release_1_8.rst
+   * - L2
+     - as L1, clock gates on the bank queue entries and lane slot and event registers,
+       36,208 cells
+     - signed off
+     - +0.646
+     - 0
+     - +0.054
+     - 17
+     - 0
+     - 736,250
+     - release_1_8.rst
 
 The runs F6-100, F6-200, F6-400 and F6-ends of the chip's supply feed are in
 ir_feed.rst, and the routing check's run on a database with a marker in
@@ -603,10 +625,29 @@ by kind and unit in power.rst. Other records: lane_count.rst (the lane count),
 cordic_trial.rst (CORDIC trial synthesis). signoff.csv holds the main figures of F8
 (crete_sll), of the release 1.2 ECO (crete_sll_summary_eco), of the release 1.3 spare
 layout (crete_sll_spare_cells), of the release 1.4 change (crete_sll_strict_sequence) and
-of the 7.7 ns grade (crete_sll_7p7), of the compact outline (crete_sll_compact) and of the
-deep event buffer derivative (crete_sll_deep_buffer), which the sign-off's record check
-compares. E3_eco.png shows the cells that the ECO
+of the 7.7 ns grade (crete_sll_7p7), of the compact outline (crete_sll_compact), of the
+deep event buffer derivative (crete_sll_deep_buffer) and of the four-lane derivative
+(crete_sll_four_lanes), which the sign-off's record check compares. E3_eco.png shows the cells that the ECO
 added, S3_spares.png the spare clusters of release 1.3, and M5_change.png the spares that
 release 1.4 uses. H2_routed.png and H2_units.png show the 7.7 ns grade's layout, K4_routed.png and
-K4_units.png the compact outline's, and D4_routed.png and D4_units.png the deep event
-buffer derivative's.
+K4_units.png the compact outline's, D4_routed.png and D4_units.png the deep event
+buffer derivative's, and L2_routed.png and L2_units.png the four-lane derivative's.
+
+From the README
+---------------
+
+Beside the sign-off command, ``make signoff`` runs the project's own scripts on every
+release layout: the floorplan check, the scan shift and four-state simulations of the
+final netlist (the four-state one with ``rst_n`` low for exactly the specified 4 edges),
+and the timing with the GDS fill, which fails on any check that misses with the fill.
+Some layouts add scripts of their own. S3 and H2 check the spread of the spare cells, and
+M5 the layers that the change touches and the chains' lengths. H2, K4 and D4 check the
+bounds on the macro clocks and on the clock spread and slew that the spares leave, each
+seen to fail on H2, D4 and L2 (on D4 also the early event-buffer clock's window at both
+ends), K4 checks the outline's ceiling of area, seen to fail on M5's die, and L2 the
+crossbar's cover points, seen to fail on release 1.4's two-lane runs. These scripts and
+every check of the sign-off passed on F8 (signoff/crete_sll.toml), E3
+(signoff/crete_sll_summary_eco.toml), S3 (signoff/crete_sll_spare_cells.toml), M5
+(signoff/crete_sll_strict_sequence.toml), H2 (signoff/crete_sll_7p7.toml), K4
+(signoff/crete_sll_compact.toml), D4 (signoff/crete_sll_deep_buffer.toml) and L2
+(signoff/crete_sll_four_lanes.toml).

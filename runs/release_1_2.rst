@@ -379,3 +379,15 @@ D4 (runs/full_decks.rst): only TM2.c fails, as on F8, since TopMetal2 is left to
 chip. The unchecked
 items of release 1.1 stand: the SRAMs' insides, dynamic IR drop, glitch power and the
 fill's coupling between signal nets.
+
+From the README
+---------------
+
+``make eco-final`` builds the whole ECO in build/eco and ends with a picture of the
+layout. E3_eco.png shows the cells that the ECO added. The release commit b8d414f has
+neither the case flag_stall nor the seventh planted fault.
+
+.. image:: E3_eco.png
+   :alt: The 17 cells that the ECO added, in red, with lines to the cells on their nets:
+         the ingress zone controller's flag logic at the left, the flag register in the
+         middle, and the linker's copy and summary bit at the right

@@ -498,3 +498,15 @@ left out, as at every release over 10,000 cells, and density was not checked.
 Not checked here: that a metal-only change on these spares passes; the first such change
 will be its test. The SRAMs' insides, dynamic IR drop, glitch power and the fill's
 coupling between nets remain unchecked, as in release 1.2.
+
+From the README
+---------------
+
+The integration notes say how a change in metal uses the spares. The workload's
+25.164 mW is 0.45 mW more than release 1.2's, for the spare flops' clocks. ``make
+spare-final`` ends with a picture of the layout in build/spare.
+
+.. image:: S3_spares.png
+   :alt: The S3 layout's cells in grey with the SRAMs outlined, the 52 lattice and cover
+         gate clusters in red, the 12 unit clusters in orange and the 24 flop groups in
+         blue

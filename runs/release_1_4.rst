@@ -492,3 +492,20 @@ scan shift and four-state runs of the M5 netlist. As before: TopMetal2 density (
 is the chip's, the three mutant survivors 27, 92 and 97 stand, the rtl check rests 65
 CORDIC compare points on random cycles, and the SRAMs' insides, dynamic IR drop, glitch
 power and the fill's coupling are not checked.
+
+From the README
+---------------
+
+The change brings five planted faults of its own. On the workload, random strong events
+alone take 40.08 cycles per event, which is not a target. ``make strict-final`` ends with
+a picture of the layout in build/strict.
+
+The release run of M5 held Via4 and Metal5 by ``scripts/changed_layers.py`` alone, since
+the configuration's frozen layers then began at TopVia1. The configuration now holds all
+six layers, and M5 passes them (Crete-SLL design review, finding ST-5).
+
+.. image:: M5_change.png
+   :alt: The 16 spares that release 1.4 uses, in red, with lines to the cells on their
+         nets: the input buffer at the north-west corner, the head and tail registers'
+         multiplexers and flops west of the ingress, and the configuration registers,
+         their copies and the flag term around the ingress's unit cluster

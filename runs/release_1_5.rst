@@ -370,3 +370,15 @@ Not checked
   anything but grounded capacitance, and TopMetal2, which the chip owns. Sign-off's rtl
   check leaves 65 CORDIC compare points to 20,000 random cycles, and mutants 27, 92 and 97
   survive the bench.
+
+From the README
+---------------
+
+No timing exception was added for the grade. H2's scan chains hold 701 and 702 flops.
+The grade has its own 604 spares in 64 gate clusters and 28 flop groups, and the farthest
+cell is 191.9 um from a spare gate of a kind and 426.3 um from a spare flop. The static
+IR drop is 0.077% (0.922 mV) with the same feed as release 1.4's. Sign-off bounds the
+register clock slew, which is 89 ps at the typical corner in H2.
+
+In H2_routed.png the six SRAMs stand along the west and east edges, and the logic fills
+the centre column and the north band.

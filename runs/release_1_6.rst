@@ -317,3 +317,23 @@ Not checked
   coupling of the floating fill (grounded here as a bound).
 * The chip's routing to the 1.44 um pitch of the north pins.
 * The kit's extra DRC rules and density rules (sign-off's DRC notes both).
+
+From the README
+---------------
+
+The compact outline serves a chip with less room. It is the smallest 3:2 die whose
+placement rows hold release 1.4's standard cells at 60% at most. The single-port SRAMs
+stand flush with the north edge, pins down, with the north pins between them, so that the
+nets between the north band and the centre pass between the upper banks instead of
+through the gap between the single-port SRAMs.
+
+K4's scan chains hold 701 and 702 flops. ``scripts/cell_count.py`` now counts the spares
+as a kind of their own. At this release ``make signoff`` ran in three lanes side by side.
+CI's step ``compact`` runs the lock, design and bench checks of the outline's
+configuration, then its flow through placement with the placement check, equivalence of
+its placed netlist with release 1.4's RTL, sign-off's early check and the floorplan check.
+
+.. image:: K4_routed.png
+   :alt: Routed layout K4 of the compact outline: the four banks at the west and east
+         edges, the event buffer and chain table flush with the north edge, and the logic
+         in the controller band, the centre column and the north band

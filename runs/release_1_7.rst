@@ -330,3 +330,27 @@ Not checked
 * No fault breaks only the buffer's address wrap; deep_wrap runs across it.
 * The SRAM insides, dynamic IR drop, glitch power and the fill's coupling are not checked,
   as for the earlier releases.
+
+From the README
+---------------
+
+The event buffer is clocked one tree level early for its read, which is 0.87 ns longer
+than the 512-word SRAM's. Sign-off's frozen check keeps release 1.4's ports, pins, pin
+order, outline, TopVia2 and TopMetal2, and D4 keeps release 1.4's 41 TopMetal1 straps of
+each net. ``make handoff`` writes the derivative's views into build/handoff_deep_buffer.
+Their LEF pins, size and pin order equal release 1.4's, and the antenna figures of 41
+pins differ.
+
+D4's scan chains hold 702 and 703 flops. The derivative has its own 574 spares in 61 gate
+clusters and 25 flop groups, and the farthest cell is 191.1 um from a spare gate of a kind
+and 417.6 um from a spare flop. At this release ``make signoff`` ran in four lanes side by
+side: releases 1.1 to 1.4, the 7.7 ns grade, the compact outline and the derivative. CI's
+step ``deep`` runs the derivative's model tests, the lock, design and bench checks of its
+configuration, then its flow through placement with the placement check, equivalence of
+its placed netlist with its RTL, sign-off's early check and the floorplan check.
+
+.. image:: D4_routed.png
+   :alt: Routed layout D4 of the deep event buffer derivative: the four banks at the west
+         and east edges, the taller event buffer above the west upper bank, the chain
+         table east of it, and the logic in the controller band, the centre column and
+         the north band

@@ -68,6 +68,23 @@ crete_sll_deep_buffer,setup_slack_ns,0.263784
 crete_sll_deep_buffer,synth_cells,32853
 crete_sll_deep_buffer,timed_endpoints,30206
 crete_sll_deep_buffer,wire_length_um,2.42073e+06
+crete_sll_four_lanes,bench_cycles,29341
+crete_sll_four_lanes,bench_cycles_per_event,15.25
+crete_sll_four_lanes,bench_strong_cycles_per_event,30.58
+crete_sll_four_lanes,bench_workload_end_ns,223894
+crete_sll_four_lanes,bench_workload_start_ns,4500.8
+crete_sll_four_lanes,cell_area_um2,736251
+crete_sll_four_lanes,core_area_um2,2.78135e+06
+crete_sll_four_lanes,die_area_um2,2.85565e+06
+crete_sll_four_lanes,excepted_endpoints,0
+crete_sll_four_lanes,exceptions,1
+crete_sll_four_lanes,hold_slack_ns,0.05418
+crete_sll_four_lanes,period_ns,8.5
+crete_sll_four_lanes,power_mw,30.4806
+crete_sll_four_lanes,setup_slack_ns,0.646278
+crete_sll_four_lanes,synth_cells,36208
+crete_sll_four_lanes,timed_endpoints,32094
+crete_sll_four_lanes,wire_length_um,2.67894e+06
 crete_sll_spare_cells,bench_cycles,45246
 crete_sll_spare_cells,bench_cycles_per_event,24.64
 crete_sll_spare_cells,bench_strong_cycles_per_event,40.08

@@ -283,12 +283,13 @@ SIGNOFF_FLAGS ?=
 # and each lane's output shows when it ends: releases 1.1 to 1.4, each built on the one
 # before; the 7.7 ns grade's layout with its own checks; the compact outline's; the deep
 # event buffer derivative's; and the four-lane derivative's. The sign-off runs of the
-# grade, the outline and the two derivatives follow side by side, since their frozen
-# items compare them with release 1.4's layout.
+# grade, the outline and the two derivatives follow, since their frozen items compare them
+# with release 1.4's layout, three at a time: four side by side ran out of the machine's
+# 47 GB in their DRC and LVS.
 signoff: strict-source deep-source four-source
 	$(MAKE) --no-print-directory -j 5 --output-sync=recurse signoff-releases grade-checks compact-checks deep-checks \
 	    four-checks
-	$(MAKE) --no-print-directory -j 4 --output-sync=recurse signoff-grade-run signoff-compact-run signoff-deep-run \
+	$(MAKE) --no-print-directory -j 3 --output-sync=recurse signoff-grade-run signoff-compact-run signoff-deep-run \
 	    signoff-four-run
 
 .PHONY: signoff-releases signoff-main

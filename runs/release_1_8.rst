@@ -259,6 +259,30 @@ for the chip.
          and down the column, the crossbar at the column's foot beside bank 2, the peak
          extractor in the centre and the controller band's east, and the spare clusters
 
+Verdicts from a clean checkout
+------------------------------
+
+A clean clone of commit 570d083, with an empty home and build folder, gave:
+
+* ``make signoff``: SIGNOFF PASS at all eight configurations in 117 min 55 s (crete_sll
+  31 checks; crete_sll_summary_eco, crete_sll_spare_cells, crete_sll_strict_sequence,
+  crete_sll_7p7, crete_sll_compact, crete_sll_deep_buffer and crete_sll_four_lanes 32
+  each, with every record check passing), with the project's own checks passing on every
+  layout, the derivative's cover check and clock-bound faults included, and no
+  overriding-recipe warning from make.
+* ``make handoff``: every view check and all five comparisons passed, in 132 s.
+* ``signoff run signoff/crete_sll_four_lanes.toml --release``: SIGNOFF PASS, 32 checks,
+  nothing open, in 14 min 22 s.
+* ``.ci/run``: 13 of 13 steps passed in 921 s, beside the four-lane sign-off run; step
+  ``four`` took 96 s.
+* The final DEFs of F8, E3, S3, M5, H2, K4, D4 and L2 equal the development tree's byte
+  for byte, and the generated supply-feed files equal the committed ones.
+
+The first clean clone, of commit 2623ae8, ran the four later sign-off runs side by side.
+Seven configurations passed, and the four-lane derivative's run was killed for want of
+memory in its DRC and LVS, after every check before them had passed. ``make signoff`` now
+runs those four three at a time (commit 570d083).
+
 Not checked
 -----------
 

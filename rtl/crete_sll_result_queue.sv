@@ -205,20 +205,30 @@ module crete_sll_result_queue (
   // Hold the checks off until the region has been in reset for 4 edges, the minimum. A
   // random start state breaks the invariants until then, and the reset pipeline's own
   // start state can pulse the region's reset for up to 3 edges before the real one.
+  // A scan session holds them off too, from the cycle in which scan_en rises until the
+  // region has again been in reset for 4 edges: the shifted state carries no function.
   logic [2:0] reset_history;
+  logic       reset_seen_q;
   logic       reset_seen;
 
   initial begin
     reset_history = 3'b000;
-    reset_seen = 1'b0;
+    reset_seen_q = 1'b0;
   end
 
   always @(posedge clk) begin
-    reset_history <= {reset_history[1:0], rst};
-    if (rst && reset_history == 3'b111) begin
-      reset_seen <= 1'b1;
+    if (scan_en) begin
+      reset_history <= 3'b000;
+      reset_seen_q <= 1'b0;
+    end else begin
+      reset_history <= {reset_history[1:0], rst};
+      if (rst && reset_history == 3'b111) begin
+        reset_seen_q <= 1'b1;
+      end
     end
   end
+
+  assign reset_seen = reset_seen_q & ~scan_en;
 
   // Queue invariants
   data_clock_when_enabled: assert property (@(posedge data_clk) disable iff (!reset_seen) write || scan_en)

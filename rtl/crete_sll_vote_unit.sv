@@ -146,6 +146,7 @@ module crete_sll_vote_unit #(
   ) u_crossbar (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .push_valid(vote_valid),
     .push_bin  (vote_bin),
     .in_flight (in_flight),
@@ -163,20 +164,30 @@ module crete_sll_vote_unit #(
   // Hold the checks off until the region has been in reset for 4 edges, the minimum. A
   // random start state breaks the invariants until then, and the reset pipeline's own
   // start state can pulse the region's reset for up to 3 edges before the real one.
+  // A scan session holds them off too, from the cycle in which scan_en rises until the
+  // region has again been in reset for 4 edges: the shifted state carries no function.
   logic [2:0] reset_history;
+  logic       reset_seen_q;
   logic       reset_seen;
 
   initial begin
     reset_history = 3'b000;
-    reset_seen = 1'b0;
+    reset_seen_q = 1'b0;
   end
 
   always @(posedge clk) begin
-    reset_history <= {reset_history[1:0], rst};
-    if (rst && reset_history == 3'b111) begin
-      reset_seen <= 1'b1;
+    if (scan_en) begin
+      reset_history <= 3'b000;
+      reset_seen_q <= 1'b0;
+    end else begin
+      reset_history <= {reset_history[1:0], rst};
+      if (rst && reset_history == 3'b111) begin
+        reset_seen_q <= 1'b1;
+      end
     end
   end
+
+  assign reset_seen = reset_seen_q & ~scan_en;
 
   // Check sequencer invariants
   sweep_starts_loaded: assert property (@(posedge clk) disable iff (rst || !reset_seen) issue && next_step == 6'd0 |-> |slot_full)

@@ -46,7 +46,7 @@ and event registers. The specification, section Four-lane derivative, gives the 
      end
    end
  
-@@ -509,6 +523,11 @@
+@@ -519,6 +533,11 @@
    gated_clock_when_enabled: assert property (@(posedge gated_clk) disable iff (!reset_seen) clock_enable || scan_en)
      else $error("bank clock pulsed with its gate enable and scan_en low");
  
@@ -60,9 +60,9 @@ and event registers. The specification, section Four-lane derivative, gives the 
    forward_distance_3: cover property (@(posedge clk) disable iff (rst || !reset_seen) merge_vote && merge_from_writeback2);
 --- a/rtl/crete_sll_crossbar.sv
 +++ b/rtl/crete_sll_crossbar.sv
-@@ -161,6 +161,69 @@
-     end
-   end
+@@ -173,6 +173,69 @@
+ 
+   assign reset_seen = reset_seen_q & ~scan_en;
  
 +  // Four-lane cover points (specification, section Four-lane derivative), each printed at
 +  // its first hit: a four-way merge (weight 4), all four queue heads waiting on one bank at
@@ -214,7 +214,7 @@ and event registers. The specification, section Four-lane derivative, gives the 
        .rst            (rst),
        .load           (lane_load[l]),
        .load_dx        (load_dx),
-@@ -185,6 +206,12 @@
+@@ -196,6 +217,12 @@
    for (genvar l = 0; l < LANES; l++) begin : g_gate_check
      gated_clock_when_enabled: assert property (@(posedge lane_clk[l]) disable iff (!reset_seen) lane_enable[l] || scan_en)
        else $error("lane %0d clock pulsed with its gate enable and scan_en low", l);

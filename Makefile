@@ -262,11 +262,11 @@ signoff/$(TOP).power.toml: $(FINAL)/$(TOP).odb scripts/power_sources.py
 # Sign-off of the layout groups, without power, drop and the decks
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_LAYOUT := placement,macros,grid,routing,antenna,slack,clocks,electrical,sdc,constrained,exceptions,corners,parasitics
-signoff-layout: $(FINAL)/$(TOP).gds signoff/$(TOP).power.toml
+signoff-layout: $(FINAL)/$(TOP).gds signoff/$(TOP).power.toml session-source
 	$(SIGNOFF) signoff/$(TOP).toml --only $(SIGNOFF_LAYOUT) --out $(SIGNOFF_OUT)
 
 # The same with power, static drop, DRC and LVS, which take about ten minutes more
-signoff-physical: $(FINAL)/$(TOP).gds signoff/$(TOP).power.toml
+signoff-physical: $(FINAL)/$(TOP).gds signoff/$(TOP).power.toml session-source
 	$(SIGNOFF) signoff/$(TOP).toml --only $(SIGNOFF_LAYOUT),power,ir,drc,lvs --out $(SIGNOFF_OUT)
 
 clean-flow:
@@ -299,7 +299,7 @@ signoff-releases:
 	$(MAKE) --no-print-directory signoff-spare
 	$(MAKE) --no-print-directory signoff-strict
 
-signoff-main: final power-sources
+signoff-main: final power-sources session-source
 	@echo "own checks on the final layout"
 	$(PYTHON) scripts/check_floorplan.py --def $(FINAL)/$(TOP).def --settings flow/settings.tcl \
 	    --pin-order flow/pin_order.txt --chains-simulated
@@ -308,6 +308,25 @@ signoff-main: final power-sources
 	$(MAKE) --no-print-directory -j 4 fill-timing
 	@echo "sign-off"
 	$(SIGNOFF) signoff/$(TOP).toml --out $(SIGNOFF_FULL_OUT) $(SIGNOFF_FLAGS)
+
+# Scan sessions in mid-traffic in the reset run (interface specification, section Scan):
+# a patch on the committed bench for release 1.1's configuration, and one on the benches
+# of releases 1.2 to 1.8, applied after each release's patches. Release 1.1's
+# configuration reads a design description of its own, which differs from design.json
+# only in the bench
+SESSION_PATCH := tests/scan_session/bench.patch
+SESSION_PATCHED_BENCH := tests/scan_session/patched_bench.patch
+SESSION := build/scan_session
+SESSION_BENCH := $(SESSION)/tb/crete_sll_tb.sv
+.PHONY: session-source
+session-source: $(SESSION)/design.json
+$(SESSION_BENCH): tb/crete_sll_tb.sv $(SESSION_PATCH)
+	@mkdir -p $(dir $@)
+	@cd $(dir $@) && patch -s --no-backup-if-mismatch -o $(notdir $@) $(CURDIR)/tb/crete_sll_tb.sv < $(CURDIR)/$(SESSION_PATCH) || \
+	    { rm -f $@; echo "failed: $(SESSION_PATCH)"; exit 1; }
+	@echo "bench with scan sessions: $@"
+$(SESSION)/design.json: design.json $(SESSION_BENCH) scripts/eco_design.py
+	@$(PYTHON) scripts/eco_design.py --design design.json --source $(SESSION) --bench-only --out $@
 
 # Functional ECO of release 1.2 on the routed release 1.1 layout. The patches in eco/
 # change a copy of the RTL, the model, the testbench and the cases under build/eco/src,
@@ -330,11 +349,11 @@ ECO_SOURCES := $(RTL_FILES) $(wildcard model/*.py tb/*.sv tests/*.py tests/cases
 
 # Patched copy of the sources
 eco-source: $(ECO_SRC)/applied
-$(ECO_SRC)/applied: $(ECO_PATCHES) $(ECO_SOURCES)
+$(ECO_SRC)/applied: $(ECO_PATCHES) $(SESSION_PATCHED_BENCH) $(ECO_SOURCES)
 	@echo "patched sources in $(ECO_SRC)"
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	@cp -r rtl model tb tests $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do \
+	@for patch in $(ECO_PATCHES) $(SESSION_PATCHED_BENCH); do \
 	    patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch || { echo "failed: $$patch"; exit 1; }; \
 	done
 	@$(PYTHON) scripts/eco_design.py --design design.json --source $(ECO_SRC) --out $(ECO_SRC)/design.json
@@ -557,11 +576,11 @@ STRICT_SYNTH := $(STRICT)/synth/$(TOP).v
 
 # Patched copy of the sources
 strict-source: $(STRICT_SRC)/applied
-$(STRICT_SRC)/applied: $(STRICT_PATCHES) $(ECO_SOURCES) scripts/eco_design.py
+$(STRICT_SRC)/applied: $(STRICT_PATCHES) $(SESSION_PATCHED_BENCH) $(ECO_SOURCES) scripts/eco_design.py
 	@echo "patched sources in $(STRICT_SRC)"
 	@rm -rf $(STRICT_SRC) && mkdir -p $(STRICT_SRC)
 	@cp -r rtl model tb tests $(STRICT_SRC)/
-	@for patch in $(STRICT_PATCHES); do \
+	@for patch in $(STRICT_PATCHES) $(SESSION_PATCHED_BENCH); do \
 	    patch -d $(STRICT_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch || { echo "failed: $$patch"; exit 1; }; \
 	done
 	@$(PYTHON) scripts/eco_design.py --design design.json --source $(STRICT_SRC) --out $(STRICT_SRC)/design.json
@@ -1021,11 +1040,11 @@ DEEP_EVENT_BUFFER := RM_IHPSG13_1P_1024x64_c2_bm_bist
 
 .PHONY: deep-source
 deep-source: $(DEEP_SRC)/applied
-$(DEEP_SRC)/applied: $(DEEP_PATCHES) $(ECO_SOURCES) scripts/eco_design.py
+$(DEEP_SRC)/applied: $(DEEP_PATCHES) $(SESSION_PATCHED_BENCH) $(ECO_SOURCES) scripts/eco_design.py
 	@echo "patched sources in $(DEEP_SRC)"
 	@rm -rf $(DEEP)/patched && mkdir -p $(DEEP)/patched $(DEEP_SRC)
 	@cp -r rtl model tb tests $(DEEP)/patched/
-	@for patch in $(DEEP_PATCHES); do \
+	@for patch in $(DEEP_PATCHES) $(SESSION_PATCHED_BENCH); do \
 	    patch -d $(DEEP)/patched -p1 --quiet --no-backup-if-mismatch < $$patch || { echo "failed: $$patch"; exit 1; }; \
 	done
 	@rsync -r --checksum --delete --exclude applied --exclude design.json $(DEEP)/patched/ $(DEEP_SRC)/
@@ -1143,11 +1162,11 @@ FOUR_RTL := $(patsubst rtl/%,$(FOUR_SRC)/rtl/%,$(RTL_FILES))
 
 .PHONY: four-source
 four-source: $(FOUR_SRC)/applied
-$(FOUR_SRC)/applied: $(FOUR_PATCHES) $(ECO_SOURCES) scripts/eco_design.py
+$(FOUR_SRC)/applied: $(FOUR_PATCHES) $(SESSION_PATCHED_BENCH) $(ECO_SOURCES) scripts/eco_design.py
 	@echo "patched sources in $(FOUR_SRC)"
 	@rm -rf $(FOUR)/patched && mkdir -p $(FOUR)/patched $(FOUR_SRC)
 	@cp -r rtl model tb tests $(FOUR)/patched/
-	@for patch in $(FOUR_PATCHES); do \
+	@for patch in $(FOUR_PATCHES) $(SESSION_PATCHED_BENCH); do \
 	    patch -d $(FOUR)/patched -p1 --quiet --no-backup-if-mismatch < $$patch || { echo "failed: $$patch"; exit 1; }; \
 	done
 	@rsync -r --checksum --delete --exclude applied --exclude design.json $(FOUR)/patched/ $(FOUR_SRC)/

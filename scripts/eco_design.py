@@ -18,16 +18,19 @@ def main(argv):
     parser.add_argument("--design", required=True, help="design description of the frozen sources")
     parser.add_argument("--source", required=True, help="folder of the patched copy, from the project root")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--bench-only", action="store_true",
+                        help="point only the bench at the patched copy, which patches nothing else")
     parser.add_argument("--macro", action="append", default=[], metavar="OLD=NEW",
                         help="a memory master that the patched copy uses in place of another")
     args = parser.parse_args(argv)
 
     # Point the sources, the bench, its data and the model at the patched copy
     design = json.loads(Path(args.design).read_text())
-    design["files"] = [moved(path, args.source) for path in design["files"]]
     design["bench"]["files"] = [moved(path, args.source) for path in design["bench"]["files"]]
-    design["bench"]["data"] = [moved(path, args.source) for path in design["bench"]["data"]]
-    design["model"] = moved(design["model"], args.source)
+    if not args.bench_only:
+        design["files"] = [moved(path, args.source) for path in design["files"]]
+        design["bench"]["data"] = [moved(path, args.source) for path in design["bench"]["data"]]
+        design["model"] = moved(design["model"], args.source)
 
     # Swap memory masters
     for swap in args.macro:

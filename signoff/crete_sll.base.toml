@@ -1,7 +1,9 @@
 # Common sign-off configuration of crete_sll; crete_sll.toml (the sign-off and release run)
 # and crete_sll_full_decks.toml (the kit's full DRC decks) include it.
 include = ["signoff/crete_sll.limits.toml", "signoff/crete_sll.power.toml"]
-design = "design.json"
+# design.json with the bench that tests/scan_session/bench.patch gives scan sessions in its
+# reset run (make session-source)
+design = "build/scan_session/design.json"
 
 [files]
 synth = "build/flow/crete_sll.v"
@@ -52,20 +54,31 @@ reason = "bit 60 is reserved and ignored in every word type, so nothing reads it
 # The weakest entry's in-place update lost to a waiting bin (R2-2), seen on the result stream
 [[fault]]
 patch = "tests/faults/eviction_drops_update.patch"
+build = "make session-source"
 fails = "bench"
 
 # A bank's clock gate passing every clock in functional mode, seen by gated_clock_when_enabled
 [[fault]]
 patch = "tests/faults/bank_gate_test_enable.patch"
+build = "make session-source"
 fails = "bench"
 
 # An extractor entry's clock gate leaving out the in-place update
 [[fault]]
 patch = "tests/faults/entry_gate_misses_update.patch"
+build = "make session-source"
 fails = "bench"
 
 # The ingress buffer's clock gate passing every clock in functional mode, seen by
 # buffer_clock_when_enabled
 [[fault]]
 patch = "tests/faults/ingress_gate_test_enable.patch"
+build = "make session-source"
+fails = "bench"
+
+# The checks left live in a scan session and until the next reset, seen in the scan
+# sessions of the reset run
+[[fault]]
+patch = "tests/faults/checks_live_in_scan.patch"
+build = "make session-source"
 fails = "bench"

@@ -148,3 +148,10 @@ fails = "bench"
 patch = "eco/deep_buffer/faults/replay_of_an_empty_zone.patch"
 build = "make deep-source"
 fails = "bench"
+
+# The checks left live in a scan session and until the next reset, seen in the scan
+# sessions of the reset run
+[[fault]]
+patch = "tests/faults/checks_live_in_scan.patch"
+build = "make deep-source"
+fails = "bench"

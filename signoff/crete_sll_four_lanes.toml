@@ -150,3 +150,10 @@ fails = "bench"
 patch = "eco/four_lanes/faults/entry_gate_test_enable.patch"
 build = "make four-source"
 fails = "bench"
+
+# The checks left live in a scan session and until the next reset, seen in the scan
+# sessions of the reset run
+[[fault]]
+patch = "tests/faults/checks_live_in_scan.patch"
+build = "make four-source"
+fails = "bench"

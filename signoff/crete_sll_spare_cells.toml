@@ -130,3 +130,10 @@ fails = "bench"
 patch = "eco/faults/summary_reads_live_flag.patch"
 build = "make eco-source"
 fails = "bench"
+
+# The checks left live in a scan session and until the next reset, seen in the scan
+# sessions of the reset run
+[[fault]]
+patch = "tests/faults/checks_live_in_scan.patch"
+build = "make eco-source"
+fails = "bench"

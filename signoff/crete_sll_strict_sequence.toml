@@ -148,3 +148,10 @@ fails = "bench"
 patch = "eco/strict_sequence/faults/strict_copy_takes_zone_start_bit.patch"
 build = "make strict-source"
 fails = "bench"
+
+# The checks left live in a scan session and until the next reset, seen in the scan
+# sessions of the reset run
+[[fault]]
+patch = "tests/faults/checks_live_in_scan.patch"
+build = "make strict-source"
+fails = "bench"

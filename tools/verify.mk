@@ -56,7 +56,7 @@ xcheck: $(XCHECK_NETLIST) scripts/x_check.py scripts/netlist_sim.py
 	    $(NETLIST_MODELS) --out $(VERIFY_DIR)/x_check
 
 # Sign-off's early check of the constraints on the placed DEF
-early: $(BUILD)/3_place.odb
+early: $(BUILD)/3_place.odb session-source
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def --out $(SIGNOFF_EARLY_OUT) -j $(VERIFY_THREADS)
 
 # Constraints, placement, macros and supply pins of the placed design, in both modes
@@ -99,7 +99,7 @@ ci-model:
 	    echo "no tests/test_model.py yet: the model tests are not run"; \
 	fi
 
-ci-signoff:
+ci-signoff: session-source
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(SIGNOFF_CI_OUT) -j $(VERIFY_THREADS)
 
 # The release 1.2 ECO's patched sources: model tests, then sign-off's source checks

@@ -418,7 +418,8 @@ on it.
    * - ``scan_en`` high
      - Every SRAM's ``BIST_EN`` and ``MEN`` are forced low and the SRAM contents are kept.
        All clock gates pass the clock. The state of the logic is what was shifted, so
-       reset the block before functional use.
+       reset the block before functional use. Once ``scan_en`` falls, the shifted state
+       can write the SRAMs until the reset reaches the logic.
    * - ``bist_wen`` and ``bist_ren`` together in one access
      - Not allowed. The read data is undefined.
 

@@ -15,13 +15,14 @@ synchronous active-low reset (``rst_n``). It is built on IHP SG13G2 with six SRA
 about 32,000 placed cells and full scan. Every output except bit 3 of the summary word
 follows from the events and configuration of its own zone. Bit 3 (release 1.2) reports
 words ignored since the previous zone end, so the reference model carries one flag from
-zone to zone and clears it only at reset. From release 1.4 it also reports configuration
-words that arrive inside a zone opened with the configuration bit strict_sequence set.
-The model is bit-exact on every field, including CORDIC rounding, bin flooring and
-saturation. The ports, word formats, handshakes and the outcome of every collision seen at
-the ports are given in the Crete-SLL interface specification. Findings of the plan reviews are cited by
-number (DR-1 to DR-17 from the Crete-SLL architecture review, R2-1 to R2-4 from the second
-review), and the Crete-SLL design review lists the test or run that covers each.
+zone to zone, which a zone end that closes a zone clears, as does reset. From release 1.4
+it also reports configuration words that arrive inside a zone opened with the
+configuration bit strict_sequence set. The model is bit-exact on every field, including
+CORDIC rounding, bin flooring and saturation. The ports, word formats, handshakes and the
+outcome of every collision seen at the ports are given in the Crete-SLL interface
+specification. Findings of the plan reviews are cited by number (DR-1 to DR-17 from the
+Crete-SLL architecture review, R2-1 to R2-4 from the second review), and the Crete-SLL
+design review lists the test or run that covers each.
 
 
 Data flow
@@ -133,7 +134,10 @@ The zone controller in the ingress has four states.
   four banks, the extractor and the weak-event path are idle.
 * Ranking. The controller pulses ``zone_done`` to the extractor and waits, with
   ``evt_ready`` still low, until the extractor has handed its ranked list to the linker.
-  It then returns to no zone.
+  It then returns to no zone. The linker takes the list once it has sent the previous
+  zone's summary word toward the chain table, and releases the extractor once it has
+  sent the zone's last candidate word toward the table, so a full chain table holds the
+  hand-off.
 
 A zone start waits while the extractor is not free, while a bank's initial clear has not
 finished, and while any bank's scrub holds zone starts (see `Scrub`_).
@@ -416,7 +420,9 @@ A zone may store up to 512 weak events. Its later weak events are dropped and co
 its summary. A weak event of the next zone that finds no free entry, because the previous
 zone still holds its entries while it is linked, waits with ``evt_ready`` low, so what is
 dropped depends only on the zone's own events (DR-4). A write of a new weak event takes
-the single port first and pauses the linker for that cycle (DR-10).
+the single port first and pauses the linker for that cycle (DR-10). After a reset the
+first stored weak event goes to address 0, and each later one to the next address,
+modulo 512.
 
 Membership
 ----------
@@ -450,7 +456,7 @@ For each candidate the linker keeps the member count, the sum of member amplitud
   and cut 0 for an arc.
 
 The two cuts settle arcs that cross 0 degrees (R2-3). Members at 358, 359, 1 and 2
-degrees (angles 65172, 65354, 182 and 364) give span0 = 64990 and span1 = 728, so
+degrees (angles 65172, 65354, 182 and 364) give span0 = 65172 and span1 = 728, so
 the record reports cut 1, start 65172 and end 364, and you read the arc counter-clockwise
 from start to end. An arc that crosses both cuts gets the shorter of the two spans.
 
@@ -473,23 +479,53 @@ Throughput
 ==========
 
 A strong event casts 61 votes, and each lane casts one vote per cycle for its own event,
-so L lanes finish L strong events every 61 cycles when no two lanes need one bank. That
-is 15.3 cycles per strong event at L = 4, which the CORDIC, at 8 cycles per event, keeps
-fed. With bins spread at random over four banks, the busiest of the four banks needs on
-average 2.125 cycles per theta step (the expected largest load when 4 bins fall into 4
-banks), or about 32 cycles per strong event without queues. The 4-entry vote queues let
-lanes run ahead of a busy bank. A queue model gives 24.6 cycles per random strong event at
-L = 4, 27.9 at L = 3 and 35.3 at L = 2 (Crete-SLL architecture, section Throughput). The
-events of one scratch merge or fall in neighbouring banks, which costs less.
+so L lanes finish L strong events every 61 cycles when no two lanes need one bank at
+different bins and the extractor has no new bin to place. That is 15.3 cycles per strong
+event at L = 4, which the CORDIC, at 8 cycles per event, keeps fed. The extractor places
+one new bin per cycle (see `Peak extractor`_), so votes whose bins keep entering its
+queues slow the banks even when no two lanes share one. With bins spread at random over
+four banks, the busiest of the four banks needs on average 2.125 cycles per theta step
+(the expected largest load when 4 bins fall into 4 banks), or about 32 cycles per strong
+event without queues. The 4-entry vote queues let lanes run ahead of a busy bank. A queue
+model gives 24.6 cycles per random strong event at L = 4, 27.9 at L = 3 and 35.3 at L = 2
+(Crete-SLL architecture, section Throughput). The events of one scratch merge or fall in
+neighbouring banks, which costs less.
 
 A weak event casts no vote. It costs 8 CORDIC cycles and one buffer write, and later
 ceil(32 / E) cycles of linking (32 at E = 1), which run beside the next zone's voting. The
 result stream carries at most 97 words per zone.
 
-The target is one event per 36 cycles on the testbench's scratch-dense workload. The
-testbench measures the cycles from the first accepted event word to the transfer of the
-last result word, with ``res_ready`` held high, divides them by the number of event words
-it sent, and prints the line ``FIGURE cycles_per_event N``.
+The target is one event per 36 cycles on the testbench's scratch-dense workload, the case
+``workload`` that ``tests/gen_cases.py`` writes from seed 1001.
+
+.. list-table:: Scratch-dense workload
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Content
+   * - Zones
+     - 7, on fixed centres (0, 0), (60, 20), (-50, 55), (-70, -40), (20, -80), (90, -40)
+       and (30, 95) mm, each a 40 mm square
+   * - Scratches
+     - three straight scratches a zone, 8 to 35 mm long and 3 LSB wide, each with 30 to
+       55 strong and 8 to 15 weak events
+   * - Arc
+     - one arc a zone, concentric with the wafer, with 22 to 28 strong and 8 to 12 weak
+       events
+   * - Background
+     - 15 to 25 strong and 20 to 30 weak events a zone, uniform over the square
+   * - Order
+     - serpentine scan order in 2 mm swaths along x
+   * - Amplitudes
+     - strong 140 to 255, weak 16 to 120
+   * - Configuration
+     - one word before each zone start: min_count 5, rho_shift 7, radius_shift 7, origin
+       at the zone's centre
+
+The testbench measures the cycles from the first accepted event word to the transfer of
+the last result word, with ``res_ready`` held high, divides them by the number of event
+words it sent, and prints the line ``FIGURE cycles_per_event N``.
 
 The lane count follows one rule (DR-9). After the first synthesis, L is set to the value
 in 2 to 8 that comes nearest 32,000 placed cells among those that meet the target with 10%
@@ -502,9 +538,13 @@ meets the target wins. The workload measured 14.48 cycles per event at L = 4, 17
 L = 3 and 23.88 at L = 2, all within 32.7, so L is 2 (runs/lane_count.rst).
 
 Random strong events alone miss the target at L = 2, so the rate ends there. The
-testbench run test=strong sends 480 strong events at random points in six zones with
-``res_ready`` held high, and measures 40.08 cycles per event (``FIGURE
-strong_cycles_per_event``, counted as for the workload), above the queue model's 35.3.
+testbench run test=strong (case ``strong``, ``tests/gen_cases.py``, seed 16016) sends six
+zones of 80 strong events with ``res_ready`` held high. Each zone's centre is drawn
+uniformly within 7,500 LSB of the wafer centre in x and y, its events uniformly over a
+disc of 3,840 LSB around it, kept on the wafer, and its configuration word sets
+min_count 2, rho_shift 7, radius_shift 7 and the origin at the centre. The run measures
+40.08 cycles per event (``FIGURE strong_cycles_per_event``, counted as for the workload),
+above the queue model's 35.3.
 With all 480 events in one zone it gives 39.29, so zone ends cost about 0.8 cycles per
 event. The run fails above 44 cycles per event. The scratch-dense workload meets the
 target because the votes of one scratch merge or fall in neighbouring banks.
@@ -1090,8 +1130,9 @@ of hold on every address, data and mask pin, against 0.12 to 0.17 ns of flop
 clock-to-output (DR-8). With a hold margin of 0.1 ns, a pin needs 0.13 to 0.38 ns of added
 delay, which is one or two ``sg13g2_dlygate4sd3_1`` (about 0.24 to 0.3 ns each at the fast
 corner). About 500 functional pins and the BIST bus need it, which gives the 600 to 1,500
-delay cells of the size estimate. Hold is repaired with margin at placement and again
-after the clock tree.
+delay cells of the size estimate. Placement repairs setup only. Hold is repaired with a
+margin of 0.1 ns after the clock tree and again after global routing, and the ECO on the
+routed database repairs any pin left within 0.05 ns.
 
 
 Speed grades
@@ -1874,16 +1915,17 @@ output unchanged.
 
 The workload has 7 zones with 152 to 192 strong events (1,201 in all) and 57 to 76 weak
 events (492). Four lanes cast a strong event's 61 votes in 15.25 cycles when no two lanes
-need one bank, so a zone's voting takes at least 152 x 15.25 = 2,318 cycles, and with bank
-conflicts the trial measured about 3,390 cycles a zone once the last zone's linking is
-taken out. One link engine replays the zone once for each of up to 32 candidates, 32
-cycles for each weak event: at most 76 x 32 = 2,432 cycles, which runs beside the next
-zone's voting. Only the last zone's linking is exposed, about 2,400 cycles or 1.4 cycles
-per event. So one engine does not hold the workload above 18 / 1.1 = 16.4 cycles per
-event, and ``ENGINES`` stays 1. The trial measured 15.25 cycles per event; the lane
-trial's figure for four lanes and two engines was 14.48 (runs/lane_count.rst). A second
-engine would add about 3,200 synthesized cells (the link engine is 3,214) for about 0.8
-cycles per event on the workload.
+need one bank at different bins and the extractor has no new bin to place, so a zone's
+voting takes at least 152 x 15.25 = 2,318 cycles, and with bank conflicts the trial
+measured about 3,390 cycles a zone once the last zone's linking is taken out. One link
+engine replays the zone once for each of up to 32 candidates, 32 cycles for each weak
+event: at most 76 x 32 = 2,432 cycles, which runs beside the next zone's voting. Only the
+last zone's linking is exposed, about 2,400 cycles or 1.4 cycles per event. So one engine
+does not hold the workload above 18 / 1.1 = 16.4 cycles per event, and ``ENGINES`` stays
+1. The trial measured 15.25 cycles per event; the lane trial's figure for four lanes and
+two engines was 14.48 (runs/lane_count.rst). A second engine would add about 3,200
+synthesized cells (the link engine is 3,214) for about 0.8 cycles per event on the
+workload.
 
 The margin holds for the workload's mix, 29% weak events. A zone whose weak events take
 longer to link than the next zone takes to vote exposes the difference. With the

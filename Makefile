@@ -347,21 +347,27 @@ ECO_SOURCES := $(RTL_FILES) $(wildcard model/*.py tb/*.sv tests/*.py tests/cases
 
 .PHONY: eco-source eco-synth eco-layout eco-final eco-picture eco-fill-timing signoff-eco
 
-# Patched copy of the sources
+# Patched copy of the sources, written again only where a file's content changes
 eco-source: $(ECO_SRC)/applied
 $(ECO_SRC)/applied: $(ECO_PATCHES) $(SESSION_PATCHED_BENCH) $(ECO_SOURCES)
 	@echo "patched sources in $(ECO_SRC)"
-	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	@cp -r rtl model tb tests $(ECO_SRC)/
+	@rm -rf $(ECO)/patched && mkdir -p $(ECO)/patched $(ECO_SRC)
+	@cp -r rtl model tb tests $(ECO)/patched/
 	@for patch in $(ECO_PATCHES) $(SESSION_PATCHED_BENCH); do \
-	    patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch || { echo "failed: $$patch"; exit 1; }; \
+	    patch -d $(ECO)/patched -p1 --quiet --no-backup-if-mismatch < $$patch || { echo "failed: $$patch"; exit 1; }; \
 	done
+	@rsync -r --checksum --delete --exclude applied --exclude design.json $(ECO)/patched/ $(ECO_SRC)/
+	@rm -rf $(ECO)/patched
+	@cat $(ECO_RTL) | sha256sum > $(ECO)/rtl.sum.new
+	@cmp -s $(ECO)/rtl.sum.new $(ECO)/rtl.sum && rm $(ECO)/rtl.sum.new || mv $(ECO)/rtl.sum.new $(ECO)/rtl.sum
 	@$(PYTHON) scripts/eco_design.py --design design.json --source $(ECO_SRC) --out $(ECO_SRC)/design.json
 	@touch $@
 
 # Patched RTL through the frozen synthesis script
 eco-synth: $(ECO_SYNTH)
-$(ECO_SYNTH): $(ECO_SRC)/applied $(SDC) tools/synth.tcl
+# The patched RTL's checksum, which changes only with the RTL's content
+$(ECO)/rtl.sum: $(ECO_SRC)/applied ;
+$(ECO_SYNTH): $(ECO)/rtl.sum $(SDC) tools/synth.tcl
 	@mkdir -p $(dir $@)
 	@echo "synthesis of the patched RTL into $@"
 	@$(call run,TOP=$(TOP) SYNTH_DIR=$(dir $@) RTL_FILES="$(ECO_RTL)" SDC_FILE=$(SDC) $(SYNTHESIS),$(dir $@)synth.log)
@@ -574,21 +580,27 @@ STRICT_SYNTH := $(STRICT)/synth/$(TOP).v
 
 .PHONY: strict-source strict-synth
 
-# Patched copy of the sources
+# Patched copy of the sources, written again only where a file's content changes
 strict-source: $(STRICT_SRC)/applied
 $(STRICT_SRC)/applied: $(STRICT_PATCHES) $(SESSION_PATCHED_BENCH) $(ECO_SOURCES) scripts/eco_design.py
 	@echo "patched sources in $(STRICT_SRC)"
-	@rm -rf $(STRICT_SRC) && mkdir -p $(STRICT_SRC)
-	@cp -r rtl model tb tests $(STRICT_SRC)/
+	@rm -rf $(STRICT)/patched && mkdir -p $(STRICT)/patched $(STRICT_SRC)
+	@cp -r rtl model tb tests $(STRICT)/patched/
 	@for patch in $(STRICT_PATCHES) $(SESSION_PATCHED_BENCH); do \
-	    patch -d $(STRICT_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch || { echo "failed: $$patch"; exit 1; }; \
+	    patch -d $(STRICT)/patched -p1 --quiet --no-backup-if-mismatch < $$patch || { echo "failed: $$patch"; exit 1; }; \
 	done
+	@rsync -r --checksum --delete --exclude applied --exclude design.json $(STRICT)/patched/ $(STRICT_SRC)/
+	@rm -rf $(STRICT)/patched
+	@cat $(STRICT_RTL) | sha256sum > $(STRICT)/rtl.sum.new
+	@cmp -s $(STRICT)/rtl.sum.new $(STRICT)/rtl.sum && rm $(STRICT)/rtl.sum.new || mv $(STRICT)/rtl.sum.new $(STRICT)/rtl.sum
 	@$(PYTHON) scripts/eco_design.py --design design.json --source $(STRICT_SRC) --out $(STRICT_SRC)/design.json
 	@touch $@
 
 # Patched RTL through the frozen synthesis script
 strict-synth: $(STRICT_SYNTH)
-$(STRICT_SYNTH): $(STRICT_SRC)/applied $(SDC) tools/synth.tcl
+# The patched RTL's checksum, which changes only with the RTL's content
+$(STRICT)/rtl.sum: $(STRICT_SRC)/applied ;
+$(STRICT_SYNTH): $(STRICT)/rtl.sum $(SDC) tools/synth.tcl
 	@mkdir -p $(dir $@)
 	@echo "synthesis of the release 1.4 RTL into $@"
 	@$(call run,TOP=$(TOP) SYNTH_DIR=$(dir $@) RTL_FILES="$(STRICT_RTL)" SDC_FILE=$(SDC) $(SYNTHESIS),$(dir $@)synth.log)

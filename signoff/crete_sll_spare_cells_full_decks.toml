@@ -1,0 +1,30 @@
+# The kit's full DRC decks (main, extra and density rules) on layout S3, release 1.3's
+# spare cells on the release 1.2 layout: signoff run
+# signoff/crete_sll_spare_cells_full_decks.toml --only drc. Only the layout and the decks
+# are set here; crete_sll_spare_cells.toml signs the layout off, and its decks setting
+# can't be overridden by an include.
+include = ["signoff/crete_sll.limits.toml"]
+name = "crete_sll_spare_cells_full_decks"
+design = "build/eco/src/design.json"
+
+[files]
+def = "build/spare/flow/final/crete_sll.def"
+gds = "build/spare/flow/final/crete_sll.gds"
+
+[decks]
+extra_rules = true
+density = true
+
+# The kit's own technology and cell LEF, as in crete_sll_spare_cells.toml
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+# The macros, from the kit
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

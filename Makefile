@@ -172,7 +172,8 @@ gds: $(FINAL)/$(TOP).gds
 $(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).odb flow/stream_gds.py flow/fill_gds.py
 	$(call stream_and_fill,$(FINAL)/$(TOP).def,$@,$(BUILD)/9)
 
-# Stream a DEF to GDS and fill it, one layer a process: DEF, GDS, log prefix
+# Stream a DEF to GDS and fill it, one layer a process: DEF, GDS, log prefix, and the
+# layers that get fill strips after the grids (flow/fill_strips.py), if any
 define stream_and_fill
 @echo "GDS of $(1)"
 @$(call run,FLOW_DIR=$(BUILD) STREAM_DEF=$(1) STREAM_GDS=$(2) $(STREAM) flow/stream_gds.py,$(3)_gds.log)
@@ -184,7 +185,10 @@ define stream_and_fill
 done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
 grep -h -E "density" $(foreach layer,$(FILL_LAYERS),$(3)_fill_$(layer).log); \
 if [ $$failed -ne 0 ]; then echo "failed: see $(3)_fill_*.log"; exit 1; fi
-@$(call run,$(STREAM) flow/fill_gds.py -rd gds=$(2) -rd merge="$(foreach layer,$(FILL_LAYERS),$(dir $(2))fill_$(layer).gds)",$(3)_fill_merge.log)
+$(foreach layer,$(4),@$(call run,$(STREAM) flow/fill_strips.py -rd gds=$(2) -rd layer=$(layer) \
+    -rd fill=$(dir $(2))fill_$(layer).gds -rd out=$(dir $(2))strips_$(layer).gds,$(3)_strips_$(layer).log)
+@grep -h -E "density|rectangles" $(3)_strips_$(layer).log
+)@$(call run,$(STREAM) flow/fill_gds.py -rd gds=$(2) -rd merge="$(foreach layer,$(FILL_LAYERS),$(dir $(2))fill_$(layer).gds) $(foreach layer,$(4),$(dir $(2))strips_$(layer).gds)",$(3)_fill_merge.log)
 @tail -1 $(3)_fill_merge.log
 endef
 
@@ -499,8 +503,12 @@ $(SPARE_FINAL)/$(TOP).odb: $(SPARE_FLOW)/spare_4_timing.odb
 	$(call standalone_sdc,$(SPARE_FINAL)/$(TOP).sdc)
 
 # GDS, routing check and picture of the layout with spares
-$(SPARE_FINAL)/$(TOP).gds: $(SPARE_FINAL)/$(TOP).odb flow/stream_gds.py flow/fill_gds.py
-	$(call stream_and_fill,$(SPARE_FINAL)/$(TOP).def,$@,$(SPARE_FLOW)/9)
+# An outline whose routing leaves a layer under the kit's global density gives the layer
+# fill strips in SPARE_FILL_STRIPS
+SPARE_FILL_STRIPS ?=
+$(SPARE_FINAL)/$(TOP).gds: $(SPARE_FINAL)/$(TOP).odb flow/stream_gds.py flow/fill_gds.py \
+    $(if $(SPARE_FILL_STRIPS),flow/fill_strips.py)
+	$(call stream_and_fill,$(SPARE_FINAL)/$(TOP).def,$@,$(SPARE_FLOW)/9,$(SPARE_FILL_STRIPS))
 $(SPARE_FINAL)/route_check.rpt: $(SPARE_FINAL)/$(TOP).odb scripts/check_routing.tcl
 	@echo "routing check of the layout with spares"
 	@$(call run,$(call route_check,$(SPARE_FINAL)/$(TOP).def,$(SPARE_FINAL)/route_check,ROUTE_FAIL=1),$(SPARE_FLOW)/9_route_check.log)
@@ -853,7 +861,7 @@ COMPACT_SIGNOFF_OUT := build/signoff/crete_sll_compact
 COMPACT_VARS = BUILD=$(COMPACT_FLOW) SDC=$(BLOCK_SDC) RTL_FILES="$(STRICT_RTL)" OUTLINE=$(COMPACT_OUTLINE) \
     SPARE=$(COMPACT_SPARE) SPARE_BASE=$(COMPACT_FLOW)/final SPARE_NETLIST=$(COMPACT_FLOW)/$(TOP).v \
     SPARE_SKIP_DRIVERS=sg13g2_buf_1 SPARE_CLOCK_LIMITS="0.20 0.25" SRAM_CLOCK_LATE_LIMIT=0.05 \
-    SIGNOFF_CONFIG=$(COMPACT_CONFIG) SIGNOFF_EARLY_OUT=build/signoff_early_compact
+    SPARE_FILL_STRIPS=Metal2 SIGNOFF_CONFIG=$(COMPACT_CONFIG) SIGNOFF_EARLY_OUT=build/signoff_early_compact
 
 .PHONY: signoff-compact compact-power-sources compact-outline-fault compact-record-pictures
 compact-%: $(STRICT_SRC)/applied

@@ -183,7 +183,10 @@ against 39.9 mW and 33.2 mA in release 1.0 (F7), and no feed point carried more 
 0.61 mA with the ends feed at the higher current (F6-ends). With that feed, your straps along the north
 and south edges carry all of the block's current, and their drop counts in your share.
 TopMetal2 lines wider than 5 um that run side by side for over 50 um need 5 um between
-them (the kit's TM2.bR), which applies to those straps too.
+them (the kit's TM2.bR), which applies to those straps too. The block draws nothing on
+TopMetal2, so your grid and fill over it also give its global TopMetal2 density (the kit's
+TM2.c, 25%). With the kit's main, extra and density rules, that rule is the only one that
+fails on any layout handed off, F8 to L2 (runs/full_decks.rst).
 
 
 Clocking
@@ -402,8 +405,11 @@ Every flop shifts on the rising edge of ``clk``, and the clock gates open while
 forced low, so shifting never touches an SRAM, and your test must treat the SRAMs as
 black boxes. Keep ``scan_en`` low in functional use, and reset the block after a scan
 session. The scan shift simulation of the final netlist passed on all eight chains with
-no mismatch and no unknown bit (F8, and E3 with the lengths above). The Crete-SLL interface specification, section Scan,
-gives the rest.
+no mismatch and no unknown bit (F8, and E3 with the lengths above). In the RTL, every
+unit holds its assertions off from the cycle in which ``scan_en`` rises until it has again
+been in reset for 4 edges, so a scan session in your RTL simulation stops nothing, and
+after the reset every assertion is live again. The Crete-SLL interface specification,
+section Scan, gives the rest.
 
 
 SRAM BIST bus

@@ -1564,7 +1564,7 @@ hold cells, um2                       898, 11,431          fewer                
 clock tree cells, um2                 1,064, 13,672                             1,135, 20,755
 spare cells, ties and clock buffers   867                                       711
 wire length                           2.415 m                                   2.287 m
-setup, slow corner                    +0.706 / +0.403                           +0.819 / +0.355
+setup, slow corner                    +0.706 / +0.403                           +0.819 / +0.342
 hold, fast corner                     +0.058 / +0.095                           +0.088 / +0.105
 function flops' clock spread, spares  0.156 ns (S3's)      0.20 ns bound        0.148 ns
 register clock slew, typical corner   97 ps                150 ps (sign-off)    71 ps
@@ -1586,7 +1586,9 @@ Implementation of the outline
 1.4's sources under ``build/strict/src`` and the build folder ``build/compact``, a
 database for each stage: synthesis, the floorplan with the SRAMs found by master, pins,
 grid, placement with scan stitching, clock tree, global and detailed routing, fill, the
-ECO on the routed database with the fill's extraction, and the spare stage. The
+ECO on the routed database with the fill's extraction, and the spare stage. The final
+GDS also gets Metal2 fill strips after the grid fill (``flow/fill_strips.py``), since the
+outline's routing leaves the grids short of the kit's global Metal2 density. The
 floorplan script takes the arrangement from two settings, ``one_port_row`` (above_banks
 or north_edge) and ``north_pin_span`` (core or gap), and the floorplan check holds the
 die to 3:2 within 0.5% and, for the outline, to its ceiling of area. A third setting,

@@ -616,13 +616,94 @@ capacity (all had free real tracks); area is standard-cell area without fill.
      - 0
      - 736,250
      - release_1_8.rst
+   * - X1
+     - H2 layout, full decks
+     - drc with the kit's extra and density rules: TM2.c alone fails
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - 1 (TM2.c, TopMetal2 left to the chip)
+     - as signed off
+     - full_decks.rst
+   * - X2
+     - L2 layout, full decks
+     - as X1
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - 1 (TM2.c)
+     - as signed off
+     - full_decks.rst
+   * - X3
+     - D4 layout, full decks
+     - as X1
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - 1 (TM2.c)
+     - as signed off
+     - full_decks.rst
+   * - X4
+     - K4 layout, full decks
+     - drc with the kit's extra and density rules: M2.j fails (Metal2 33.63%); stopped
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - 2 density rules (M2.j, TM2.c)
+     - as signed off
+     - full_decks.rst
+   * - X5
+     - K4 with Metal2 fill strips, full decks
+     - drc: M2.j met, the strips break M2Fil.a2
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - 1,879 (1,878 M2Fil.a2, TM2.c)
+     - as signed off
+     - full_decks.rst
+   * - X6
+     - K4 with strips cut on 5 um tiles, full decks
+     - drc with the kit's extra and density rules: TM2.c alone fails
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - 1 (TM2.c)
+     - as signed off
+     - full_decks.rst
+   * - X7
+     - S3 layout, full decks
+     - as X1
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - 1 (TM2.c)
+     - as signed off
+     - full_decks.rst
+   * - X8
+     - M5 layout, full decks
+     - as X1
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - 1 (TM2.c)
+     - as signed off
+     - full_decks.rst
 
 The runs F6-100, F6-200, F6-400 and F6-ends of the chip's supply feed are in
 ir_feed.rst, and the routing check's run on a database with a marker in
 routing_check.rst. The runs C0 to C3 of the repair cells are in repair_cells.rst, the
 fill's timing bound on F7 and F8 (FT1, FT2) in fill_timing.rst, and the power of each run
 by kind and unit in power.rst. Other records: lane_count.rst (the lane count),
-cordic_trial.rst (CORDIC trial synthesis). signoff.csv holds the main figures of F8
+cordic_trial.rst (CORDIC trial synthesis), scan_session.rst (the checks held off in a
+scan session, and the sessions in the reset run). signoff.csv holds the main figures of F8
 (crete_sll), of the release 1.2 ECO (crete_sll_summary_eco), of the release 1.3 spare
 layout (crete_sll_spare_cells), of the release 1.4 change (crete_sll_strict_sequence) and
 of the 7.7 ns grade (crete_sll_7p7), of the compact outline (crete_sll_compact), of the

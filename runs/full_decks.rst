@@ -181,3 +181,182 @@ passed.
 The deck's density table for E3 gave Activ 36.38%, GatPoly 21.42%, Metal1 35.96%, Metal2
 37.92%, Metal3 39.49%, Metal4 47.42%, Metal5 49.69%, TopMetal1 38.98% and TopMetal2
 0.00%.
+
+Runs X1 to X8, on the layouts handed off since release 1.3
+----------------------------------------------------------
+
+Runs D1 to D4 covered F6, F7, F8 and E3. The layouts handed off since then differ from
+them: S3 places 867 spare cells, M5 changes S3's metal, and H2, K4, D4 and L2 are placed
+and routed afresh, K4 on 76.9% of the die at 71.8% of its rows and L2 with 43,600 placed
+cells. Each ran through the full decks with a configuration that sets only its layout, its
+macros and the decks (``signoff/crete_sll_NAME_full_decks.toml``), as ``signoff run ...
+--only drc -j 3`` (``-j 2`` for X3 and X4) with an output folder of its own, on the
+layouts that ``make signoff`` built from commit 2b00438. X5 and X6 ran on K4 with the fill
+strips of the two versions of flow/fill_strips.py, the second that of commit 938e285.
+Several ran side by side and beside that sign-off, so they took longer than D1 to D4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 22 60
+
+   * - Run
+     - Layout
+     - Time
+     - Result
+   * - X1
+     - H2
+     - 2,332 s
+     - main and extra rules clean, every density rule but TM2.c met
+   * - X2
+     - L2
+     - 2,429 s
+     - as X1
+   * - X3
+     - D4
+     - 3,845 s
+     - as X1
+   * - X4
+     - K4
+     - stopped
+     - density fails M2.j (global Metal2 density 33.63%, minimum 35%) and TM2.c;
+       stopped once the density table was written, before the extra rules ended
+   * - X5
+     - K4 with fill strips
+     - 1,644 s
+     - M2.j met; 1,878 markers of M2Fil.a2 (a filler polygon's box at most 5 um) on the
+       first strips, which were not cut to length
+   * - X6
+     - K4 with cut strips
+     - 2,362 s
+     - as X1: M2.j and M2Fil.a2 met
+   * - X7
+     - S3
+     - 1,966 s
+     - as X1
+   * - X8
+     - M5
+     - 2,633 s
+     - as X1
+
+The decks' density tables, with the fill, in percent:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Activ
+     - GatPoly
+     - Metal1
+     - Metal2
+     - Metal3
+     - Metal4
+     - Metal5
+     - TopMetal1
+     - TopMetal2
+   * - S3
+     - 36.44
+     - 21.34
+     - 35.99
+     - 37.84
+     - 39.41
+     - 47.37
+     - 49.64
+     - 38.98
+     - 0.00
+   * - M5
+     - 36.44
+     - 21.34
+     - 35.99
+     - 37.83
+     - 39.39
+     - 47.35
+     - 49.64
+     - 38.98
+     - 0.00
+   * - H2
+     - 36.47
+     - 21.27
+     - 35.99
+     - 37.62
+     - 39.08
+     - 47.74
+     - 50.09
+     - 38.98
+     - 0.00
+   * - K4 (X4)
+     - 38.68
+     - 17.17
+     - 37.41
+     - 33.63
+     - 35.78
+     - 43.60
+     - 47.81
+     - 39.06
+     - 0.00
+   * - K4 (X6)
+     - 38.68
+     - 17.17
+     - 37.41
+     - 36.21
+     - 35.78
+     - 43.60
+     - 47.81
+     - 39.06
+     - 0.00
+   * - D4
+     - 36.54
+     - 20.66
+     - 36.06
+     - 36.73
+     - 38.16
+     - 47.05
+     - 49.33
+     - 38.98
+     - 0.00
+   * - L2
+     - 36.69
+     - 20.86
+     - 36.07
+     - 36.38
+     - 37.80
+     - 46.42
+     - 48.41
+     - 38.98
+     - 0.00
+   * - Minimum
+     - 35
+     - 15
+     - 35
+     - 35
+     - 35
+     - 35
+     - 35
+     - 25
+     - 25
+
+K4's Metal2
+~~~~~~~~~~~
+
+K4's die is 2,194,698 um2 against 2,855,648, with the same six SRAMs, and its rows are
+71.8% full. Its Metal2 routing left the grid fill of flow/fill_gds.py 270,076 um2, against
+543,391 um2 in L2: the free area outside the SRAMs, at 0.45 um from drawn metal, was
+680,213 um2, and 227,913 um2 of it was left between the grids' rectangles and the wires,
+in pieces narrower than the grids' pitch. Metal2 came to 33.63% of the die, the drawn
+Metal2 of the SRAMs included.
+
+Fix: ``flow/fill_strips.py`` takes what the grids leave of a layer's free area, at the same
+clearances, keeps the parts in which a 1 um square fits, cuts them on 5 um tiles with
+0.45 um between them, since the kit bounds a filler polygon's box to 5 um (MFil.a2), keeps
+again the parts that a 1 um square fits in, and drops any piece that breaks the filler
+width, space or notch rules. ``make compact-spare-final`` runs it on Metal2 of K4's final
+GDS alone (``SPARE_FILL_STRIPS`` in the outline's settings), after the grids and before the
+merge. The DEF, the cells and the wires do not change; the GDS gains 56,746 um2 of Metal2
+fill in 24,991 rectangles, and Metal2 comes to 36.21%.
+
+The fill timing of K4 (``make compact-checks``), which grounds every fill shape of the GDS
+in the extraction, reads the strips too. Setup at the slow corner with the fill goes from +0.355 to +0.342 ns, hold at the
+fast corner with the fill stays at +0.105 ns, and every mode and corner meets setup and
+hold (``build/compact/spare/fill_timing/fill_timing.rpt``).
+
+Every layout handed off now meets every rule of the three decks but TM2.c, which stays
+open at the block level, as above.

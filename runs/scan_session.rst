@@ -117,3 +117,10 @@ were in) and its sign-off ran on its GDS with the Metal2 fill strips.
 
 ``.ci/run`` on a clean clone of commit 0f031bf, with an empty home, passed 13 of 13 steps
 in 1,334 s, beside that sign-off and a clean ``make signoff``.
+
+``make signoff`` on a clean clone of commit 0f031bf, with an empty home and build folder,
+gave SIGNOFF PASS at all eight configurations in 117 min 24 s, its first 25 minutes
+beside the runs above: crete_sll 30 checks and the seven others 31 each, since the clone
+has no lock to compare (lock not applicable), and every project check passed. Its eight
+final DEFs equal the development tree's byte for byte, and its GDS files, compared with
+KLayout's layout diff for F8 and K4, differ only in the creation time in their headers.

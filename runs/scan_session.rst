@@ -122,5 +122,6 @@ in 1,334 s, beside that sign-off and a clean ``make signoff``.
 gave SIGNOFF PASS at all eight configurations in 117 min 24 s, its first 25 minutes
 beside the runs above: crete_sll 30 checks and the seven others 31 each, since the clone
 has no lock to compare (lock not applicable), and every project check passed. Its eight
-final DEFs equal the development tree's byte for byte, and its GDS files, compared with
-KLayout's layout diff for F8 and K4, differ only in the creation time in their headers.
+final DEFs equal the development tree's byte for byte. The GDS files of F8 and K4 hold
+the same layout by KLayout's layout diff; the files themselves differ from byte 18, in the
+library header, where the stream writer puts its date.
